@@ -5,53 +5,63 @@
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-export BACKEND_THREADS       = 8
-export BACKEND_DONT_USE      = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export BACKEND_THREADS          = 8
+export BACKEND_DONT_USE         = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
-# Clock tree; the kit's fanout limit of 8 bounds each leaf
-export CTS_BUFFERS           = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CTS_ROOT_BUFFER       = sg13g2_buf_16
-export CTS_CLUSTER_SIZE      = 8
-export CTS_CLUSTER_DIAMETER  = 60
-export CTS_BUFFER_DISTANCE   = 200
-export CTS_BRANCH_DISTANCE   = 20
-export CTS_DELAY_BUFFER      = sg13g2_buf_8
-export AXI_DELAY_LIMIT       = 40
-export BRANCH_TOLERANCE      = 0.10
-export BRANCH_ROUNDS         = 8
+# Clock tree, with leaves held to the kit's fanout limit of 8
+export CTS_BUFFERS              = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUFFER          = sg13g2_buf_16
+export CTS_CLUSTER_SIZE         = 8
+export CTS_CLUSTER_DIAMETER     = 60
+export CTS_BUFFER_DISTANCE      = 200
+export CTS_BRANCH_DISTANCE      = 20
+export CTS_DELAY_BUFFER         = sg13g2_buf_8
+export MEMORY_CLOCK_LEAD        = 0.40
+export MEMORY_REPEATER_DISTANCE = 400
+export DELAY_LIMIT              = 40
+export BRANCH_TOLERANCE         = 0.10
+export BRANCH_ROUNDS            = 8
 
-# Timing repair after the tree; setup reads worse at global route, so the
-# tree stage repairs to a margin
-export SETUP_MARGIN          = 0.10
-export HOLD_MARGIN           = 0.05
-export REPAIR_TNS            = 100
-export HOLD_BUFFER_PERCENT   = 20
+# Timing repair after the tree. Setup reads worse at global route, so the
+# tree stage repairs to a margin.
+export SETUP_MARGIN             = 0.10
+export HOLD_MARGIN              = 0.05
+export REPAIR_TNS               = 100
+export HOLD_BUFFER_PERCENT      = 20
 
-# Global routing; Metal2 is kept light, since crowding it slows the detailed router
-export LAYER_ADJUSTMENTS     = Metal2:0.65 Metal3:0.50 Metal4:0.15 Metal5:0.15
-export DIODE_CELL            = sg13g2_antennanp
-export ANTENNA_ITERATIONS    = 5
-export ANTENNA_MARGIN        = 10
-export ROUTE_ITERATIONS      = 64
-export ROUTE_REPAIR_ROUNDS   = 3
+# Routing, with Metal2 kept light because crowding it slows the detailed router
+export LAYER_ADJUSTMENTS        = Metal2:0.65 Metal3:0.50 Metal4:0.15 Metal5:0.15
+export DIODE_CELL               = sg13g2_antennanp
+export ANTENNA_ITERATIONS       = 5
+export ANTENNA_MARGIN           = 10
+export MEMORY_CLOCK_MARGIN      = 0.10
+export MEMORY_ROUNDS            = 4
+export ROUTE_ITERATIONS         = 64
+
+# Repair on the routed and extracted database
+export ECO_SETUP_MARGIN         = 0.02
+export ECO_HOLD_MARGIN          = 0.03
+export ROUTE_REPAIR_ROUNDS      = 3
 
 # Final views
-export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export RCX_RULES             = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
-export KLAYOUT_TECH          = $(PLATFORM_DIR)/sg13g2.lyt
-export LAYER_MAP             = $(PLATFORM_DIR)/sg13g2.map
-export CELL_GDS              = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-export MACRO_GDS             = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
-export IMAGE_WIDTH           = 800
-export RC_SPREAD             = slow 1.12 fast 0.88
+export FILL_CELLS               = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES                = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export KLAYOUT_TECH             = $(PLATFORM_DIR)/sg13g2.lyt
+export LAYER_MAP                = $(PLATFORM_DIR)/sg13g2.map
+export CELL_GDS                 = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export MACRO_GDS                = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export IMAGE_WIDTH              = 800
+export RC_SPREAD                = slow 1.12 fast 0.88
 
 # ECO reserve beside the record register
-export LEAF_LIMIT            = 7
+export LEAF_LIMIT               = 7
 
 BACKEND_SETTINGS = TRACK_ENTRIES MACROS BUILD BACKEND_DONT_USE CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE \
-                   CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_BRANCH_DISTANCE CTS_DELAY_BUFFER AXI_DELAY_LIMIT BRANCH_TOLERANCE BRANCH_ROUNDS SETUP_MARGIN HOLD_MARGIN REPAIR_TNS \
-                   HOLD_BUFFER_PERCENT LAYER_ADJUSTMENTS DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN \
-                   ROUTE_ITERATIONS ROUTE_REPAIR_ROUNDS FILL_CELLS RCX_RULES RC_SPREAD SLEW_MARGIN CAP_MARGIN REPAIR_MOVES
+                  CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_BRANCH_DISTANCE CTS_DELAY_BUFFER \
+                  MEMORY_CLOCK_LEAD MEMORY_REPEATER_DISTANCE DELAY_LIMIT BRANCH_TOLERANCE BRANCH_ROUNDS SETUP_MARGIN HOLD_MARGIN \
+                  REPAIR_TNS HOLD_BUFFER_PERCENT LAYER_ADJUSTMENTS MEMORY_CLOCK_MARGIN MEMORY_ROUNDS \
+                  DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ROUTE_ITERATIONS ROUTE_REPAIR_ROUNDS \
+                  FILL_CELLS RCX_RULES RC_SPREAD SLEW_MARGIN CAP_MARGIN REPAIR_MOVES
 BACKEND_COMMON   = flow/backend.tcl flow/backend.mk $(FLOW_COMMON)
 
 # ----------------------------------------------------------------------------
@@ -66,8 +76,11 @@ $(BUILD)/5_1_grt.stamp: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/5_2_route.stamp: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS)))
 
-$(BUILD)/6_final.stamp: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb flow/finish.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS)))
+$(BUILD)/5_3_repair.stamp: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(BUILD)/5_2_route.odb flow/route_repair.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
+
+$(BUILD)/6_final.stamp: $(BUILD)/5_3_repair.odb FORCE
+	$(call stamp,$(BUILD)/5_3_repair.odb flow/finish.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS)))
 
 $(BUILD)/6_final.gds.stamp: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$(BUILD)/6_final.def flow/stream.py $(CELL_GDS) $(MACRO_GDS),$(call values,KLAYOUT_TECH LAYER_MAP))
@@ -93,6 +106,11 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 	@$(call run,5_2_route,$(OPENROAD) flow/detail_route.tcl)
 	@cat $(REPORTS)/5_2_route_summary.txt
 
+$(BUILD)/5_3_repair.odb: THREADS = $(BACKEND_THREADS)
+$(BUILD)/5_3_repair.odb: $(BUILD)/5_3_repair.stamp
+	@$(call run,5_3_repair,$(OPENROAD) flow/route_repair.tcl)
+	@cat $(REPORTS)/5_3_repair_summary.txt
+
 $(BUILD)/6_final.odb: THREADS = $(BACKEND_THREADS)
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
 	@$(call run,6_final,$(OPENROAD) flow/finish.tcl)
@@ -107,11 +125,12 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.gds
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: cts grt route final gds layout-image check-clock-leaf
+.PHONY: cts grt route repair final gds layout-image check-clock-leaf
 
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+repair: $(BUILD)/5_3_repair.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 layout-image: $(BUILD)/6_final.png

@@ -1,14 +1,13 @@
 # ============================================================================
-# backend.tcl : reports shared by the clock tree and later stages
+# backend.tcl : loading, clock edits and reports of the later stages
 # ============================================================================
 
 # ----------------------------------------------------------------------------
 # Loading
 # ----------------------------------------------------------------------------
 # After the tree the port budgets take a reference pin, so the constraints
-# are read with the tree marked as built.
-# The flow frees scan_en, whose budget then counts from the same arrival as
-# the other ports.
+# are read with the tree marked as built. The flow frees scan_en, whose
+# budget then counts from the same arrival as the other ports.
 proc load_backend_stage {odb} {
     set ::clock_tree_built 1
     load_stage $odb
@@ -24,7 +23,7 @@ proc ns {seconds} {
 # Clock arrivals
 # ----------------------------------------------------------------------------
 # Arrivals are the mean of early and late latency at a clock pin, as the
-# port budgets count them; clock gates and macros are not registers here.
+# port budgets count them. Clock gates and macros are not registers here.
 proc pin_arrivals {name} {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
@@ -111,11 +110,12 @@ proc capture_registers {inst} {
 }
 
 # Each memory clock pin against the earliest of its capture registers, at
-# each corner; returns the number of pins that arrive later.
-proc report_macro_clocks {file} {
+# each corner; returns the memories whose margin falls below the threshold.
+proc report_macro_clocks {file {threshold 0.0}} {
+    sta::worst_slack_cmd max
     set channel [open $file w]
     puts $channel [format "%-42s %-6s %-6s %8s %8s %8s %8s" macro pin corner macro "capture min" "capture max" margin]
-    set late 0
+    set late {}
     foreach inst [macro_instances] {
         set captures [capture_registers $inst]
         if {![llength $captures]} {
@@ -138,8 +138,8 @@ proc report_macro_clocks {file} {
                     }
                     set earliest [tcl::mathfunc::min {*}$times]
                     set margin [expr {$earliest - $seconds}]
-                    if {$margin < 0} {
-                        incr late
+                    if {$margin * 1e9 < $threshold} {
+                        dict set late $inst 1
                     }
                     puts $channel [format "%-42s %-6s %-6s %8s %8s %8s %8s" [string map {\\ {}} [$inst getName]] \
                         $pin $corner [ns $seconds] [ns $earliest] [ns [tcl::mathfunc::max {*}$times]] [ns $margin]]
@@ -148,7 +148,52 @@ proc report_macro_clocks {file} {
         }
     }
     close $channel
-    return $late
+    return [dict keys $late]
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree edits
+# ----------------------------------------------------------------------------
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_buffer_cell {inst} {
+    return [expr {[$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL" &&
+                  [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+proc sink_count {net} {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        incr sinks [$iterm isInputSignal]
+    }
+    return $sinks
+}
+
+# Moves an input of a clock cell up past the buffer that drives it, where
+# the net above keeps room for one more sink under the fanout limit, since a
+# memory clock may join it later.
+proc lift_input {inst input} {
+    set block [ord::get_db_block]
+    set pin [get_pins "[$inst getName]/$input"]
+    set net [[$inst findITerm $input] getNet]
+    set output [driver_of $net]
+    if {$output eq "" || ![is_buffer_cell [set driver [$output getInst]]]} {
+        return 0
+    }
+    set upper [[$driver findITerm A] getNet]
+    if {[sink_count $upper] >= $::env(CTS_CLUSTER_SIZE) - 1} {
+        return 0
+    }
+    disconnect_pin [get_nets [$net getName]] $pin
+    connect_pin [get_nets [$upper getName]] $pin
+    return 1
 }
 
 # ----------------------------------------------------------------------------

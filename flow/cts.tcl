@@ -9,15 +9,6 @@ load_stage $build/4_place.odb
 set_dont_use $::env(BACKEND_DONT_USE)
 set block [ord::get_db_block]
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 proc centre_of_loads {net} {
     set x 0
     set y 0
@@ -107,58 +98,6 @@ if {$gate_count != [llength $gates]} {
 }
 
 # ----------------------------------------------------------------------------
-# Memory clocks
-# ----------------------------------------------------------------------------
-# A memory clock pin joins the net that feeds the gate of its capture
-# registers, so that it leads them by the gate and the tree below it.
-foreach iterm $macro_clocks {
-    set inst [$iterm getInst]
-    set capture [$block findInst [file dirname [lindex [capture_registers $inst] 0]]]
-    set net [[$capture findITerm CLK] getNet]
-    set gate ""
-    for {set depth 0} {$gate eq "" && $depth < 64} {incr depth} {
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            break
-        }
-        set cell [$driver getInst]
-        if {[[$cell getMaster] getName] eq "sg13g2_slgcp_1"} {
-            set gate $cell
-        } else {
-            set net [[$cell findITerm A] getNet]
-        }
-    }
-    if {$gate eq ""} {
-        fail "no clock gate ahead of the capture registers of [$inst getName]"
-    }
-    $iterm connect [[$gate findITerm CLK] getNet]
-}
-
-# No clock net may drive more sinks than the kit's fanout limit.
-set clock_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        dict set clock_nets $net 1
-    }
-}
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK} && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            dict set clock_nets [$iterm getNet] 1
-        }
-    }
-}
-foreach net [dict keys $clock_nets] {
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        incr sinks [$iterm isInputSignal]
-    }
-    if {$sinks > $::env(CTS_CLUSTER_SIZE)} {
-        fail "clock net [$net getName] drives $sinks pins"
-    }
-}
-
-# ----------------------------------------------------------------------------
 # Constraints after the tree
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean register arrival, which exists only now,
@@ -180,11 +119,6 @@ estimate_parasitics -placement
 # cell that clocks it alone, its anchor. A late anchor moves up one level of
 # the tree and an early one gets a buffer ahead of it, until every branch lies
 # within BRANCH_TOLERANCE of its clock's mean at the slow corner.
-proc is_buffer_cell {inst} {
-    return [expr {[$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL" &&
-                  [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
-}
-
 proc clock_branches {clock} {
     set paths {}
     set owners {}
@@ -226,33 +160,6 @@ proc clock_branches {clock} {
     return $branches
 }
 
-proc sink_count {net} {
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        incr sinks [$iterm isInputSignal]
-    }
-    return $sinks
-}
-
-# A late branch moves the input of its anchor up past the shared buffer
-# that drives it, where the net above has room under the fanout limit.
-proc lift_anchor {anchor} {
-    set pin [get_pins "[$anchor getName]/[anchor_input $anchor]"]
-    set net [[[$anchor findITerm [anchor_input $anchor]] getNet] getName]
-    set output [driver_of [$::block findNet $net]]
-    if {$output eq "" || ![is_buffer_cell [set driver [$output getInst]]]} {
-        return 0
-    }
-    set upper [[$driver findITerm A] getNet]
-    if {[sink_count $upper] >= $::env(CTS_CLUSTER_SIZE)} {
-        return 0
-    }
-    disconnect_pin [get_nets $net] $pin
-    connect_pin [get_nets [$upper getName]] $pin
-    estimate_parasitics -placement
-    return 1
-}
-
 proc anchor_input {anchor} {
     return [expr {[is_buffer_cell $anchor] ? "A" : "CLK"}]
 }
@@ -270,7 +177,10 @@ proc balance_branches {clock} {
         dict for {anchor times} $branches {
             set offset [expr {([tcl::mathop::+ {*}$times] / [llength $times] - $mean) * 1e9}]
             if {$offset > $::env(BRANCH_TOLERANCE)} {
-                incr moved [lift_anchor $anchor]
+                if {[lift_input $anchor [anchor_input $anchor]]} {
+                    estimate_parasitics -placement
+                    incr moved
+                }
             } elseif {$offset < -$::env(BRANCH_TOLERANCE)} {
                 insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -buffer_name clkskew \
                     -load_pins [get_pins "[$anchor getName]/[anchor_input $anchor]"] \
@@ -291,6 +201,159 @@ set branch_changes [balance_branches clk_core]
 puts "clk_core branches: $branch_changes buffers added or removed"
 
 # ----------------------------------------------------------------------------
+# Memory clocks
+# ----------------------------------------------------------------------------
+# The memories get a tree of their own from the clk_core root: a root
+# buffer, a buffer at the clock pins of the memories behind each gate, and
+# repeaters every MEMORY_REPEATER_DISTANCE on the way. It reaches them well
+# ahead of their capture registers, which sit behind gates, and delay buffers
+# at its root then bring that lead down to MEMORY_CLOCK_LEAD at the slow
+# corner, so that the paths into the memories keep their time. Hung on the
+# nets of the gates instead, the memory clocks ran around macros and fell
+# behind their capture registers once routed. A second run of the tree
+# builder in one session stops with CTS-0065.
+proc root_buffer {port} {
+    foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+        set root [$iterm getInst]
+    }
+    return $root
+}
+
+proc delay_after {root} {
+    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [[[$root findITerm X] getNet] getName] \
+        -buffer_name clkdelay -location [lmap value [$root getLocation] {ord::dbu_to_microns $value}]
+    estimate_parasitics -placement
+}
+
+proc microns {point} {
+    return [lmap value $point {ord::dbu_to_microns $value}]
+}
+
+# The least lead of a memory clock over its capture registers, in ns
+proc memory_lead {corner} {
+    sta::worst_slack_cmd max
+    set lead ""
+    foreach iterm $::macro_clocks {
+        set inst [$iterm getInst]
+        set memory [dict get [pin_arrivals "[$inst getName]/[[$iterm getMTerm] getName]"] clk_core $corner]
+        foreach capture [capture_registers $inst] {
+            set margin [expr {([dict get [pin_arrivals $capture] clk_core $corner] - $memory) * 1e9}]
+            if {$lead eq "" || $margin < $lead} {
+                set lead $margin
+            }
+        }
+    }
+    return $lead
+}
+
+# Memories by the gate of their capture registers
+set groups {}
+foreach iterm $macro_clocks {
+    set inst [$iterm getInst]
+    set capture [$block findInst [file dirname [lindex [capture_registers $inst] 0]]]
+    set net [[$capture findITerm CLK] getNet]
+    set gate ""
+    for {set depth 0} {$gate eq "" && $depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [$driver getInst]
+        if {[[$cell getMaster] getName] eq "sg13g2_slgcp_1"} {
+            set gate $cell
+        } else {
+            set net [[$cell findITerm A] getNet]
+        }
+    }
+    if {$gate eq ""} {
+        fail "no clock gate ahead of the capture registers of [$inst getName]"
+    }
+    dict lappend groups $gate "[$inst getName]/[[$iterm getMTerm] getName]"
+}
+if {[dict size $groups] > $::env(CTS_CLUSTER_SIZE)} {
+    fail "[dict size $groups] memory groups exceed the fanout limit"
+}
+
+set core_root [root_buffer clk_core]
+set root_point [$core_root getLocation]
+set memory_pins [lmap iterm $macro_clocks {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+foreach pin $memory_pins {
+    connect_pin [get_nets [[[$core_root findITerm X] getNet] getName]] $pin
+}
+estimate_parasitics -placement
+insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clkmemory -load_pins $memory_pins \
+    -location [microns $root_point]
+set memory_root [[driver_of [[lindex $macro_clocks 0] getNet]] getInst]
+$memory_root setSourceType NETLIST
+
+set spacing [ord::microns_to_dbu $::env(MEMORY_REPEATER_DISTANCE)]
+dict for {gate names} $groups {
+    set x 0
+    set y 0
+    foreach name $names {
+        lassign [[$block findITerm $name] getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    set x [expr {$x / [llength $names]}]
+    set y [expr {$y / [llength $names]}]
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clkmemory \
+        -load_pins [lmap name $names {get_pins $name}] -location [microns [list $x $y]]
+    set leaf [[driver_of [[$block findITerm [lindex $names 0]] getNet]] getInst]
+
+    # Repeaters from the leaf back towards the root
+    lassign $root_point root_x root_y
+    set length [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    set count [expr {int($length / $spacing)}]
+    for {set i 1} {$i <= $count} {incr i} {
+        set fraction [expr {double($i) / ($count + 1)}]
+        set point [list [expr {round($x + ($root_x - $x) * $fraction)}] [expr {round($y + ($root_y - $y) * $fraction)}]]
+        insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clkmemory \
+            -load_pins [get_pins "[$leaf getName]/A"] -location [microns $point]
+        set leaf [[driver_of [[$leaf findITerm A] getNet]] getInst]
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+set lead [memory_lead slow]
+set step 0.0
+set memory_buffers 0
+while {$lead - $step / 2 > $::env(MEMORY_CLOCK_LEAD) && $memory_buffers < $::env(DELAY_LIMIT)} {
+    delay_after $memory_root
+    incr memory_buffers
+    set next [memory_lead slow]
+    set step [expr {$lead - $next}]
+    set lead $next
+}
+puts "memory clocks: $memory_buffers delay buffers, least lead [format %.3f $lead] ns slow,\
+ [format %.3f [memory_lead fast]] ns fast"
+
+# No clock net may drive more sinks than the kit's fanout limit.
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set clock_nets $net 1
+    }
+}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK} && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set clock_nets [$iterm getNet] 1
+        }
+    }
+}
+foreach net [dict keys $clock_nets] {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        incr sinks [$iterm isInputSignal]
+    }
+    if {$sinks > $::env(CTS_CLUSTER_SIZE)} {
+        fail "clock net [$net getName] drives $sinks pins"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # AXI clock against the core clock
 # ----------------------------------------------------------------------------
 # clk_axi and clk_core are timed together, but each has a tree of its own and
@@ -300,23 +363,14 @@ proc mean_arrival {clock corner} {
     return [lindex [dict get [register_arrivals] $clock $corner] 1]
 }
 
-proc delay_axi_root {} {
-    foreach iterm [[[$::block findBTerm clk_axi] getNet] getITerms] {
-        set root [$iterm getInst]
-    }
-    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [[[$root findITerm X] getNet] getName] \
-        -buffer_name clkdelay -location [lmap value [$root getLocation] {ord::dbu_to_microns $value}]
-    estimate_parasitics -placement
-}
-
 # One buffer at a time, until the slow-corner gap is under half a step.
 set gap [expr {[mean_arrival clk_core slow] - [mean_arrival clk_axi slow]}]
 set remaining $gap
 set step 0.0
 set axi_buffers 0
-while {$remaining > $step / 2 && $axi_buffers < $::env(AXI_DELAY_LIMIT)} {
+while {$remaining > $step / 2 && $axi_buffers < $::env(DELAY_LIMIT)} {
     set before [mean_arrival clk_axi slow]
-    delay_axi_root
+    delay_after [root_buffer clk_axi]
     incr axi_buffers
     set step [expr {[mean_arrival clk_axi slow] - $before}]
     set remaining [expr {$remaining - $step}]
@@ -355,7 +409,7 @@ report_clock_skew -setup -digits 3 > $reports/4_cts_skew.txt
 report_clock_skew -hold -digits 3 >> $reports/4_cts_skew.txt
 
 set arrivals [report_clock_arrivals $reports/4_cts_clock_arrivals.txt]
-set late [report_macro_clocks $reports/4_cts_macro_clocks.txt]
+set late [llength [report_macro_clocks $reports/4_cts_macro_clocks.txt]]
 
 set extra {}
 foreach clock {clk_core clk_axi} {
@@ -365,10 +419,11 @@ foreach clock {clk_core clk_axi} {
                       "$clock spread $corner" "[format %.3f [expr {$high - $low}]] ns"
     }
 }
-lappend extra "clk_axi root buffers" $axi_buffers "macro clock pins late" $late
+lappend extra "clk_axi root buffers" $axi_buffers "memory root buffers" $memory_buffers \
+              "memories clocked late" $late
 write_summary 4_cts $extra
 
 if {$late} {
-    fail "$late memory clock pins arrive after their capture registers, see $reports/4_cts_macro_clocks.txt"
+    fail "$late memories are clocked after their capture registers, see $reports/4_cts_macro_clocks.txt"
 }
 write_stage 4_cts

@@ -13,11 +13,11 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
+set_routing_layers -signal $::env(MIN_ROUTING)-$::env(MAX_ROUTING) -clock $::env(MIN_ROUTING)-$::env(MAX_ROUTING)
 set route_options [list \
-    -output_drc          $reports/5_2_route_drc.rpt \
-    -top_routing_layer   $::env(MAX_ROUTING) \
-    -droute_end_iter     $::env(ROUTE_ITERATIONS) \
-    -verbose             1]
+    -output_drc      $reports/5_2_route_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose         1]
 detailed_route {*}$route_options
 set violations [drt::detailed_route_num_drvs]
 

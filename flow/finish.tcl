@@ -5,7 +5,7 @@
 source flow/common.tcl
 source flow/backend.tcl
 
-load_backend_stage $build/5_2_route.odb
+load_backend_stage $build/5_3_repair.odb
 
 # ----------------------------------------------------------------------------
 # Filler
@@ -23,7 +23,6 @@ check_grid
 # Views
 # ----------------------------------------------------------------------------
 # The views are written before extraction, which drops the router's patches.
-# The DEF names its LEFs by the paths that the stream script reads.
 write_stage 6_final
 write_def $build/6_final.def
 write_verilog $build/6_final.v
@@ -57,7 +56,7 @@ report_timing_paths 6_final
 report_clock_skew -setup -digits 3 > $reports/6_final_skew.txt
 report_clock_skew -hold -digits 3 >> $reports/6_final_skew.txt
 set arrivals [report_clock_arrivals $reports/6_final_clock_arrivals.txt]
-set late [report_macro_clocks $reports/6_final_macro_clocks.txt]
+set late [llength [report_macro_clocks $reports/6_final_macro_clocks.txt]]
 
 set extra {}
 foreach clock {clk_core clk_axi} {
@@ -67,6 +66,6 @@ foreach clock {clk_core clk_axi} {
                       "$clock spread $corner" "[format %.3f [expr {$high - $low}]] ns"
     }
 }
-lappend extra "macro clock pins late" $late \
+lappend extra "memories clocked late" $late \
               "filler cells" [llength [get_cells -quiet -filter "ref_name =~ sg13g2_fill_*" *]]
 write_summary 6_final $extra

@@ -44,11 +44,49 @@ proc incremental {body} {
 pin_access
 route
 puts "global route overflow $overflow"
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Memory clocks
+# ----------------------------------------------------------------------------
+# Once routed, a memory clock can lose part of its lead over the capture
+# registers. The buffer that drives a late memory then moves up its tree,
+# until every memory leads by MEMORY_CLOCK_MARGIN at both corners.
+proc memory_branch_top {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[string match {[AB]_CLK} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            return [[driver_of [$iterm getNet]] getInst]
+        }
+    }
+    fail "[$inst getName] has no clock"
+}
+
+for {set round 0} {$round < $::env(MEMORY_ROUNDS)} {incr round} {
+    set late [report_macro_clocks $reports/5_1_grt_macro_clocks.txt $::env(MEMORY_CLOCK_MARGIN)]
+    if {![llength $late]} {
+        break
+    }
+    set tops [lsort -unique [lmap inst $late {memory_branch_top $inst}]]
+    set moved 0
+    incremental {
+        foreach top $tops {
+            incr moved [lift_input $top A]
+        }
+    }
+
+    # Only a placement estimate clears the nets that the moves invalidated;
+    # the repair commands refuse to start (EST-0104) while any is left.
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    puts "memory clocks: [llength $late] memories late, $moved branches moved up"
+    if {!$moved} {
+        break
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
-estimate_parasitics -global_routing
 puts "before repair: setup WNS slow [format %.3f [sta::worst_slack -corner slow -max]],\
  hold WNS fast [format %.3f [sta::worst_slack -corner fast -min]]"
 report_timing_paths 5_1_grt_before
@@ -65,7 +103,9 @@ incremental {
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN) \
+    -allow_congestion
+incremental {}
 if {[catch {check_placement -verbose} message]} {
     fail "check_placement: $message"
 }
@@ -78,8 +118,10 @@ check_supplies
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
 report_timing_paths 5_1_grt
+set late [llength [report_macro_clocks $reports/5_1_grt_macro_clocks.txt]]
 set diodes [llength [get_cells -quiet -filter "ref_name == $::env(DIODE_CELL)" *]]
-write_summary 5_1_grt [list "overflow" $overflow "antenna nets" $antennas "antenna diodes" $diodes]
+write_summary 5_1_grt [list "overflow" $overflow "antenna nets" $antennas "antenna diodes" $diodes \
+    "memories clocked late" $late]
 
 # Detailed routing starts only from a routing without overflow.
 if {$overflow > 0} {

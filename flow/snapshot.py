@@ -14,15 +14,13 @@ view.load_layout(in_gds, environment["KLAYOUT_TECH"], True)
 view.load_layer_props(os.path.join(os.path.dirname(environment["KLAYOUT_TECH"]), "sg13g2.lyp"))
 view.zoom_fit()
 
-# One level of hierarchy: at this scale the insides of cells would only blur
-# the wiring, the grid and the macros.
-view.min_hier_levels = 0
-view.max_hier_levels = 1
+# Every level is drawn, so that no cell shows as a named frame.
+view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-box = view.box()
+box = view.cellview(0).layout().top_cell().dbbox()
 width = int(environment["IMAGE_WIDTH"])
 height = round(width * box.height() / box.width())
 view.save_image(out_png, width, height)
