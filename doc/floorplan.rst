@@ -145,6 +145,15 @@ Between the calibration pairs (pixel front end)        610.02
 Any two macros are at least 80 um apart, and a macro is either flush with the core edge or at least one
 halo away from it.
 
+A macro's read data arrives 6.8 ns into the 8.51 ns period at the slow corner, so its capture register
+must stand at the pins. Left to the placer, the capture registers followed their loads into the centre
+band, 300 to 900 um away. ``flow/global_place.tcl`` therefore places each register on a macro's read
+data, with the gates between it and its pin and its tie cell, in the rows of the pair channel in front
+of the pin edge, each pin's cells together and as near the pin as the rows allow, at most
+``CAPTURE_FILL`` (80%) of a row, and holds them there through global placement. The rows of a pair
+channel are shared by its two macros: five rows (18.9 um) in the calibration, raw-line and history
+pairs, four (15.12 um) in the FFT pairs.
+
 4.3 Minimum core height
 -----------------------
 
@@ -192,15 +201,20 @@ The grid is built by ``flow/pdn.tcl`` on the layers listed below.
 Layer        Direction    Width (um)  Pitch (um)        Use
 ===========  ===========  ==========  ================  ================================================
 Metal1       horizontal   0.44        3.78, alternate   cell rails on every row boundary
-Metal5       horizontal   2.2         52.92 each net    straps on rails of their own net, across macros
+Metal5       horizontal   2.2         52.92 each net    straps over the macros only
 TopMetal1    vertical     5.0         75.6 each net     straps and the block's supply pins
 ===========  ===========  ==========  ================  ================================================
 
-Each Metal5 strap lies on a Metal1 rail of its own net, so that the rail joins it along its length and no
-via stack from a rail of the other net passes through it. Rails join TopMetal1 by via stacks at every
-crossing, and Metal5 straps join TopMetal1 where they cross. The macros' supply pins (``VDD!``,
-``VDDARRAY!`` and ``VSS!``) run upright on Metal4, and the Metal5 straps that cross a macro are joined to
-them. ``VDD!`` and ``VDDARRAY!`` are on ``VDD``, and ``VSS!`` on ``VSS``.
+Rails join TopMetal1 by via stacks wherever they cross its straps, so each rail is joined every 75.6 um.
+The macros' supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run upright on Metal4; Metal5 straps cross
+each macro, are joined to those pins and rise to TopMetal1 where they cross it. ``VDD!`` and
+``VDDARRAY!`` are on ``VDD``, and ``VSS!`` on ``VSS``.
+
+An earlier grid also ran Metal5 straps over the standard cells, each lying on a rail of its own net and
+joined to it by one via array along the rail's whole length. Those arrays walled off every vertical
+Metal2 and Metal4 track once every 26.46 um, and global routing overflowed by 38,859 gcells; without
+them it routed with no overflow (runs record "First routing of the clock-tree database"). The grid script
+fails on any rail without a via and on any via that runs more than one TopMetal1 pitch along a rail.
 
 7.2 IR budget
 -------------

@@ -89,6 +89,15 @@ proc read_flow_constraints {} {
     set_input_delay -clock clk_core 0.0 $scan_enable
 
     source $::env(RC_SETTINGS)
+
+    # The clock tree is built and balanced on placement estimates. The
+    # platform's clock wire (2.49 ohm and 0.145 fF per um, near Metal2)
+    # overstated the routed tree: the first routed block carried its clock
+    # wires 26% on Metal2, 36% on Metal3, 20% on Metal4 and 17% on Metal5,
+    # and clocks matched on the estimate then differed by up to 0.6 ns at the
+    # fast corner. CLOCK_WIRE_RC is that mix of the layers' values.
+    lassign $::env(CLOCK_WIRE_RC) resistance capacitance
+    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 }
 
 # ----------------------------------------------------------------------------

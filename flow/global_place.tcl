@@ -7,6 +7,208 @@ source flow/common.tcl
 load_stage $build/3_pdn.odb
 
 # ----------------------------------------------------------------------------
+# Read capture at the macro pins
+# ----------------------------------------------------------------------------
+# A macro's read data arrives 6.8 ns into the 8.51 ns period at the slow
+# corner, so the register that captures it must stand at the pins. Left to
+# the placer, the capture registers followed their loads into the centre
+# band, 300 to 900 um from their macros, and the global router's detours
+# around the macros then cost up to 4 ns on those paths. Each register on a
+# macro's read data, with the gates between it and its pin, is therefore
+# placed in the rows in front of the pin edge, beyond the halo, each cell as
+# near its pin as the rows allow, and held there through global placement.
+set block [ord::get_db_block]
+set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
+set halo        [ord::microns_to_dbu $::env(MACRO_HALO)]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_register {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}]
+}
+
+# The cells from a read-data pin up to and including the register it feeds;
+# none for a pin that is left unread
+proc capture_cone {iterm} {
+    set cone {}
+    set nets [list [$iterm getNet]]
+    for {set level 0} {$level < $::env(CAPTURE_LEVELS) && [llength $nets]} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set inst [$load getInst]
+                if {[[$inst getMaster] isBlock] || [lsearch -exact $cone $inst] >= 0} {
+                    continue
+                }
+                lappend cone $inst
+                if {[is_register $inst]} {
+                    # with the tie cell of its reset pin
+                    foreach input [$inst getITerms] {
+                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                            set driver [driver_of [$input getNet]]
+                            if {$driver ne "" && [[[$driver getInst] getMaster] getName] in $::env(TIE_CELLS)} {
+                                lappend cone [$driver getInst]
+                            }
+                        }
+                    }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    if {[llength $cone] && ![llength [lmap inst $cone {expr {[is_register $inst] ? $inst : [continue]}}]]} {
+        fail "read data [[$iterm getInst] getName]/[[$iterm getMTerm] getName] reaches no register\
+ within $::env(CAPTURE_LEVELS) cells"
+    }
+    return $cone
+}
+
+# Rows in front of the pin edge, beyond the halo, nearest first
+proc facing_rows {macro top} {
+    set box [$macro getBBox]
+    set rows {}
+    foreach row [$::block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox xMax] <= [$box xMin] || [$rbox xMin] >= [$box xMax]} {
+            continue
+        }
+        if {$top && [$rbox yMin] >= [$box yMax] + $::halo} {
+            lappend rows [list [expr {[$rbox yMin] - [$box yMax]}] $row]
+        } elseif {!$top && [$rbox yMax] <= [$box yMin] - $::halo} {
+            lappend rows [list [expr {[$box yMin] - [$rbox yMax]}] $row]
+        }
+    }
+    return [lmap item [lsort -integer -index 0 $rows] {lindex $item 1}]
+}
+
+# The start of the free stretch of a row nearest to the wanted start, on
+# the site grid, or nothing
+set row_used  {}
+set row_taken {}
+proc free_stretch {row want width} {
+    set rbox [$row getBBox]
+    set taken [expr {[dict exists $::row_taken $row] ? [lsort -integer -index 0 [dict get $::row_taken $row]] : {}}]
+    set gaps {}
+    set from [$rbox xMin]
+    foreach interval $taken {
+        lappend gaps [list $from [lindex $interval 0]]
+        set from [lindex $interval 1]
+    }
+    lappend gaps [list $from [$rbox xMax]]
+    set best ""
+    foreach gap $gaps {
+        lassign $gap low high
+        set last [expr {$high - $width}]
+        if {$last < $low} {
+            continue
+        }
+        set place [expr {min(max($want, $low), $last)}]
+        set place [expr {[$rbox xMin] + (($place - [$rbox xMin]) / $::site_width) * $::site_width}]
+        if {$place < $low} {
+            incr place $::site_width
+        }
+        if {$place > $last} {
+            continue
+        }
+        if {$best eq "" || abs($place - $want) < abs($best - $want)} {
+            set best $place
+        }
+    }
+    return $best
+}
+
+set held {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box [$macro getBBox]
+    set units {}
+    set width 0
+    set top 0
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set top [expr {[$pin yMin] > ([$box yMin] + [$box yMax]) / 2}]
+        set cells {}
+        set unit_width 0
+        foreach inst [capture_cone $iterm] {
+            if {![dict exists $held $inst]} {
+                dict set held $inst 1
+                lappend cells $inst
+                incr unit_width [[$inst getMaster] getWidth]
+            }
+        }
+        if {[llength $cells]} {
+            lappend units [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $unit_width $cells]
+            incr width $unit_width
+        }
+    }
+    if {![llength $units]} {
+        continue
+    }
+
+    # Each pin's cells stay together as a unit. In pin order, a unit takes the
+    # free stretch nearest its pin in one of the CAPTURE_ROWS rows nearest the
+    # pin edge, at a cost of its distance from the pin, with each row filled
+    # to CAPTURE_FILL of its length at most. A pair of macros shares the rows
+    # of its channel.
+    set rows [lrange [facing_rows $macro $top] 0 [expr {$::env(CAPTURE_ROWS) - 1}]]
+    set total 0
+    foreach unit [lsort -integer -index 0 $units] {
+        lassign $unit x unit_width cells
+        set best ""
+        foreach row $rows {
+            set rbox [$row getBBox]
+            set used [expr {[dict exists $::row_used $row] ? [dict get $::row_used $row] : 0}]
+            if {$used + $unit_width > $::env(CAPTURE_FILL) * [$rbox dx]} {
+                continue
+            }
+            set place [free_stretch $row [expr {$x - $unit_width / 2}] $unit_width]
+            if {$place eq ""} {
+                continue
+            }
+            set cost [expr {abs($place + $unit_width / 2 - $x) + abs(([$rbox yMin] + [$rbox yMax]) / 2 - ($top ? [$box yMax] : [$box yMin]))}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $row $place]
+            }
+        }
+        if {$best eq ""} {
+            fail "[$macro getName]: no room for its capture cells in the [llength $rows] rows in front of its pins"
+        }
+        lassign $best cost row place
+        dict incr ::row_used $row $unit_width
+        dict lappend ::row_taken $row [list $place [expr {$place + $unit_width}]]
+        foreach inst $cells {
+            $inst setOrient [$row getOrient]
+            $inst setLocation $place [[$row getBBox] yMin]
+            $inst setPlacementStatus FIRM
+            incr place [[$inst getMaster] getWidth]
+            incr total
+        }
+    }
+    puts "[string map {\\ {}} [$macro getName]]: $total capture cells"
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 set placement_options [list -density $::env(PLACE_DENSITY)]
@@ -15,13 +217,17 @@ if {$::env(TIMING_DRIVEN)} {
 }
 global_placement {*}$placement_options
 
+# The capture cells are legal already, and stay movable for repair.
+foreach inst [dict keys $held] {
+    $inst setPlacementStatus PLACED
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Chains are stitched on the placed flip-flops, one clock domain at a time.
 # A synchronizer's first stage is always followed by its second, so that it
 # feeds nothing else and never ends a chain.
-set block [ord::get_db_block]
 
 proc plain_name {inst} {
     return [string map {\\ {}} [$inst getName]]

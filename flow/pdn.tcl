@@ -22,42 +22,34 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# Each Metal5 strap lies on a rail of its own net, so the rail under it joins
-# it along its length and no via stack from another rail passes through it.
-# Rails alternate VSS and VDD every row height, starting with VSS at the
-# core's bottom edge, and the strap offset counts to the strap's centre.
-foreach lib [[ord::get_db] getLibs] {
-    if {[set found [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
-        set row_height [ord::dbu_to_microns [$found getHeight]]
-    }
-}
-set m5_width  $::env(M5_WIDTH)
-set m5_pitch  [expr {round($::env(M5_PITCH) / (2 * $row_height)) * 2 * $row_height}]
-set m5_offset [expr {round($::env(M5_OFFSET) / (2 * $row_height)) * 2 * $row_height + $row_height}]
-set m5_spacing [expr {$row_height - $m5_width}]
-
+# Cell rails on Metal1 join the TopMetal1 straps by via stacks where they
+# cross. Metal5 straps lying on the rails across the whole core, joined to
+# them by via arrays along their length, put a wall across every vertical
+# track of Metal2 to Metal4 once every 26.46 um, and global routing then
+# overflowed on Metal2 and Metal4 by 23,427 and 14,946 gcells (run record:
+# first routing). Without those arrays the grid generator finds the rails
+# between the straps unjoined (PDN-0179), so Metal5 is left to the macros.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
-add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch $m5_pitch -offset $m5_offset \
-    -spacing $m5_spacing
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TM1_WIDTH) -pitch $::env(TM1_PITCH) \
     -offset $::env(TM1_OFFSET)
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# The memories' supply pins run upright on Metal4, so the core grid's Metal5
-# straps that cross a macro are joined to them there.
+# The memories' supply pins run upright on Metal4. Metal5 straps cross each
+# macro, join its pins and rise to the TopMetal1 straps.
 set masters {}
 foreach inst [macro_instances] {
     lappend masters [[$inst getMaster] getName]
 }
 define_pdn_grid -name macros -macro -cells [lsort -unique $masters] -voltage_domains CORE \
-    -grid_over_boundary
+    -starts_with POWER
+add_pdn_stripe -grid macros -layer Metal5 -width $::env(M5_WIDTH) -pitch $::env(M5_PITCH) \
+    -offset $::env(M5_OFFSET)
 add_pdn_connect -grid macros -layers {Metal4 Metal5}
+add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 
 pdngen
 
@@ -69,29 +61,51 @@ pdngen
 check_supplies
 check_grid -floorplanning
 
-# Every Metal5 strap must lie on a rail of its own net.
+# Every Metal1 rail must have a via, and no via may run along a rail.
 set block [ord::get_db_block]
+set wall_limit [ord::microns_to_dbu $::env(TM1_PITCH)]
 foreach net {VDD VSS} {
+    set vias {}
     set rails {}
-    set straps {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach wire [$swire getWires] {
-            if {[$wire isVia]} {
-                continue
-            }
             set middle [expr {([$wire yMin] + [$wire yMax]) / 2}]
-            set layer [[$wire getTechLayer] getName]
-            if {$layer eq "Metal1"} {
-                dict set rails $middle 1
-            } elseif {$layer eq "Metal5" && [$wire getDY] == [ord::microns_to_dbu $m5_width]} {
-                dict set straps $middle 1
+            if {[$wire isVia]} {
+                set via [$wire getBlockVia]
+                if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "Metal1"} {
+                    if {[$wire getDX] > $wall_limit} {
+                        fail "$net via [$via getName] runs [ord::dbu_to_microns [$wire getDX]] um along a rail"
+                    }
+                    dict lappend vias $middle [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                }
+            } elseif {[[$wire getTechLayer] getName] eq "Metal1"} {
+                lappend rails [list $middle [$wire xMin] [$wire xMax]]
             }
         }
     }
-    foreach middle [dict keys $straps] {
-        if {![dict exists $rails $middle]} {
-            fail "$net strap at y [ord::dbu_to_microns $middle] lies on no $net rail"
+    set floating 0
+    foreach rail $rails {
+        lassign $rail middle low high
+        set joined 0
+        if {[dict exists $vias $middle]} {
+            foreach x [dict get $vias $middle] {
+                if {$x >= $low && $x <= $high} {
+                    set joined 1
+                    break
+                }
+            }
+        }
+        if {!$joined} {
+            incr floating
+            if {$floating <= 5} {
+                puts "$net rail at y [ord::dbu_to_microns $middle] from x [ord::dbu_to_microns $low] has no via"
+            }
         }
     }
+    if {$floating} {
+        fail "$floating $net rails have no via"
+    }
+    puts "$net: [llength $rails] rails, each with a via"
 }
+
 write_stage 3_pdn

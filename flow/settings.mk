@@ -19,6 +19,9 @@ export CELL_LIB_FAST         = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40
 export MACRO_LIBS_SLOW       = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export MACRO_LIBS_FAST       = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export RC_SETTINGS           = $(PLATFORM_DIR)/setRC.tcl
+# Clock wire for estimates, kohm and pF per um: the layer mix of the first
+# routed clock tree (see common.tcl)
+export CLOCK_WIRE_RC         = 1.46e-03 1.58e-04
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -95,6 +98,12 @@ export TM1_OFFSET            = 18.0
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.60
 export TIMING_DRIVEN         = 1
+# Read capture cells in front of the macro pins: cells searched from each
+# read-data pin, the rows nearest the pin edge that they may take, and the
+# share of each row's length that they may fill
+export CAPTURE_LEVELS        = 4
+export CAPTURE_ROWS          = 5
+export CAPTURE_FILL          = 0.8
 export SLEW_MARGIN           = 10
 export CAP_MARGIN            = 10
 export REPAIR_MOVES          = unbuffer,sizeup,swap,buffer
