@@ -48,11 +48,12 @@ export TIE_CELLS             = sg13g2_tiehi sg13g2_tielo
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Outline at 52% and 1.6:1 from the macro area (1.333 mm2) and the placed
-# cell area at TRACK_ENTRIES 8 (1.012 mm2) with 8% for the clock tree and
-# hold repair; both sizes are rounded up to whole sites and rows.
-export CORE_WIDTH            = 2720.0
-export CORE_HEIGHT           = 1700.0
+# Outline at 52% and 1.6:1 from the macro area (1.333 mm2) and the routed
+# standard-cell area without fill (1.125 mm2, run record "First routing of
+# the clock-tree database"): (1.333 + 1.125) / 0.52 = 4.727 mm2, 2,750 by
+# 1,719 um. Both sizes are rounded up to whole sites and rows.
+export CORE_WIDTH            = 2750.0
+export CORE_HEIGHT           = 1719.0
 export CORE_MARGIN           = 10.0
 export PLACE_SITE            = CoreSite
 
