@@ -57,8 +57,10 @@ export CORE_HEIGHT           = 1719.0
 export CORE_MARGIN           = 10.0
 export PLACE_SITE            = CoreSite
 
+# A pair channel of 120 um leaves 40 um of rows between the halos, room for
+# the read capture of both macros (placement record: read capture)
 export MACRO_HALO            = 40.0
-export PAIR_CHANNEL          = 100.0
+export PAIR_CHANNEL          = 120.0
 export GROUP_CHANNEL         = 80.0
 
 # Pins by edge; a pin lies on no stretch of edge that a macro stands beside.
@@ -104,7 +106,7 @@ export TIMING_DRIVEN         = 1
 # share of each row's length that they may fill
 export CAPTURE_LEVELS        = 4
 export CAPTURE_ROWS          = 5
-export CAPTURE_FILL          = 0.8
+export CAPTURE_FILL          = 0.6
 export SLEW_MARGIN           = 10
 export CAP_MARGIN            = 10
 export REPAIR_MOVES          = unbuffer,sizeup,swap,buffer
