@@ -29,8 +29,10 @@ export HOLD_MARGIN              = 0.05
 export REPAIR_TNS               = 100
 export HOLD_BUFFER_PERCENT      = 20
 
-# Routing, with Metal2 kept light because crowding it slows the detailed router
-export LAYER_ADJUSTMENTS        = Metal2:0.65 Metal3:0.50 Metal4:0.15 Metal5:0.15
+# Routing, with Metal2 kept light because crowding it slows the detailed router.
+# Metal3 at 0.50 left three gcells of horizontal overflow at the east end of an
+# FFT pair channel (runs record: routed-area outline).
+export LAYER_ADJUSTMENTS        = Metal2:0.65 Metal3:0.45 Metal4:0.15 Metal5:0.15
 export DIODE_CELL               = sg13g2_antennanp
 export ANTENNA_ITERATIONS       = 5
 export ANTENNA_MARGIN           = 10
@@ -79,8 +81,11 @@ $(BUILD)/5_2_route.stamp: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/5_3_repair.stamp: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(BUILD)/5_2_route.odb flow/route_repair.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
 
-$(BUILD)/6_final.stamp: $(BUILD)/5_3_repair.odb FORCE
-	$(call stamp,$(BUILD)/5_3_repair.odb flow/finish.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS)))
+# The finish reads the routed database: the repair stage on it stops in the
+# resizer with this OpenROAD (see flow/route_repair.tcl), so it is left out
+# of the chain and runs only as 'make repair'.
+$(BUILD)/6_final.stamp: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(BUILD)/5_2_route.odb flow/finish.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS)))
 
 $(BUILD)/6_final.gds.stamp: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$(BUILD)/6_final.def flow/stream.py $(CELL_GDS) $(MACRO_GDS),$(call values,KLAYOUT_TECH LAYER_MAP))

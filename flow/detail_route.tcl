@@ -43,11 +43,14 @@ if {$violations > 0} {
     write_stage 5_2_route
 }
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_timing_paths 5_2_route
+# Timing is judged by the repair stage on a fresh extraction of the written
+# database. An extraction in this session, right after the router, read the
+# clock trees up to 1.9 ns faster than that, and setup 2.5 ns better.
 set diodes [llength [get_cells -quiet -filter "ref_name == $::env(DIODE_CELL)" *]]
-write_summary 5_2_route [list "router violations" $violations "antenna nets" $antennas "antenna diodes" $diodes]
+set channel [open $reports/5_2_route_summary.txt w]
+puts $channel [format "%-28s %s\n%-28s %s\n%-28s %s" "router violations" $violations "antenna nets" $antennas \
+    "antenna diodes" $diodes]
+close $channel
 if {$violations > 0} {
     fail "$violations routing violations remain, see $reports/5_2_route_drc.rpt"
 }

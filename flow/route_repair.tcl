@@ -1,6 +1,14 @@
 # ============================================================================
 # route_repair.tcl : timing repair on the routed database (ECO)
 # ============================================================================
+# Not part of the flow's chain: with this OpenROAD the repair stops in the
+# resizer. With the global router's incremental mode on before the repair,
+# repair_timing fails on a net whose global route the detailed router's
+# antenna diodes left stale ([ERROR RSZ-0074] Failed to build tree from
+# global routes); with it off, sizing a cell crashes in
+# grt::GlobalRouter::addDirtyNet and removing a buffer in
+# grt::GlobalRouter::getPinGridPositions (signal 11). Run it as 'make repair'.
+#
 # The tree and the global-route repair work on estimates. Once routed and
 # extracted, the clocks' arrivals move by some tenths of a nanosecond, so
 # this stage repairs setup and hold on the extracted parasitics of each
@@ -21,6 +29,7 @@ define_process_corner -ext_model_index 0 X
 proc read_extracted {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::build/5_3_nominal.spef
+    estimate_parasitics -placement
     set channel [open $::build/5_3_nominal.spef]
     set nominal [read $channel]
     close $channel
@@ -44,6 +53,12 @@ proc format_slacks {values} {
         $setup $setup_tns $hold $hold_tns $hold_slow]
 }
 
+# The repair commands rebuild the parasitics of each net that they change.
+# With the global router's incremental mode on they take them from its
+# routes, which the detailed router's antenna diodes have left stale
+# (RSZ-0074). So the placement estimate is made their source, between the
+# extraction and the reading of its corners, which then replace it on every
+# net, and the incremental mode starts only after the repair.
 read_extracted
 set before [slacks]
 puts "routed, extracted: [format_slacks $before]"
@@ -61,8 +76,10 @@ proc cell_state {} {
 }
 
 set old_state [cell_state]
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(REPAIR_MOVES) -skip_last_gasp
+# Removing a buffer is judged on global routes, which a routed database no
+# longer has in the router (a crash in getPinGridPositions), so the repair
+# only sizes, swaps pins and adds buffers.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap,buffer -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 set changed {}
 foreach inst [$block getInsts] {
@@ -93,12 +110,20 @@ if {[catch {check_placement -verbose} message]} {
     fail "check_placement: $message"
 }
 
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# Every net on a new, resized or moved cell loses its wires and is routed
+# again. Each of its pins is connected anew once the incremental mode is on,
+# so that the global router marks the net for rerouting.
+global_route -start_incremental
 set rerouted {}
 dict for {inst unused} $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted $net]} {
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $net
+        if {![dict exists $rerouted $net]} {
             dict set rerouted $net 1
             set wire [$net getWire]
             if {$wire ne "NULL"} {
