@@ -40,44 +40,41 @@ RM_IHPSG13_1P_512x32_c2_bm_bist     416.64 x 191.34     2      0.159
 Total                                                   16     1.333
 ==================================  ==================  =====  ===========
 
-The plan's first estimate of 0.75 mm2 of standard cells gave a core of 4.006 mm2. The placed full RTL
-at TRACK_ENTRIES 8 has 1.012 mm2 of standard cells, and with 8% more for the clock tree and hold repair
-the core is (1.333 + 1.093) / 0.52 = 4.666 mm2, which at 1.6:1 is 2,732 by 1,708 um. It is set to
-2,720 by 1,700 um, so that the placed design stands at 50.7% and the routed one is expected near 52%. The floorplan rounds the width up to whole sites (0.48 um) and the height up to
-whole rows (3.78 um). The die adds a margin for the pins of 10.08 um (21 sites) on the west and east
-and 11.34 um (three rows) on the south and north.
+The plan's first estimate of 0.75 mm2 of standard cells gave a core of 4.006 mm2. The first outline
+from the placed full RTL was 2,720 by 1,700 um (placed cell area 1.012 mm2 with 8% for the clock tree and
+hold repair). The outline now in use is derived from the routed standard-cell area of the first routed
+database, 1.125 mm2 without fill: (1.333 + 1.125) / 0.52 = 4.727 mm2, which at 1.6:1 is 2,750 by 1,719
+um (section 2.2). The floorplan rounds the width up to whole sites (0.48 um) and the height up to whole
+rows (3.78 um). The die adds a margin for the pins of 10.08 um (21 sites) on the west and east and
+11.34 um (three rows) on the south and north.
 
 =============  ========================  ===========
 Item           Size (um)                 Area (mm2)
 =============  ========================  ===========
-Core           2,720.16 x 1,701.00       4.627
-Die            2,740.32 x 1,723.68       4.723
+Core           2,750.40 x 1,719.90       4.730
+Die            2,770.56 x 1,742.58       4.828
 Core origin    (10.08, 11.34) in the die
 =============  ========================  ===========
 
 2.2 Fixing the outline
 ----------------------
 
-The outline is fixed at RTL freeze from the cell area measured after the clock tree and repair, with the
-same rule: core area = (1.333 mm2 + cell area) / 0.52, at 1.6:1. ``CORE_WIDTH`` and ``CORE_HEIGHT`` in
-``flow/settings.mk`` are then set to the result. The macro placement below scales with the core and
-needs no other change, as long as the core stays above the minimum height of section 4.3.
+The outline is fixed at RTL freeze from the standard-cell area measured on a routed database, with the
+rule of section 2.1: core area = (1.333 mm2 + cell area) / 0.52, at 1.6:1. ``CORE_WIDTH`` and
+``CORE_HEIGHT`` in ``flow/settings.mk`` hold the result. The macro placement below scales with the core
+and needs no other change, as long as the core stays above the minimum height of section 4.3.
 
-The first placements of the full RTL gave the figures below in the plan's first outline of 2,531 by
-1,584 um, after electrical and setup repair and before the clock tree and hold repair. The cell area is
-well above the estimate, so the outline was enlarged as section 2.1 derives.
-
-=============  ===========  ==========  ===========  ===========
-TRACK_ENTRIES  Logic cells  Cell area   Utilization  Core at 52%
-=============  ===========  ==========  ===========  ===========
-16             61,394       1.136 mm2   61.6%        4.75 mm2
-8              56,099       1.012 mm2   58.5%        4.51 mm2
-=============  ===========  ==========  ===========  ===========
+=================================  ===========  ==========  ===========  ======================
+Database                           Logic cells  Cell area   Utilization  Core at 52%
+=================================  ===========  ==========  ===========  ======================
+placed, plan's outline (TE 16)     61,394       1.136 mm2   61.6%        4.75 mm2
+placed, plan's outline (TE 8)      56,099       1.012 mm2   58.5%        4.51 mm2
+routed, 2,720 x 1,700 um (TE 8)    56,099       1.125 mm2   53.1%        4.727 mm2 (in use)
+=================================  ===========  ==========  ===========  ======================
 
 Logic cells are counted in the synthesized netlist without buffers and tie cells. Cell area is that of
-the placed standard cells. A trial at TRACK_ENTRIES 16 with the core set to 2,757.12 by 1,723.68 um
-(4.75 mm2) placed at 51.9%, with 0.148 ns of setup slack at the slow corner, and passed every check of
-section 9.
+the standard cells without fill. The routed figure is from the record "First routing of the clock-tree
+database".
 
 3 Macro placement
 =================
@@ -93,14 +90,14 @@ Group                              Place                                        
 ``g_cal[2..3]`` calibration        north-west corner                            (10.08, 1,224.72)
 ``u_fft_bank_1_*`` FFT set 1       south edge, centre band, two pairs           (874.56, 11.34)
 ``u_raw_0..1`` raw-line buffers    middle of the centre band, west side         (874.56, 589.68)
-``u_fft_bank_0_*`` FFT set 0       north edge, centre band, two pairs           (874.56, 1,372.14)
-``u_hist_0..1`` history            north-east corner                            (2,313.60, 1,224.72)
+``u_fft_bank_0_*`` FFT set 0       north edge, centre band, two pairs           (874.56, 1,368.36)
+``u_hist_0..1`` history            north-east corner                            (2,343.84, 1,224.72)
 =================================  ===========================================  ===================
 
 Each group is placed for the unit that reads and writes it:
 
 - The calibration pairs feed the input stage and the resampler. They stand in the west corners, and
-  the pixel front end and input stage take the 610 um band between them, next to the pixel pins.
+  the pixel front end and input stage take the 708 um band between them, next to the pixel pins.
 - The FFT sets keep one group channel from the calibration pairs. Each set is two pairs side by side,
   banks 0 and 1 to the west and banks 2 and 3 to the east, with the lower bank of each pair mirrored. The
   FFT engine and resampler fill the centre band between the sets, so all four banks of a set are reached
@@ -124,22 +121,22 @@ macro edge on the core boundary has no halo.
 ------------
 
 The channels are listed below as placed. A pair's own channel holds its wrapper logic: the capture
-register, the arbiter and the request registers. It is the pair channel of 100 um, rounded up to whole
-rows, with 20 um of rows left between the two halos.
+register, the arbiter and the request registers. It is the pair channel of 120 um, rounded up to whole
+rows, with about 40 um (ten rows) left between the two halos.
 
 =====================================================  ===========
 Channel                                                Width (um)
 =====================================================  ===========
-Calibration pair, between its two macros               103.50
-FFT pair, between its two macros                       100.46
-Raw-line pair, between its two macros                  101.53
-History pair, between its two macros                   103.50
+Calibration pair, between its two macros               122.40
+FFT pair, between its two macros                       123.14
+Raw-line pair, between its two macros                  120.43
+History pair, between its two macros                   122.40
 Calibration pairs to the FFT sets                      80.00
 Between the two pairs of an FFT set                    80.16
-FFT set 1 to the raw-line pair                         179.84
-Raw-line pair to FFT set 0                             184.69
-FFT set 0 to the history pair                          336.48
-Between the calibration pairs (pixel front end)        610.02
+FFT set 1 to the raw-line pair                         217.64
+Raw-line pair to FFT set 0                             218.71
+FFT set 0 to the history pair                          555.84
+Between the calibration pairs (pixel front end)        708.30
 =====================================================  ===========
 
 Any two macros are at least 80 um apart, and a macro is either flush with the core edge or at least one
@@ -151,16 +148,18 @@ band, 300 to 900 um away. ``flow/global_place.tcl`` therefore places each regist
 data, with the gates between it and its pin and its tie cell, in the rows of the pair channel in front
 of the pin edge, each pin's cells together and as near the pin as the rows allow, at most
 ``CAPTURE_FILL`` (80%) of a row, and holds them there through global placement. The rows of a pair
-channel are shared by its two macros: five rows (18.9 um) in the calibration, raw-line and history
-pairs, four (15.12 um) in the FFT pairs.
+channel are shared by its two macros. With the first 100 um pair channels only five rows lay between the
+halos, the capture cells of a calibration pair filled 73% of them, and the legalizer moved some out of
+the channel (runs record "Read capture at the macro pins"); at 120 um they take at most 60% of the rows
+nearest each macro.
 
 4.3 Minimum core height
 -----------------------
 
-The centre column is the tallest stack: FFT set 1 (338.02 um), a channel, the raw-line pair
-(541.07 um), a channel and FFT set 0 (338.02 um). With channels of 80 um it needs a core of 1,377 um. At
-1.6:1 and 52% that holds for any cell area above 0.25 mm2. The west column of two calibration pairs
-needs 1,200 um with the pixel front end between them.
+The centre column is the tallest stack: FFT set 1 (360.70 um), a channel, the raw-line pair
+(559.97 um), a channel and FFT set 0 (360.70 um). With channels of 80 um it needs a core of 1,441 um. At
+1.6:1 and 52% that holds for any cell area above 0.40 mm2. The west column's two calibration pairs take
+1,010 um, which leaves 708 um for the pixel front end between them.
 
 5 Pins
 ======
@@ -172,9 +171,9 @@ Metal3, pins on the north and south edges on Metal4. The stretches are listed be
 =======  =====================================================  =====  ======================
 Edge     Ports                                                  Pins   Stretch (um)
 =======  =====================================================  =====  ======================
-West     ``clk_pix``, ``rst_pix_n``, ``pix_*``                  23     y 779.52 to 825.72
-East     ``rec_valid``, ``rec_data[63:0]``                      65     y 492.24 to 626.64
-North    ``clk_axi``, ``rst_axi_n``, ``s_axi_*``, ``irq``       117    x 1,817.28 to 2,095.68
+West     ``clk_pix``, ``rst_pix_n``, ``pix_*``                  23     y 847.56 to 893.76
+East     ``rec_valid``, ``rec_data[63:0]``                      65     y 550.62 to 685.02
+North    ``clk_axi``, ``rst_axi_n``, ``s_axi_*``, ``irq``       117    x 1,926.72 to 2,205.12
 South    ``clk_core``, ``rst_core_n``, ``scan_*``               20     x 1,829.28 to 1,874.88
 =======  =====================================================  =====  ======================
 

@@ -52,14 +52,15 @@ Detailed routing
 ----------------
 
 The router took 1,191 s on eight threads: 20,034 violations after the first pass, 4,232 after the
-second, 3,853 after the third, and none at the end. After the flow's own extraction (one nominal
-extraction for both corners) setup WNS was +0.491 ns at the slow corner, and hold WNS -0.328 ns (TNS
--52.9 ns) at the fast corner. The worst hold paths run from ``clk_core`` registers of the input stage to
-``clk_axi`` registers of ``axi_regs``: the core clock reached the launching register at 0.714 ns and the
-AXI clock its capture register at 1.302 ns. The two trees had been matched on the platform's clock wire
-(2.49 ohm and 0.145 fF per um, a Metal2 wire), but the routed clock nets lay 26% on Metal2, 36% on Metal3,
-20% on Metal4 and 17% on Metal5 (``report_wire_length`` over 400 clock nets, 50 mm), so the long
-core-tree wires lost far more delay than the AXI tree's root delay buffers.
+second, 3,853 after the third, and none at the end. The routing stage's own extraction, made in the
+router's session, then read setup WNS +0.491 ns at the slow corner and hold WNS -0.328 ns (TNS -52.9 ns)
+at the fast corner. A later run showed that an extraction in that session reads the clock trees up to
+1.9 ns faster and setup about 2.5 ns better than a fresh extraction of the written database (record
+"Routed-area outline"), so these two figures are not a measure of the routed block; the routing stage no
+longer reports timing. The worst hold paths it showed run from ``clk_core`` registers of the input stage
+to ``clk_axi`` registers of ``axi_regs``. The two trees had been matched on the platform's clock wire
+(2.49 ohm and 0.145 fF per um, a Metal2 wire), while the routed clock nets lay 26% on Metal2, 36% on
+Metal3, 20% on Metal4 and 17% on Metal5 (``report_wire_length`` over 400 clock nets, 50 mm).
 
 The finish stage then stopped in the grid check: ``[ERROR PSM-0069] Check connectivity failed on VDD``,
 with cells and fillers on the rails under the Metal5 straps reported unconnected (PSM-0039), because the
