@@ -19,7 +19,8 @@ ID       Severity  Failing case                                Fix              
 =======  ========  ==========================================  ==========================================  ==========================================
 DR-1     high      Idle clock gating locks AXI out of the      Each memory wrapper has its own clock       Bench runs tableload and workload (idle
                    calibration and history memories.           gate, opened by a datapath or a pending     window with status polling and history
-                                                               AXI request.                                reads).
+                                                               AXI request.                                reads); idle-power script in
+                                                                                                           ``make signoff``.
 DR-2     high      Sharing the calibration port lets AXI or    Fixed priority (input stage, resampler,     Bench run onechannel; resampler unit test
                    a steep table break the 1,200-cycle line.   AXI), 64-bit commit from a holding          with refused grants.
                                                                register, 1.5-pixel table rule, stated
@@ -41,8 +42,10 @@ DR-8     medium    The ECO's one-fringe clamp cannot acquire   An unlocked entry
                    after reset or an absent peak.              baseline from its own E; an absent peak     (planned).
                                                                clears lock and writes nothing.
 DR-9     medium    The west macro column does not fit the      Raw buffers moved to the centre band;       Floorplan check in CI (halos, channels,
-                   outline at 52%.                             80 um channels; minimum core height         utilization); global route of the
-                                                               derived.                                    placed design.
+                   outline at 52%.                             80 um channels; minimum core height         utilization); global and detailed
+                                                               derived.                                    routing without overflow or router
+                                                                                                           violations (runs record "Routed-area
+                                                                                                           outline").
 DR-10    medium    The ECO flip-flop has no free slot on a     The clock tree leaves a leaf beside the     Leaf sink count script after the clock
                    clock leaf.                                 record register with at most 7 sinks.       tree and on the final database.
 R2-1     high      Two envelope errors of 0.25 fringe add up   Estimator error bound of 0.2 fringe,        Model test of the envelope estimator at

@@ -408,3 +408,15 @@ Every flip-flop is a scan flip-flop. There are eight chains: six in the ``clk_co
 ``clk_axi`` and one in ``clk_pix``. No chain mixes clock domains, and none ends on a synchronizer's first
 stage. In the ``shift`` mode every clock runs at 20 MHz, ``scan_en`` and ``scan_mode`` are high, every clock
 gate is open and the reset synchronizers pass their pins straight through.
+
+14 RTL freeze
+=============
+
+The RTL is frozen at commit 41089a2: the files that ``design.json`` lists have not changed since. The first
+full pass from the placed netlist to GDS called for no RTL change that could be made and verified within
+it. The cycle-for-cycle port comparison takes that revision as its reference (``tests/compare/frozen.txt``).
+After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in
+``runs/``. One candidate is recorded: after detailed routing the AXI read-data select, from the
+``clk_core`` sources across the block to ``s_axi_rdata`` in ``clk_axi``, misses setup at the slow corner
+(runs record "Routed-area outline"); a register stage before the select would take it off the
+single-cycle path, at one more cycle of AXI read latency.

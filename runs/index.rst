@@ -6,7 +6,8 @@ Runs
 ====
 
 Each row is one flow run that decided something. WNS and TNS are setup at the slow corner, hold is the worst
-hold slack at the fast corner, both from the flow's own reports at the stage reached. Overflow is global-route
+hold slack at the fast corner, both from the flow's own reports at the stage reached; after detailed
+routing they come from a fresh extraction of the routed database with the corners' capacitance spread. Overflow is global-route
 overflow and DRC the router's violation count, where those stages were reached. Area is the standard-cell area
 without fill.
 
@@ -18,4 +19,14 @@ placement, first outline    placement   0.000      0.000     -0.178     n/a     
 placement, 2,720 x 1,700    placement   +0.111     0.000     -0.116     n/a       n/a    1.014      placement_te8.rst
 clock tree, first           cts         +0.170     0.000     -0.049     n/a       n/a    1.098      clock_tree.rst
 clock tree, latest          cts         +0.160     0.000     +0.040     n/a       n/a    1.107      clock_tree.rst
+route, grid with walls      global      n/a        n/a       n/a        38,859    n/a    n/a        first_routing.rst
+route, walls removed        global      -1.462     -5.439    +0.049     0         n/a    1.125      first_routing.rst
+route, walls removed        detailed    n/a        n/a       n/a        0         0      1.125      first_routing.rst
+capture held, 100 um        placement   +0.197     0.000     -0.115     n/a       n/a    1.011      read_capture.rst
+capture held, 100 um        cts         -0.163     -0.922    +0.038     n/a       n/a    1.110      read_capture.rst
+2,750 x 1,719, 120 um       placement   +0.050     0.000     -0.091     n/a       n/a    1.007      outline.rst
+2,750 x 1,719, 120 um       cts         +0.129     0.000     +0.041     n/a       n/a    1.104      outline.rst
+2,750 x 1,719, Metal3 0.50  global      +0.001     0.000     -0.229     3         n/a    1.119      outline.rst
+same, trial route           detailed    -1.923     -19.230   -0.324     n/a       0      1.120      outline.rst
+2,750 x 1,719, Metal3 0.45  global      -0.285     -0.642    -0.290     0         n/a    1.119      outline.rst
 ==========================  ==========  =========  ========  =========  ========  =====  =========  ====================

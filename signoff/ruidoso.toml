@@ -62,6 +62,29 @@ modes  = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-stage synchroniser in every domain that it clears"
 
 # ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["rec_data[1]"]
+reason = "record bit 1 is the spare bit, 0 in the base revision (interface datasheet, record port)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["rec_data[5]"]
+reason = "top bit of the 3-bit reflector field; at TRACK_ENTRIES 8 the reflector number stays below 4"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, both with bit 0 low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "byte address bits below the 32-bit word; every register access is a whole word"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

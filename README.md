@@ -9,22 +9,31 @@ nanopositioning servo at a fixed latency. Firmware configures the block and read
 over AXI4-Lite. The block is one flat level with 16 SRAM macros, written in SystemVerilog and built by the
 project's own Yosys and OpenROAD scripts. It is sized at `TRACK_ENTRIES = 8`, so R = 2.
 
-![Layout after the clock tree](doc/layout.png)
+![Routed block](doc/layout.png)
 
-The picture shows the block after the clock tree (run record runs/clock_tree.rst, latest tree), drawn by
-flow/snapshot.py from the stream of that database: the calibration pairs in the west corners, the two FFT
-sets on the north and south edges of the centre band with the raw buffers between them, the history pair
-in the north-east corner, and the Metal5 and TopMetal1 grid over the cells.
+The picture is the routed and filled block streamed to GDS (run "2,750 x 1,719, Metal3 0.45" of
+runs/index.rst, commit 8275905), drawn by flow/snapshot.py: the calibration pairs in the west corners,
+the two FFT sets on the north and south edges of the centre band with the raw-line pair between them, the
+history pair in the north-east corner, and the TopMetal1 supply straps over everything.
 
 The specification is doc/specification.rst, the ports and registers are in doc/interface.rst, the
 floorplan in doc/floorplan.rst and the review findings in doc/design_review.rst. Run records are in runs/.
 
 ## Status
 
-The design is not signed off, and no full sign-off run has been made. The RTL, its reference model and
-the testbench are complete, and the flow runs through detailed placement with scan and through the clock
-tree. Global routing of that tree has not finished within a run yet, so detailed routing, GDS and the
-full sign-off run (`make signoff`) are open, and the RTL is not frozen.
+The design is not signed off. The first full pass has been made: `make signoff` builds the block from
+synthesis to GDS and runs the sign-off command in both modes and the project's own checks. Its verdict
+is SIGNOFF OPEN; what fails is listed in signoff/pending with its figure, and the timing misses are the
+main open work. The RTL is frozen at commit 41089a2 (specification, section 14), and the outline is
+derived from the routed standard-cell area (doc/floorplan.rst, section 2).
+
+Closed: function (bench, gate-level simulation on the synthesized and final netlists, coverage,
+mutants, equivalence), structure of the netlist with its listed exceptions, crossings, placement,
+macros, grid, routing (no router violation, open or short), antennas, LVS and the constraints checks.
+
+Open (signoff/pending): setup and hold at the slow and fast corners, clock slew at the read capture
+registers of the calibration macros, and the items that the full run left open beside them; see
+"Open items".
 
 ## Targets against results
 
@@ -34,42 +43,48 @@ The figures below come from the runs named, at the commit given.
 |---|---|---|---|
 | Sustained line rate | at most 1,200 core cycles per line | 1,199.6 | signoff bench, workload run, 41089a2 |
 | Record latency | fixed | 2,657 core cycles from the line's last pixel, every line | bench workload run, 41089a2 |
-| Core clock at the slow corner with OCV, placed | 8.51 ns, WNS at least -0.43 ns at placement | WNS +0.111 ns, TNS 0 | placement_te8, 5b1ab33 |
-| Utilization | 52% | 50.7% placed (routed not measured) | placement_te8, 5b1ab33 |
+| Core clock, routed, slow corner with OCV | 8.51 ns, setup met | WNS -3.424 ns, TNS -254.9 ns (flow's extraction) | finish, 2,750 x 1,719, 8275905 |
+| Hold, routed, fast corner | met | WNS -0.370 ns, TNS -1.041 ns (flow's extraction) | finish, 2,750 x 1,719, 8275905 |
+| Utilization | 52% | 51.8% routed (cells without fill and macros over the core) | finish, 2,750 x 1,719, 8275905 |
+| Routed standard-cell area | | 1.120 mm2 without fill | finish, 2,750 x 1,719, 8275905 |
 | Logic cells | about 32,000 estimated, ceiling 64,000 | 56,099 | trial_synthesis |
-| Aspect ratio | about 1.6:1 | 2,720 x 1,700 um core (1.6:1) | placement_te8 |
+| Aspect ratio | about 1.6:1 | 2,750.40 x 1,719.90 um core (1.6:1) | outline |
 | Coverage | 90% lines and branches | 99.3% lines, 98.0% branches | signoff coverage, 41089a2 |
 | Mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 85% (17 of 20) | signoff mutants, 5f32902 |
 | Envelope estimator error | at most 0.2 fringe at 32 fringes per bin | 0.031 fringe | model test |
-| Static IR drop | 3% per rail | not measured on a routed layout | |
+| Routing | no violation | 0 router violations, 0 antenna nets, 323 diodes | route, 2,750 x 1,719, 8275905 |
+| Clock slew | at most 150 ps at the typical corner | 622 ps at a calibration capture register, 182 of 6,896 clock pins over | signoff clocks, 8275905 |
 | Idle power | at most 15% of full load | 9.4% (estimate: synthesized netlist, typical corner, no parasitics) | scripts/idle_power.py on 1_synth.v |
-| Core clock after the clock tree | setup and hold met at both corners | setup WNS +0.160 ns slow, hold WNS +0.040 ns fast (placement parasitics) | clock_tree, latest |
-| Clock spread at the registers | port registers within 3% or 500 ps of the mean | clk_core 0.413 ns, clk_axi 0.473 ns over all registers, slow corner | clock_tree, latest |
 
 ## Open items
 
-- Global and detailed routing, antenna repair, fill and GDS, and with them every layout, timing, deck,
-  power and IR check of the sign-off command. The scripts exist (flow/global_route.tcl and the stages
-  after it) but have not completed on this design.
-- Gate-level simulation on the final netlist, equivalence and the RTL-to-netlist comparison; the bench
-  passes on the synthesized netlist from random starts (the sign-off command's gatesim, synthesized part).
+- Setup at the slow corner: WNS -3.424 ns on the routed block. The worst paths are (a) the AXI address
+  field ``cal_addr[0]`` (``clk_axi``) into the calibration ports' half select of ``ax_rdata``
+  (``clk_core``), a single-cycle path from the north edge to the west macros, (b) the AXI read-data
+  select from the ``clk_core`` sources to ``s_axi_rdata`` (``clk_axi``), and (c) FFT bank read data from
+  the capture registers in the pair channels to the FFT read-out. The global route read these paths met
+  on its own estimates; after detailed routing the long nets of the selects are driven by small cells.
+- Hold at the fast corner: WNS -0.370 ns after routing, on paths into ``axi_regs`` and the calibration
+  ports.
+- The repair stage on the routed database (flow/route_repair.tcl) stops in the resizer of this OpenROAD
+  (RSZ-0074 with the incremental global router on, signal 11 in the global router with it off), so no
+  repair follows detailed routing; the finish reads the routed database as it is (runs record
+  "Routed-area outline").
+- Clock slew at the read capture registers of the calibration macros: their pair channels open only at
+  the east end, so their clock nets run the channel's length.
+- The routing stage's own extraction read the clocks up to 1.9 ns fast; timing after routing is taken
+  from the finish stage's fresh extraction.
 - The cell count is 75% over the specification's estimate; the FFT engine alone is about 23,000 cells.
 - Mutant survivors: a resampler look-ahead constant whose change stays within its queue, the FFT bank
   capture enable, the FFT negate phase, the CORDIC direction capture and the history read select, which
   were analysed as not reachable at the ports, and a history pointer bit that no run reaches.
-- The project's own scripts are written and each was seen to fail on a bad input: scan shift through all
-  eight chains (passes on the placed netlist), the cycle-for-cycle port comparison against a frozen
-  revision (passes RTL against RTL and against the placed netlist), idle power, port-register and macro
-  clock arrival, TopMetal2 shapes, the record-register clock leaf and the four-state reset check. The
-  final-layout runs of the first five wait for a routed database. The reference revision of the
-  comparison (tests/compare/frozen.txt) is a placeholder until RTL freeze.
 - The tracker loop measures about 6.4 ns at the slow corner after placement, not the plan's 4 ns; it
   closes in one cycle without exceptions.
-- The AXI request fields reach the calibration macros' pins without a local register, a single-cycle
-  path from the north edge to the west macros, and an AXI reset that lands on the access edge of a table
-  write can corrupt that word.
+- The AXI request fields reach the calibration macros' pins and half select without a local register
+  (item above), and an AXI reset that lands on the access edge of a table write can corrupt that word.
 - The workload run sets no correction bit, so the port comparison alone would not see a change of the
   fringe-order rule; the jumps and onechannel runs of the bench do.
+- The functional ECO (its patch, its configuration and its bench case) is not started.
 
 The design is flat, so no timing across levels is needed.
 
@@ -86,3 +101,9 @@ under `$PDK_ROOT`.
 It runs the model tests, the unit tests, the four-state reset check, `signoff run signoff/ruidoso.toml
 --only lock,design,bench,coverage,mutants`, and the flow through detailed placement with the floorplan
 check and `signoff run --early` on the placed database.
+
+`make signoff` is the full pass: the flow from synthesis to GDS and the layout picture, `signoff run
+signoff/ruidoso.toml` (every check, modes func and shift, all corners) and the project's own checks on
+the final layout (record-register clock leaf, scan shift through all eight chains, cycle-for-cycle
+comparison against the frozen RTL for the RTL and the final netlist, idle power, port and macro clock
+arrival, TopMetal2, four-state reset, floorplan). It takes about three hours on eight threads.
