@@ -81,16 +81,24 @@ set_output_delay {*}$pix_clock -min 0.0  $pix_outputs
 # ----------------------------------------------------------------------------
 # The reset pins reach every flip-flop of their domains through the
 # synchronizer bypass. They are held released while shifting and asserted
-# asynchronously, so they are bounded instead of timed to a clock, by the
-# tester's 20 ns that the scan ports have too.
+# asynchronously, so they are bounded instead of timed to a clock.
 set reset_inputs [get_ports {rst_core_n rst_axi_n rst_pix_n}]
-set_max_delay 20.0 -ignore_clock_latency -from $reset_inputs
+set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # ----------------------------------------------------------------------------
 # Between the clocks
 # ----------------------------------------------------------------------------
 # Shifting passes no data between clocks: no chain mixes clock domains, and
-# with scan_en high no flip-flop takes its functional input, so the
-# functional paths between the domains carry nothing in this mode.
-set_clock_groups -asynchronous -group clk_core -group clk_axi -group clk_pix
+# with scan_en high no flip-flop takes its functional input. The paths
+# between the domains are bounded as the functional crossings are, and
+# their hold is not timed in this mode.
+set clocks {clk_core clk_axi clk_pix}
+foreach from $clocks {
+    foreach to $clocks {
+        if {$from ne $to} {
+            set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+            set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+        }
+    }
+}

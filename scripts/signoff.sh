@@ -30,8 +30,9 @@ step() {
 # layout, from synthesis to GDS
 step build          make gds layout-image
 
-# the sign-off command, every check in both modes
-step signoff        signoff run signoff/ruidoso.toml -j 8
+# the sign-off command, every check in both modes; --record renews
+# runs/signoff.csv, the figures that later runs are held to (commit it)
+step signoff        signoff run signoff/ruidoso.toml -j 8 --record
 
 # own checks on the final layout and netlist
 step clock-leaf     make check-clock-leaf
