@@ -108,7 +108,9 @@ The sign-off command (``signoff run signoff/ruidoso.toml -j 8`` on this database
 bench, size, placement, antenna, crossings, equiv, grid, parasitics, corners, coverage, exceptions,
 constrained, macros, sdc, routing, lvs, mutants, power, gatesim and ir, and failed structure (constant
 outputs and unread inputs that the configuration then listed with their reasons), electrical, slack,
-clocks and rtl. With the shift mode's constraints changed after this run (reset pins bounded by the
-tester's 20 ns, the three clocks asynchronous while shifting), ``--only slack`` on the same database
-left hold misses in shift mode at 4 to 17 endpoints (worst -0.669 ns at the slow corner) instead of 105
-to 122 (worst -2.695 ns), and setup in shift mode met.
+clocks and rtl. The shift mode's constraints were then changed (the paths between its clocks bounded at
+8 ns with hold not timed, as the functional crossings are, instead of being timed as one 50 ns clock):
+``--only slack`` on the same database left hold misses in shift mode at 4 to 17 endpoints (worst -0.669
+ns at the slow corner) instead of 105 to 122 (worst -2.695 ns), and setup in shift mode at -2.481 ns on
+103 endpoints, the AXI-to-core paths of the functional mode under the 8 ns bound. A first form with
+clock groups left those paths unbounded and failed the constraints check in CI.

@@ -28,12 +28,16 @@ main open work. The RTL is frozen at commit 41089a2 (specification, section 14),
 derived from the routed standard-cell area (doc/floorplan.rst, section 2).
 
 Closed: function (bench, gate-level simulation on the synthesized and final netlists, coverage,
-mutants, equivalence), structure of the netlist with its listed exceptions, crossings, placement,
-macros, grid, routing (no router violation, open or short), antennas, LVS and the constraints checks.
+mutants, equivalence of the synthesized and final netlists), structure of the netlist with its listed
+exceptions, crossings, placement, macros, grid, routing (no router violation, open or short), antennas,
+DRC, LVS, power and IR, and the constraints checks. The project's own checks on the final layout pass:
+scan shift through all eight chains, cycle-for-cycle port comparison of the RTL and of the final netlist
+against the frozen RTL, port and macro clock arrival, no TopMetal2 shape, the record-register clock
+leaf, four-state reset and the floorplan check.
 
-Open (signoff/pending): setup and hold at the slow and fast corners, clock slew at the read capture
-registers of the calibration macros, and the items that the full run left open beside them; see
-"Open items".
+Open (signoff/pending, with figures): setup and hold in both modes, electrical slew and capacitance,
+clock slew at the read-capture registers of the calibration macros, the RTL-to-netlist comparison, and
+the project's idle-power target (15.98% against 15%). See "Open items".
 
 ## Targets against results
 
@@ -54,7 +58,7 @@ The figures below come from the runs named, at the commit given.
 | Envelope estimator error | at most 0.2 fringe at 32 fringes per bin | 0.031 fringe | model test |
 | Routing | no violation | 0 router violations, 0 antenna nets, 323 diodes | route, 2,750 x 1,719, 8275905 |
 | Clock slew | at most 150 ps at the typical corner | 622 ps at a calibration capture register, 182 of 6,896 clock pins over | signoff clocks, 8275905 |
-| Idle power | at most 15% of full load | 9.4% (estimate: synthesized netlist, typical corner, no parasitics) | scripts/idle_power.py on 1_synth.v |
+| Idle power | at most 15% of full load | 15.98% (9.43 of 59.00 mW, final netlist with extracted parasitics): missed | scripts/idle_power.py on 6_final.v, 8275905 |
 
 ## Open items
 
@@ -70,8 +74,16 @@ The figures below come from the runs named, at the commit given.
   (RSZ-0074 with the incremental global router on, signal 11 in the global router with it off), so no
   repair follows detailed routing; the finish reads the routed database as it is (runs record
   "Routed-area outline").
-- Clock slew at the read capture registers of the calibration macros: their pair channels open only at
-  the east end, so their clock nets run the channel's length.
+- Clock slew at the read capture registers of the calibration macros: 622 ps against 150 ps at the
+  typical corner; their pair channels open only at the east end, so their clock nets run the channel's
+  length.
+- Electrical: 190 pins over the slew limit and 174 over the capacitance limit at the slow corner, on long
+  routed nets that no repair after routing has buffered.
+- The sign-off command's RTL-to-netlist comparison finds no partner for 187 RTL registers, mostly in the
+  FFT engine, and 695 registers' next states differ; the equivalence of the synthesized and final
+  netlists and gate-level simulation of both pass. The cause has not been found.
+- Idle power: 15.98% of full load on the final netlist with its parasitics, against 15%; the clock trunk
+  to the unit gates, the memories' clock tree and the AXI tree's root delay buffers toggle in idle.
 - The routing stage's own extraction read the clocks up to 1.9 ns fast; timing after routing is taken
   from the finish stage's fresh extraction.
 - The cell count is 75% over the specification's estimate; the FFT engine alone is about 23,000 cells.
