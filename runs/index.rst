@@ -29,4 +29,6 @@ capture held, 100 um        cts         -0.163     -0.922    +0.038     n/a     
 2,750 x 1,719, Metal3 0.50  global      +0.001     0.000     -0.229     3         n/a    1.119      outline.rst
 same, trial route           detailed    -1.923     -19.230   -0.324     n/a       0      1.120      outline.rst
 2,750 x 1,719, Metal3 0.45  global      -0.285     -0.642    -0.290     0         n/a    1.119      outline.rst
+same                        finish      -3.424     -254.9    -0.370     0         0      1.120      outline.rst
+make signoff, fresh clone   sign-off    -3.424     -119.6    -0.370     0         0      1.120      full_signoff.rst
 ==========================  ==========  =========  ========  =========  ========  =====  =========  ====================

@@ -11,8 +11,8 @@ project's own Yosys and OpenROAD scripts. It is sized at `TRACK_ENTRIES = 8`, so
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed and filled block streamed to GDS (run "2,750 x 1,719, Metal3 0.45" of
-runs/index.rst, commit 8275905), drawn by flow/snapshot.py: the calibration pairs in the west corners,
+The picture is the routed and filled block streamed to GDS (run "same, finish" after "2,750 x 1,719,
+Metal3 0.45" in runs/index.rst, flow files of commit 8275905), drawn by flow/snapshot.py: the calibration pairs in the west corners,
 the two FFT sets on the north and south edges of the centre band with the raw-line pair between them, the
 history pair in the north-east corner, and the TopMetal1 supply straps over everything.
 
@@ -21,10 +21,12 @@ floorplan in doc/floorplan.rst and the review findings in doc/design_review.rst.
 
 ## Status
 
-The design is not signed off. The first full pass has been made: `make signoff` builds the block from
-synthesis to GDS and runs the sign-off command in both modes and the project's own checks. Its verdict
-is SIGNOFF OPEN; what fails is listed in signoff/pending with its figure, and the timing misses are the
-main open work. The RTL is frozen at commit 41089a2 (specification, section 14), and the outline is
+The design is not signed off. The first full pass has been made: `make signoff` in a fresh clone built
+the block from synthesis to GDS in 5,697 s and ran the sign-off command in both modes and the project's
+own checks (runs/full_signoff.rst). The sign-off run ended SIGNOFF FAIL with 24 checks passed, slack
+failed and rtl, clocks and electrical open: one slack item, setup in shift mode, was put on the pending
+list while the run went on, and `--only slack` with the final list reads it open. Everything that fails
+is listed in signoff/pending with its figure; the timing misses are the main open work. The RTL is frozen at commit 41089a2 (specification, section 14), and the outline is
 derived from the routed standard-cell area (doc/floorplan.rst, section 2).
 
 Closed: function (bench, gate-level simulation on the synthesized and final netlists, coverage,
