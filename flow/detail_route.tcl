@@ -36,14 +36,15 @@ check_supplies
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
-# The database is written before extraction, which drops the router's patches.
+# No extraction is made in this session (an extraction drops the router's
+# patches, and see below), so the database is written as the router leaves it.
 if {$violations > 0} {
     write_db $build/5_2_route-failed.odb
 } else {
     write_stage 5_2_route
 }
 
-# Timing is judged by the repair stage on a fresh extraction of the written
+# Timing is judged by the finish stage on a fresh extraction of the written
 # database. An extraction in this session, right after the router, read the
 # clock trees up to 1.9 ns faster than that, and setup 2.5 ns better.
 set diodes [llength [get_cells -quiet -filter "ref_name == $::env(DIODE_CELL)" *]]

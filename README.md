@@ -26,8 +26,9 @@ the block from synthesis to GDS in 5,697 s and ran the sign-off command in both 
 own checks (runs/full_signoff.rst). The sign-off run ended SIGNOFF FAIL with 24 checks passed, slack
 failed and rtl, clocks and electrical open: one slack item, setup in shift mode, was put on the pending
 list while the run went on, and `--only slack` with the final list reads it open. Everything that fails
-is listed in signoff/pending with its figure; the timing misses are the main open work. The RTL is frozen at commit 41089a2 (specification, section 14), and the outline is
-derived from the routed standard-cell area (doc/floorplan.rst, section 2).
+is listed in signoff/pending with its figure; the timing misses are the main open work. The RTL is
+frozen at commit 41089a2 (specification, section 14), and the outline is derived from the routed
+standard-cell area (doc/floorplan.rst, section 2).
 
 Closed: function (bench, gate-level simulation on the synthesized and final netlists, coverage,
 mutants, equivalence of the synthesized and final netlists), structure of the netlist with its listed
