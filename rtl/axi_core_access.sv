@@ -13,8 +13,7 @@ module axi_core_access (
     output logic              idle,
     output logic              done,            // last cycle of the access
     output logic              error,           // with done: ended by the core reset
-    output logic              capture,         // read data valid in this cycle
-    output logic [31:0]       rdata,
+    output logic [31:0]       rdata,           // read data, valid with done
     // core side
     output logic [3:0]        cal_req,
     output logic              cal_write,
@@ -38,6 +37,8 @@ module axi_core_access (
     state_t      state;
     logic [4:0]  port;
     logic        ack;
+    logic        capture;
+    logic [31:0] selected;
 
     // ------------------------------------------------------------------------
     // Selected port
@@ -45,11 +46,21 @@ module axi_core_access (
     assign ack = |(port & {hist_ack, cal_ack});
 
     always_comb begin
-        rdata = hist_rdata;
+        selected = hist_rdata;
         for (int c = 0; c < 4; c++) begin
             if (port[c]) begin
-                rdata = cal_rdata[32*c +: 32];
+                selected = cal_rdata[32*c +: 32];
             end
+        end
+    end
+
+    // Read data is taken from the core once, while the acknowledge is high,
+    // so that the only path from clk_core is one select into this register.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rdata <= '0;
+        end else if (capture && !cal_write) begin
+            rdata <= selected;
         end
     end
 

@@ -147,7 +147,6 @@ module axi_regs #(
     logic        core_idle;
     logic        core_done;
     logic        core_error;
-    logic        core_capture;
     logic [31:0] core_rdata;
     logic        core_start;
     logic        core_owner_write;
@@ -280,7 +279,6 @@ module axi_regs #(
     logic         read_error;
     logic [31:0]  read_value;
     logic         read_core_done;
-    logic         read_core_capture;
 
     assign read_location = decode(read_word);
     assign read_error    = (read_location == LOC_NONE) | (is_core(read_location) & !core_ready);
@@ -321,15 +319,9 @@ module axi_regs #(
                     end
                 end
 
-                // the data is taken while the acknowledge is high, RVALID still low
                 READ_CORE: begin
-                    if (read_core_capture) begin
-                        s_axi_rdata <= core_rdata;
-                    end
                     if (read_core_done) begin
-                        if (core_error) begin
-                            s_axi_rdata <= '0;
-                        end
+                        s_axi_rdata  <= core_error ? '0 : core_rdata;
                         s_axi_rresp  <= core_error ? SLVERR : OKAY;
                         s_axi_rvalid <= 1'b1;
                         read_state   <= READ_RESPONSE;
@@ -525,7 +517,6 @@ module axi_regs #(
 
     assign write_core_done   = core_done & core_owner_write;
     assign read_core_done    = core_done & !core_owner_write;
-    assign read_core_capture = core_capture & !core_owner_write;
 
     axi_core_access u_core_access (
         .clk        (clk),
@@ -538,7 +529,6 @@ module axi_regs #(
         .idle       (core_idle),
         .done       (core_done),
         .error      (core_error),
-        .capture    (core_capture),
         .rdata      (core_rdata),
         .cal_req    (cal_req),
         .cal_write  (cal_write),

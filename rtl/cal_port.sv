@@ -44,6 +44,8 @@ module cal_port (
     logic        wen;
     logic        ren;
     logic [8:0]  addr;
+    logic [9:0]  ax_addr_local;
+    logic        ax_write_local;
 
     // ------------------------------------------------------------------------
     // Arbitration and macro pins
@@ -54,9 +56,9 @@ module cal_port (
     assign ax_slot = (ax_state == AX_WAIT) & ~is_req & ~rs_req;
 
     assign men  = is_req | rs_req | ax_slot;
-    assign wen  = ax_slot & ax_write;
+    assign wen  = ax_slot & ax_write_local;
     assign ren  = men & ~wen;
-    assign addr = is_req ? is_addr : (rs_req ? rs_addr : ax_addr[9:1]);
+    assign addr = is_req ? is_addr : (rs_req ? rs_addr : ax_addr_local[9:1]);
 
     sram_1p_512x64 u_sram (
         .clk         (clk),
@@ -125,7 +127,7 @@ module cal_port (
                 end
                 AX_WAIT: begin
                     if (ax_slot) begin
-                        if (ax_write) begin
+                        if (ax_write_local) begin
                             ax_state <= AX_ACK;
                             ax_ack   <= 1'b1;
                         end else begin
@@ -150,11 +152,25 @@ module cal_port (
         end
     end
 
+    // The request fields come from clk_axi at the far edge of the block. They
+    // are held from before the request rises until the acknowledge falls, so
+    // a local copy is taken as the request is seen, and the macro pins and the
+    // half select start from it.
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            ax_addr_local  <= '0;
+            ax_write_local <= 1'b0;
+        end else if ((ax_state == AX_IDLE) && ax_req) begin
+            ax_addr_local  <= ax_addr;
+            ax_write_local <= ax_write;
+        end
+    end
+
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             ax_rdata <= '0;
         end else if (ax_state == AX_LOAD) begin
-            ax_rdata <= ax_addr[0] ? rdata[63:32] : rdata[31:0];
+            ax_rdata <= ax_addr_local[0] ? rdata[63:32] : rdata[31:0];
         end
     end
 
