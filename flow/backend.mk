@@ -29,6 +29,9 @@ export HOLD_MARGIN              = 0.05
 export REPAIR_TNS               = 100
 export HOLD_BUFFER_PERCENT      = 20
 
+# Repair at global route keeps a margin for what detailed routing adds
+export GRT_SETUP_MARGIN         = 0.20
+
 # Routing, with Metal2 kept light because crowding it slows the detailed router.
 # Metal3 at 0.50 left three gcells of horizontal overflow at the east end of an
 # FFT pair channel (runs record: routed-area outline).
@@ -53,7 +56,6 @@ export LAYER_MAP                = $(PLATFORM_DIR)/sg13g2.map
 export CELL_GDS                 = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export MACRO_GDS                = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
 export IMAGE_WIDTH              = 800
-export RC_SPREAD                = slow 1.12 fast 0.88
 
 # ECO reserve beside the record register
 export LEAF_LIMIT               = 7
@@ -61,7 +63,7 @@ export LEAF_LIMIT               = 7
 BACKEND_SETTINGS = TRACK_ENTRIES MACROS BUILD BACKEND_DONT_USE CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE \
                   CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_BRANCH_DISTANCE CTS_DELAY_BUFFER \
                   MEMORY_CLOCK_LEAD MEMORY_REPEATER_DISTANCE DELAY_LIMIT BRANCH_TOLERANCE BRANCH_ROUNDS SETUP_MARGIN HOLD_MARGIN \
-                  REPAIR_TNS HOLD_BUFFER_PERCENT LAYER_ADJUSTMENTS MEMORY_CLOCK_MARGIN MEMORY_ROUNDS \
+                  REPAIR_TNS HOLD_BUFFER_PERCENT GRT_SETUP_MARGIN LAYER_ADJUSTMENTS MEMORY_CLOCK_MARGIN MEMORY_ROUNDS \
                   DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN ROUTE_ITERATIONS ROUTE_REPAIR_ROUNDS \
                   FILL_CELLS RCX_RULES RC_SPREAD SLEW_MARGIN CAP_MARGIN REPAIR_MOVES
 BACKEND_COMMON   = flow/backend.tcl flow/backend.mk $(FLOW_COMMON)

@@ -90,14 +90,33 @@ proc read_flow_constraints {} {
 
     source $::env(RC_SETTINGS)
 
+    # The platform gives Metal5 0.086 fF per um, and the extraction of the
+    # first routed block 0.196, so the long nets that global routing puts on
+    # Metal5 read up to three times their estimate once routed. Capacitance
+    # by layer is taken from that extraction, scaled at each corner as the
+    # final extraction is.
+    #
     # The clock tree is built and balanced on placement estimates. The
     # platform's clock wire (2.49 ohm and 0.145 fF per um, near Metal2)
     # overstated the routed tree: the first routed block carried its clock
     # wires 26% on Metal2, 36% on Metal3, 20% on Metal4 and 17% on Metal5,
     # and clocks matched on the estimate then differed by up to 0.6 ns at the
     # fast corner. CLOCK_WIRE_RC is that mix of the layers' values.
-    lassign $::env(CLOCK_WIRE_RC) resistance capacitance
-    set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+    lassign $::env(CLOCK_WIRE_RC) clock_resistance clock_capacitance
+
+    # platform's signal wire, whose capacitance matches the routed mean
+    set signal_resistance 2.07259E-03
+    set signal_capacitance 1.73072E-04
+    foreach {corner scale} $::env(RC_SPREAD) {
+        foreach entry $::env(LAYER_CAPACITANCE) {
+            lassign [split $entry :] layer capacitance
+            set_layer_rc -corner $corner -layer $layer -capacitance [expr {$capacitance * $scale}]
+        }
+        set_wire_rc -corner $corner -signal -resistance $signal_resistance \
+            -capacitance [expr {$signal_capacitance * $scale}]
+        set_wire_rc -corner $corner -clock -resistance $clock_resistance \
+            -capacitance [expr {$clock_capacitance * $scale}]
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -96,7 +96,7 @@ incremental {
 }
 estimate_parasitics -global_routing
 incremental {
-    repair_timing -setup -sequence $::env(REPAIR_MOVES) -repair_tns $::env(REPAIR_TNS)
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -sequence $::env(REPAIR_MOVES) -repair_tns $::env(REPAIR_TNS)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 }
 

@@ -19,9 +19,14 @@ export CELL_LIB_FAST         = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40
 export MACRO_LIBS_SLOW       = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export MACRO_LIBS_FAST       = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export RC_SETTINGS           = $(PLATFORM_DIR)/setRC.tcl
+# Wire capacitance for estimates, pF per um by layer, fitted to the extraction
+# of the first full pass (runs record: estimate calibration), and the corners'
+# spread of it, as the final extraction scales it
+export LAYER_CAPACITANCE     = Metal2:1.36e-04 Metal3:1.77e-04 Metal4:1.65e-04 Metal5:1.96e-04
+export RC_SPREAD             = slow 1.12 fast 0.88
 # Clock wire for estimates, kohm and pF per um: the layer mix of the first
 # routed clock tree (see common.tcl)
-export CLOCK_WIRE_RC         = 1.46e-03 1.58e-04
+export CLOCK_WIRE_RC         = 1.33e-03 1.67e-04
 
 # ----------------------------------------------------------------------------
 # Constraints
