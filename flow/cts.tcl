@@ -25,6 +25,42 @@ proc centre_of_loads {net} {
 }
 
 # ----------------------------------------------------------------------------
+# Read-capture branches
+# ----------------------------------------------------------------------------
+# The read-capture registers stand in the channel in front of their macro's
+# pins, away from the rest of their unit. Left to the tree builder, leaves
+# from buffers outside the channel ran its length to them (622 ps of clock
+# slew at the typical corner). The capture registers of each macro get a
+# buffer at their centre, under which the tree builder makes a branch of its
+# own inside the channel.
+set capture_buffers 0
+foreach inst [macro_instances] {
+    set by_net {}
+    foreach name [capture_registers $inst] {
+        dict lappend by_net [[$block findITerm $name] getNet] $name
+    }
+    dict for {net names} $by_net {
+        if {[llength $names] < 2} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach name $names {
+            lassign [[$block findITerm $name] getAvgXY] found pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        set point [list [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]]
+        insert_buffer -buffer_cell $::env(CAPTURE_CLOCK_BUFFER) -buffer_name clkcapture \
+            -load_pins [lmap name $names {get_pins $name}] \
+            -location [lmap value $point {ord::dbu_to_microns $value}]
+        [[driver_of [[$block findITerm [lindex $names 0]] getNet]] getInst] setSourceType NETLIST
+        incr capture_buffers
+    }
+}
+puts "read capture: $capture_buffers clock branches"
+
+# ----------------------------------------------------------------------------
 # Clock gates and roots
 # ----------------------------------------------------------------------------
 # Each unit and memory gate moves to the centre of its registers, and each
@@ -419,7 +455,8 @@ foreach clock {clk_core clk_axi} {
                       "$clock spread $corner" "[format %.3f [expr {$high - $low}]] ns"
     }
 }
-lappend extra "clk_axi root buffers" $axi_buffers "memory root buffers" $memory_buffers \
+lappend extra "read capture branches" $capture_buffers \
+              "clk_axi root buffers" $axi_buffers "memory root buffers" $memory_buffers \
               "memories clocked late" $late
 write_summary 4_cts $extra
 
