@@ -412,11 +412,13 @@ gate is open and the reset synchronizers pass their pins straight through.
 14 RTL freeze
 =============
 
-The RTL is frozen at commit 41089a2: the files that ``design.json`` lists have not changed since. The first
-full pass from the placed netlist to GDS called for no RTL change that could be made and verified within
-it. The cycle-for-cycle port comparison takes that revision as its reference (``tests/compare/frozen.txt``).
-After freeze an RTL change needs a reason from a report, a review or a failing test, recorded in
-``runs/``. One candidate is recorded: after detailed routing the AXI read-data select, from the
-``clk_core`` sources across the block to ``s_axi_rdata`` in ``clk_axi``, misses setup at the slow corner
-(runs record "Routed-area outline"); a register stage before the select would take it off the
-single-cycle path, at one more cycle of AXI read latency.
+The RTL is frozen at commit 2e59599: the files that ``design.json`` lists have not changed since. It was
+first frozen at 41089a2, after the first full pass from the placed netlist to GDS, and after freeze an RTL
+change needs a reason from a report, a review or a failing test, recorded in ``runs/``. One change has been
+made since, for the setup misses of that pass between ``clk_axi`` and ``clk_core`` (runs record "AXI
+crossings"). The calibration ports take a local copy of the AXI address and write flag as they see the
+request, and the AXI slave registers the selected read data while the acknowledge is high. No port changes
+its timing. The cycle-for-cycle port comparison takes 2e59599 as its reference
+(``tests/compare/frozen.txt``). Against 41089a2, the workload run differs only in ``s_axi_rdata`` while
+RVALID is low, because the data of a calibration or history read now appears with RVALID and no longer
+some cycles before it.
