@@ -106,7 +106,9 @@ detailed_placement
 # The kit's fanout limit of 8 holds on clock nets too, so no leaf takes more
 # than 8 sinks, and every branching point gets a buffer: without one, a small
 # tree hangs all its leaves on a single net. Without a non-default rule the
-# tree keeps repair_timing clear of ODB-0445 later on.
+# tree keeps repair_timing clear of ODB-0445 later on. The builder's dummy
+# loads are left out: with the capture branches in the channels one of them
+# found no legal site (DPL-0036), and each one adds clock power.
 #
 # The tree builder clones a clock gate whose registers lie far apart, unless
 # the gate is fixed, so the gates are fixed while it runs.
@@ -123,6 +125,7 @@ clock_tree_synthesis \
     -distance_between_buffers         $::env(CTS_BUFFER_DISTANCE) \
     -branching_point_buffers_distance $::env(CTS_BRANCH_DISTANCE) \
     -apply_ndr                        none \
+    -dont_use_dummy_load \
     -repair_clock_nets
 report_cts -out_file $reports/4_cts_tree.txt
 foreach inst $gates {
