@@ -110,6 +110,11 @@ detailed_placement
 # loads are left out: with the capture branches in the channels one of them
 # found no legal site (DPL-0036), and each one adds clock power.
 #
+# The builder balances the gated branches against the free ones with chains
+# of its root buffer ahead of the gates, which toggle in idle too. With
+# sg13g2_buf_16 there, 62 of them took 1.5 mW of the 9.4 mW of idle power in
+# the full pass, so the root buffer is CTS_BALANCE_BUFFER.
+#
 # The tree builder clones a clock gate whose registers lie far apart, unless
 # the gate is fixed, so the gates are fixed while it runs.
 foreach inst $gates {
@@ -118,7 +123,7 @@ foreach inst $gates {
 repair_clock_inverters
 clock_tree_synthesis \
     -buf_list                         $::env(CTS_BUFFERS) \
-    -root_buf                         $::env(CTS_ROOT_BUFFER) \
+    -root_buf                         $::env(CTS_BALANCE_BUFFER) \
     -sink_clustering_enable \
     -sink_clustering_size             $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter     $::env(CTS_CLUSTER_DIAMETER) \
@@ -336,7 +341,7 @@ dict for {gate names} $groups {
     }
     set x [expr {$x / [llength $names]}]
     set y [expr {$y / [llength $names]}]
-    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clkmemory \
+    insert_buffer -buffer_cell $::env(MEMORY_CLOCK_BUFFER) -buffer_name clkmemory \
         -load_pins [lmap name $names {get_pins $name}] -location [microns [list $x $y]]
     set leaf [[driver_of [[$block findITerm [lindex $names 0]] getNet]] getInst]
 
@@ -347,7 +352,7 @@ dict for {gate names} $groups {
     for {set i 1} {$i <= $count} {incr i} {
         set fraction [expr {double($i) / ($count + 1)}]
         set point [list [expr {round($x + ($root_x - $x) * $fraction)}] [expr {round($y + ($root_y - $y) * $fraction)}]]
-        insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clkmemory \
+        insert_buffer -buffer_cell $::env(MEMORY_CLOCK_BUFFER) -buffer_name clkmemory \
             -load_pins [get_pins "[$leaf getName]/A"] -location [microns $point]
         set leaf [[driver_of [[$leaf findITerm A] getNet]] getInst]
     }
