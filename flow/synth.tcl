@@ -32,7 +32,21 @@ hierarchy -check -top $::env(DESIGN)
 # ----------------------------------------------------------------------------
 # Booth multipliers and Kogge-Stone carry chains for the datapath adders
 set synth_args [list -top $::env(DESIGN) -booth -extra-map +/choices/kogge-stone.v]
-synth {*}$synth_args -flatten -run :fine
+synth {*}$synth_args -flatten -run :coarse
+
+# Register arrays become flip-flops an element at a time, before the memory
+# passes can join two elements into one wider word: the flip-flops of a
+# joined word were named after the word, and the sign-off comparison with
+# the RTL found no partner for them. Equal flip-flops are kept apart for the
+# same reason.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffe} {t:$adffe} {t:$sdff} {t:$sdffe} {t:$sdffce} \
+    {t:$aldff} {t:$aldffe} {t:$dffsr} {t:$dffsre}
+
+synth {*}$synth_args -run coarse:fine
 synth {*}$synth_args -run fine:check
 chformal -remove
 delete t:\$print
