@@ -46,9 +46,10 @@ export MEMORY_CLOCK_MARGIN      = 0.10
 export MEMORY_ROUNDS            = 4
 export ROUTE_ITERATIONS         = 64
 
-# Repair on the routed and extracted database
+# Repair on the routed and extracted database. Buffers are not removed there.
 export ECO_SETUP_MARGIN         = 0.02
 export ECO_HOLD_MARGIN          = 0.03
+export ECO_MOVES                = sizeup,swap,buffer
 export ROUTE_REPAIR_ROUNDS      = 3
 
 # Final views
@@ -84,13 +85,10 @@ $(BUILD)/5_2_route.stamp: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS)))
 
 $(BUILD)/5_3_repair.stamp: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb flow/route_repair.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN))
+	$(call stamp,$(BUILD)/5_2_route.odb flow/extract.tcl flow/route_repair.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MOVES))
 
-# The finish reads the routed database: the repair stage on it stops in the
-# resizer with this OpenROAD (see flow/route_repair.tcl), so it is left out
-# of the chain and runs only as 'make repair'.
-$(BUILD)/6_final.stamp: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb flow/finish.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS)))
+$(BUILD)/6_final.stamp: $(BUILD)/5_3_repair.odb FORCE
+	$(call stamp,$(BUILD)/5_3_repair.odb flow/finish.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS)))
 
 $(BUILD)/6_final.gds.stamp: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$(BUILD)/6_final.def flow/stream.py $(CELL_GDS) $(MACRO_GDS),$(call values,KLAYOUT_TECH LAYER_MAP))
@@ -118,6 +116,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 
 $(BUILD)/5_3_repair.odb: THREADS = $(BACKEND_THREADS)
 $(BUILD)/5_3_repair.odb: $(BUILD)/5_3_repair.stamp
+	@$(call run,5_3_extract,$(OPENROAD) flow/extract.tcl)
 	@$(call run,5_3_repair,$(OPENROAD) flow/route_repair.tcl)
 	@cat $(REPORTS)/5_3_repair_summary.txt
 

@@ -197,6 +197,33 @@ proc lift_input {inst input} {
 }
 
 # ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# One extraction, with its capacitance scaled to the corners' spread of the
+# kit's rules, as the sign-off timing reads it: up at the slow corner, down
+# at the fast one. Writes PREFIX.spef and PREFIX_CORNER.spef.
+proc write_corner_spefs {prefix} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $prefix.spef
+
+    set channel [open $prefix.spef]
+    set nominal [read $channel]
+    close $channel
+    foreach {corner scale} $::env(RC_SPREAD) {
+        set channel [open ${prefix}_$corner.spef w]
+        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+        close $channel
+    }
+}
+
+proc read_corner_spefs {prefix} {
+    foreach {corner scale} $::env(RC_SPREAD) {
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Stage summary
 # ----------------------------------------------------------------------------
 # Cell area leaves out filler cells, as the sign-off figures do.

@@ -5,7 +5,7 @@
 source flow/common.tcl
 source flow/backend.tcl
 
-load_backend_stage $build/5_2_route.odb
+load_backend_stage $build/5_3_repair.odb
 
 # ----------------------------------------------------------------------------
 # Filler
@@ -30,23 +30,8 @@ write_verilog $build/6_final.v
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# One extraction, with its capacitance scaled to the corners' spread of the
-# kit's rules, as the sign-off timing reads it: up at the slow corner, down at
-# the fast one.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/6_final.spef
-
-set channel [open $build/6_final.spef]
-set nominal [read $channel]
-close $channel
-foreach {corner scale} $::env(RC_SPREAD) {
-    set channel [open $build/6_final_$corner.spef w]
-    puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-    close $channel
-    read_spef -corner $corner $build/6_final_$corner.spef
-}
-unset nominal
+write_corner_spefs $build/6_final
+read_corner_spefs $build/6_final
 
 # ----------------------------------------------------------------------------
 # Reports
