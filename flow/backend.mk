@@ -47,8 +47,11 @@ export MEMORY_ROUNDS            = 4
 export ROUTE_ITERATIONS         = 64
 
 # Repair on the routed and extracted database. Buffers are not removed there.
-export ECO_SETUP_MARGIN         = 0.02
-export ECO_HOLD_MARGIN          = 0.03
+# A changed net is judged on a placement estimate until the finish extracts
+# it again: on the full pass's database the repair read hold +0.031 ns and
+# the finish -0.021 ns, hence the margins.
+export ECO_SETUP_MARGIN         = 0.10
+export ECO_HOLD_MARGIN          = 0.06
 export ECO_MOVES                = sizeup,swap,buffer
 export ROUTE_REPAIR_ROUNDS      = 3
 
