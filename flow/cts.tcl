@@ -113,9 +113,9 @@ detailed_placement
 # The builder balances the gated branches against the free ones with chains
 # of its root buffer ahead of the gates, which toggle in idle too. With
 # sg13g2_buf_16 there, 62 of them took 1.5 mW of the 9.4 mW of idle power in
-# the full pass, so the root buffer is CTS_BALANCE_BUFFER, and the chains'
-# links then become CTS_DELAY_BUFFER cells, which give about the same delay
-# for half the power. The branch balance below takes up the difference.
+# the full pass, so the root buffer is CTS_BALANCE_BUFFER. Links of
+# sg13g2_buf_4 instead, which drive the longer links slowly, raised the
+# insertion delay by 0.41 ns and the spread by 0.19 ns at the slow corner.
 #
 # The tree builder clones a clock gate whose registers lie far apart, unless
 # the gate is fixed, so the gates are fixed while it runs.
@@ -135,10 +135,6 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 report_cts -out_file $reports/4_cts_tree.txt
-set delay_links [get_cells -quiet delaybuf_*]
-foreach inst $delay_links {
-    replace_cell $inst $::env(CTS_DELAY_BUFFER)
-}
 foreach inst $gates {
     $inst setPlacementStatus PLACED
 }
@@ -469,7 +465,8 @@ foreach clock {clk_core clk_axi} {
                       "$clock spread $corner" "[format %.3f [expr {$high - $low}]] ns"
     }
 }
-lappend extra "read capture branches" $capture_buffers "balance chain links" [llength $delay_links] \
+lappend extra "read capture branches" $capture_buffers \
+              "balance chain links" [llength [get_cells -quiet delaybuf_*]] \
               "clk_axi root buffers" $axi_buffers "memory root buffers" $memory_buffers \
               "memories clocked late" $late
 write_summary 4_cts $extra
