@@ -242,7 +242,7 @@ module input_stage (
     logic        read_valid;
     logic        read_commit;
     logic        read_buf;
-    logic [1:0]  read_chan;
+    logic [3:0]  read_select;
     logic [8:0]  read_addr;
     logic [15:0] read_pixel;
     logic [47:0] read_word;
@@ -269,14 +269,22 @@ module input_stage (
             wait_pixel <= req_pixel;
         end
         if (wait_valid) begin
-            read_buf   <= wait_buf;
-            read_chan  <= wait_chan;
-            read_addr  <= wait_addr;
-            read_pixel <= wait_pixel;
+            read_buf    <= wait_buf;
+            read_select <= 4'b0001 << wait_chan;
+            read_addr   <= wait_addr;
+            read_pixel  <= wait_pixel;
         end
     end
 
-    assign read_word = cal_rdata[64*read_chan +: 48];
+    // The four ports' capture registers stand in two channels far apart, so
+    // each port's data is gated by a select flip-flop of its own, which can
+    // be placed by that port's gates, instead of by one shared channel number.
+    always_comb begin
+        read_word = '0;
+        for (int c = 0; c < 4; c++) begin
+            read_word = read_word | ({48{read_select[c]}} & cal_rdata[64*c +: 48]);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Dark subtraction
