@@ -40,8 +40,9 @@ export GRT_SETUP_MARGIN         = 0.20
 # FFT pair channel (runs record: routed-area outline). With the estimates'
 # capacitance fitted to extraction, placement buffers more nets, and Metal3 at
 # 0.45 overflowed by 1,014 at the east end of the upper calibration pair's
-# channel, 788 of it straight over the macro (runs record: second full pass).
-export LAYER_ADJUSTMENTS        = Metal2:0.65 Metal3:0.20 Metal4:0.15 Metal5:0.10
+# channel, 788 of it straight over the macro, and at 0.20 (Metal5 0.10) the
+# repairs' incremental routes left 99 there (runs record: second full pass).
+export LAYER_ADJUSTMENTS        = Metal2:0.65 Metal3:0.10 Metal4:0.15 Metal5:0.05
 export DIODE_CELL               = sg13g2_antennanp
 export ANTENNA_ITERATIONS       = 5
 export ANTENNA_MARGIN           = 10
