@@ -147,7 +147,7 @@ must stand at the pins. Left to the placer, the capture registers followed their
 band, 300 to 900 um away. ``flow/global_place.tcl`` therefore places each register on a macro's read
 data, with the gates between it and its pin and its tie cell, in the rows of the pair channel in front
 of the pin edge, each pin's cells together and as near the pin as the rows allow, at most
-``CAPTURE_FILL`` (80%) of a row, and holds them there through global placement. The rows of a pair
+``CAPTURE_FILL`` of a row, and holds them there through global placement. The rows of a pair
 channel are shared by its two macros. With the first 100 um pair channels only five rows lay between the
 halos, the capture cells of a calibration pair filled 73% of them, and the legalizer moved some out of
 the channel (runs record "Read capture at the macro pins"); at 120 um they take at most 60% of the rows
@@ -235,7 +235,36 @@ The macros draw 41% of that power. The worst point of each net is a clock gate, 
 branch of the clock before the tree is built, so the drop will spread once the tree buffers take that
 current.
 
-8 Scan chains
+8 Clock tree
+============
+
+``flow/cts.tcl`` builds one tree for each clock from a root buffer at the centre of that clock's loads.
+Each unit clock gate and memory-wrapper gate is first moved to the centre of its registers and held
+there while the tree is built. No leaf drives more than 8 sinks, the kit's fanout limit, and the tree
+builder adds no dummy loads.
+
+The read-capture registers of each macro stand in the pair channel, away from the rest of their unit.
+Each macro's capture registers therefore get a buffer at their centre, under which the tree builder
+makes a branch inside the channel. Without it, the leaves of one calibration macro ran 600 um from
+buffers outside the channel, with 622 ps of clock slew (runs record "Second full pass").
+
+The tree builder balances the gated branches against the free ones with chains of its root buffer
+ahead of the gates. These chains toggle in idle, so the root buffer is ``sg13g2_buf_8``. After the tree,
+each gated branch whose mean arrival lies more than 0.10 ns from its clock's mean at the slow corner
+is moved up one level or delayed by one buffer, until all lie within it.
+
+The macros' clock pins leave the tree while it is built and then get a tree of their own from the
+``clk_core`` root: a buffer at the clock pins of the macros behind each gate and a repeater every
+400 um, all ``sg13g2_buf_8``. Delay buffers at its root bring the macros' lead over their capture
+registers down to 0.40 ns at the slow corner, and global routing moves the buffer of a macro that has fallen behind
+up its tree. Delay buffers at the ``clk_axi`` root bring that clock's mean arrival to that of
+``clk_core``, with which it is timed.
+
+The estimates from placement to global routing use the wire capacitance by layer that was fitted to
+the extraction of the first routed block, scaled by corner as the final extraction is, and a clock wire
+from the routed clock's layer mix.
+
+9 Scan chains
 =============
 
 The flip-flops become scan flip-flops at the floorplan, before the power grid, and the eight chains
@@ -247,8 +276,8 @@ ends near the scan pins on the south edge. The first stage of a synchronizer (``
 followed in its chain by the flip-flop that it drives, so that it feeds nothing else and never ends a
 chain. ``build/ruidoso/reports/scan_chains.txt`` lists every chain in shift order.
 
-9 Checks
-========
+10 Checks
+=========
 
 ``scripts/check_floorplan.tcl`` holds the placed design and the flow settings to the rules below. It
 runs in CI on the placed database and fails on any miss.

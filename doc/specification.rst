@@ -412,13 +412,14 @@ gate is open and the reset synchronizers pass their pins straight through.
 14 RTL freeze
 =============
 
-The RTL is frozen at commit 2e59599: the files that ``design.json`` lists have not changed since. It was
+The RTL is frozen at commit cff76ce: the files that ``design.json`` lists have not changed since. It was
 first frozen at 41089a2, after the first full pass from the placed netlist to GDS, and after freeze an RTL
-change needs a reason from a report, a review or a failing test, recorded in ``runs/``. One change has been
-made since, for the setup misses of that pass between ``clk_axi`` and ``clk_core`` (runs record "AXI
-crossings"). The calibration ports take a local copy of the AXI address and write flag as they see the
-request, and the AXI slave registers the selected read data while the acknowledge is high. No port changes
-its timing. The cycle-for-cycle port comparison takes 2e59599 as its reference
-(``tests/compare/frozen.txt``). Against 41089a2, the workload run differs only in ``s_axi_rdata`` while
-RVALID is low, because the data of a calibration or history read now appears with RVALID and no longer
-some cycles before it.
+change needs a reason from a report, a review or a failing test, recorded in ``runs/``. Two changes have
+been made since, both for setup misses found in layout (runs record "RTL changes after the first freeze").
+In 2e59599 the calibration ports take a local copy of the AXI address and write flag as they see the
+request, and the AXI slave registers the selected read data while the acknowledge is high. In cff76ce the
+input stage chooses its calibration word with a select flip-flop for each port. No port changes its cycle
+timing. The cycle-for-cycle port comparison takes cff76ce as its reference (``tests/compare/frozen.txt``).
+Against 41089a2, the workload run differs only in ``s_axi_rdata`` while RVALID is low, because the data
+of a calibration or history read now appears with RVALID and no longer some cycles before it. Against
+2e59599 it does not differ.

@@ -44,8 +44,7 @@ only several core cycles later, but the structure gave the timer one core cycle 
 fanout of 128. The read data went the other way the same way: from the core's capture registers through
 the port select and the ``s_axi_rdata`` input select to the AXI register, in one core cycle.
 
-Change
-------
+The change:
 
 * ``cal_port`` copies ``ax_addr`` and ``ax_write`` into local registers in the cycle in which it sees the
   request while idle. The macro address, the write enable and the half select take the copies, so the
@@ -63,3 +62,26 @@ RVALID is high, it passes over all 103,024 cycles. The comparison's reference is
 
 The other groups had no structural cause in the RTL. Their long nets were driven by small cells because
 the estimates understated wire capacitance (record "Second full pass").
+
+Calibration read select (cff76ce)
+---------------------------------
+
+With the AXI crossings changed and the estimates' capacitance fitted to extraction, the second pass's
+global route (record "Second full pass") read its worst setup paths in the input stage, -2.417 ns at the
+slow corner, from ``read_chan`` to ``sub_window`` and ``sub_dark``. ``read_chan``, one 2-bit register,
+selected the calibration word among the four ports, whose capture registers stand in two pair channels
+1.2 mm apart, so its select tree had to reach both:
+
+::
+
+     8    0.166    1.047    0.966    7.018 ^ fanout30751/X (sg13g2_buf_1)
+     6    0.511    1.498    1.003    8.021 ^ place28934/X (sg13g2_buf_2)
+     ...
+     2    0.784    0.161    0.426   13.274 ^ wire32872/X (sg13g2_buf_8)
+     1    0.009    0.562    2.137   15.411 v _164696_/Y (sg13g2_a22oi_1)
+                                    -2.417   slack (VIOLATED)
+
+The input stage now loads four select flip-flops, one for each port, in the cycle in which it loaded
+``read_chan``, and gates each port's word with its own select. The unit bench of the front end, the
+sign-off bench, coverage and mutants pass, and the port comparison against 2e59599 passes over all
+103,024 cycles of the workload run. Its effect on layout is recorded in the runs table.
