@@ -9,7 +9,8 @@ Each row is one flow run that decided something. WNS and TNS are setup at the sl
 hold slack at the fast corner, both from the flow's own reports at the stage reached; after detailed
 routing they come from a fresh extraction of the routed database with the corners' capacitance spread. Overflow is global-route
 overflow and DRC the router's violation count, where those stages were reached. Area is the standard-cell area
-without fill.
+without fill. A run stopped inside a stage gives the figures at which it was stopped: the Metal3 0.45 row
+those of its first global route, before repair.
 
 ==========================  ==========  =========  ========  =========  ========  =====  =========  ====================
 Run                         Stage       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Area (mm2)  Record
@@ -31,4 +32,10 @@ same, trial route           detailed    -1.923     -19.230   -0.324     n/a     
 2,750 x 1,719, Metal3 0.45  global      -0.285     -0.642    -0.290     0         n/a    1.119      outline.rst
 same                        finish      -3.424     -254.9    -0.370     0         0      1.120      outline.rst
 make signoff, fresh clone   sign-off    -3.424     -119.6    -0.370     0         0      1.120      full_signoff.rst
+repair trial on that block  finish      -2.554     -39.39    -0.021     0         0      1.122      route_repair.rst
+2nd pass, buf_16 chains     cts         stopped    n/a       n/a        n/a       n/a    n/a        second_pass.rst
+2nd pass, buf_8 chains      cts         +0.133     0.000     +0.035     n/a       n/a    1.118      second_pass.rst
+same, links as buf_4        cts         -0.016     -0.506    +0.031     n/a       n/a    1.120      second_pass.rst
+2nd pass, Metal3 0.45       global      -9.416     n/a       -0.591     1,014     n/a    n/a        second_pass.rst
+2nd pass, Metal3 0.20       global      -2.417     -79.64    -0.043     99        n/a    1.138      second_pass.rst
 ==========================  ==========  =========  ========  =========  ========  =====  =========  ====================

@@ -92,3 +92,39 @@ outside the gates took 5.01 mW in the first pass and 4.37 mW with ``buf_8`` (0.7
 chains, 0.34 mW as ``buf_4``). The ``buf_4`` links drive the longer links slowly and cost 0.41 ns of
 insertion and 0.19 ns of spread, so the pass keeps ``buf_8``. The capture branches add a level to every
 gated tree, and the chains ahead of the gates then grow to match it.
+
+The pass
+--------
+
+``make signoff`` ran in a fresh clone of cbef67d with an empty build folder. The clone was brought to
+353058a before its clock-tree stage (the ``buf_4`` trial's change taken back), to 31b42d9 (pending list
+only) and to 79da748 before the clock tree ran again, since the global-route adjustments live in the
+backend settings that every backend stage hashes. Stages whose inputs did not change were not run again,
+so the clone's result is that of a clean build of 79da748. Synthesis gave 56,643 logic cells (121,070 in
+all), placement setup +0.233 ns and the clock tree the ``buf_8`` row above.
+
+With the global-route adjustments of the first pass (Metal3 0.45, Metal5 0.15) the first global route
+overflowed by 1,014 gcells, all around the upper calibration pair (x 0 to 800 um, y 1,200 to 1,600 um),
+788 of them on macro gcells of no capacity: nets from repair buffers placed south of ``g_cal[2]`` to pins
+in the pair channel above it went straight over the macro. Setup read -9.416 ns before repair, on nets
+of up to 0.6 pF. The stage was stopped. On the same clock-tree database, a first route at Metal3 0.20 and
+Metal5 0.10 had no overflow and read -5.8 ns before repair, so the pass ran again with those.
+
+That global route ended with ``FLOW FAIL: global route overflows by 99``: the repairs' incremental routes
+left 99 gcells of overflow in the upper calibration pair's channel (x 400 to 600 um), and setup read
+-2.417 ns (TNS -79.6 ns) and hold -0.043 ns on the estimates. Routing every net again from that database
+gave 117 gcells and -4.6 ns, so a full second route does not remove it. The flow stops there by design,
+so the sign-off command was not run on this pass.
+
+================================================  ==========  ===================================
+Paths at that global route                        Worst (ns)  Note
+================================================  ==========  ===================================
+``read_chan`` to ``sub_window``, ``sub_dark``     -2.417      input stage's calibration select
+``cal_hold`` to the calibration macros' A_DIN     -1.018      AXI write data, one core cycle
+``scan_en`` to clk_pix and clk_core registers     -0.412      flow only: sign-off holds scan_en
+FFT bank capture to ``ro_rdata``, ``x_re``        -0.326
+clk_core to clk_axi (``rdata``, ``s_axi_rdata``)  +0.264      -2.574 ns in the first pass
+================================================  ==========  ===================================
+
+The first of these gave the RTL change of cff76ce (record "RTL changes after the first freeze").
+

@@ -21,26 +21,30 @@ floorplan in doc/floorplan.rst and the review findings in doc/design_review.rst.
 
 ## Status
 
-The design is not signed off. The first full pass has been made: `make signoff` in a fresh clone built
-the block from synthesis to GDS in 5,697 s and ran the sign-off command in both modes and the project's
-own checks (runs/full_signoff.rst). The sign-off run ended SIGNOFF FAIL with 24 checks passed, slack
-failed and rtl, clocks and electrical open: one slack item, setup in shift mode, was put on the pending
-list while the run went on, and `--only slack` with the final list reads it open. Everything that fails
-is listed in signoff/pending with its figure; the timing misses are the main open work. The RTL is
-frozen at commit 41089a2 (specification, section 14), and the outline is derived from the routed
-standard-cell area (doc/floorplan.rst, section 2).
+The design is not signed off. The first full pass (`make signoff` in a fresh clone, runs/full_signoff.rst)
+built the block from synthesis to GDS and ran the sign-off command in both modes and the project's own
+checks; its routed block is the one pictured and the source of the routed figures below. The second pass
+changes the RTL in two places (setup paths between `clk_axi` and `clk_core`, and the input stage's
+calibration select), names the flip-flops as the RTL does, fits the estimates' wire capacitance to the
+first pass's extraction, builds the read-capture clock branches inside the pair channels with less clock
+power, and adds timing repair after detailed routing (runs/second_pass.rst, runs/axi_crossings.rst,
+runs/route_repair.rst). Its `make signoff` in a fresh clone stopped at global route: 99 gcells of
+overflow after the repairs and setup -2.417 ns on the estimates, so detailed routing was not started. The
+RTL is frozen at commit cff76ce (specification, section 14), and the outline is derived from the first
+pass's routed standard-cell area (doc/floorplan.rst, section 2).
 
-Closed: function (bench, gate-level simulation on the synthesized and final netlists, coverage,
-mutants, equivalence of the synthesized and final netlists), structure of the netlist with its listed
-exceptions, crossings, placement, macros, grid, routing (no router violation, open or short), antennas,
-DRC, LVS, power and IR, and the constraints checks. The project's own checks on the final layout pass:
-scan shift through all eight chains, cycle-for-cycle port comparison of the RTL and of the final netlist
-against the frozen RTL, port and macro clock arrival, no TopMetal2 shape, the record-register clock
-leaf, four-state reset and the floorplan check.
+Closed in the first pass's sign-off run: function (bench, gate-level simulation on the synthesized and
+final netlists, coverage, mutants, equivalence of the synthesized and final netlists), structure of the
+netlist with its listed exceptions, crossings, placement, macros, grid, routing (no router violation, open
+or short), antennas, DRC, LVS, power and IR, and the constraints checks. The comparison of the netlist
+with the RTL (sign-off check rtl), open in that run, passes on the placed database of the second pass's
+synthesis (`signoff run --only rtl -D final=4_place`). The project's own checks on the first pass's final
+layout pass: scan shift through all eight chains, cycle-for-cycle port comparison of the RTL and of the
+final netlist against the frozen RTL, port and macro clock arrival, no TopMetal2 shape, the
+record-register clock leaf, four-state reset and the floorplan check.
 
 Open (signoff/pending, with figures): setup and hold in both modes, electrical slew and capacitance,
-clock slew at the read-capture registers of the calibration macros, the RTL-to-netlist comparison, and
-the project's idle-power target (15.98% against 15%). See "Open items".
+clock slew, and the project's idle-power target. See "Open items".
 
 ## Targets against results
 
@@ -48,55 +52,55 @@ The figures below come from the runs named, at the commit given.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Sustained line rate | at most 1,200 core cycles per line | 1,199.6 | signoff bench, workload run, 41089a2 |
-| Record latency | fixed | 2,657 core cycles from the line's last pixel, every line | bench workload run, 41089a2 |
-| Core clock, routed, slow corner with OCV | 8.51 ns, setup met | WNS -3.424 ns, TNS -254.9 ns (flow's extraction) | finish, 2,750 x 1,719, 8275905 |
-| Hold, routed, fast corner | met | WNS -0.370 ns, TNS -1.041 ns (flow's extraction) | finish, 2,750 x 1,719, 8275905 |
-| Utilization | 52% | 51.8% routed (cells without fill and macros over the core) | finish, 2,750 x 1,719, 8275905 |
-| Routed standard-cell area | | 1.120 mm2 without fill | finish, 2,750 x 1,719, 8275905 |
-| Logic cells | about 32,000 estimated, ceiling 64,000 | 56,099 | trial_synthesis |
+| Sustained line rate | at most 1,200 core cycles per line | 1,199.6 | signoff bench, workload run, cff76ce |
+| Record latency | fixed | 2,657 core cycles from the line's last pixel, every line | signoff bench, workload run, cff76ce |
+| Core clock, routed, slow corner with OCV | 8.51 ns, setup met | WNS -3.424 ns, TNS -254.9 ns (flow's extraction), not met | first pass, finish, 8275905 |
+| Core clock, global route, slow corner with OCV | 8.51 ns, setup met | WNS -2.417 ns, TNS -79.6 ns on estimates, 99 gcells of overflow | second pass, global route, 79da748 |
+| Hold, routed, fast corner | met | WNS -0.370 ns, TNS -1.041 ns (flow's extraction), not met | first pass, finish, 8275905 |
+| Utilization | 52% | 51.8% routed (cells without fill and macros over the core) | first pass, finish, 8275905 |
+| Routed standard-cell area | | 1.120 mm2 without fill | first pass, finish, 8275905 |
+| Logic cells | about 32,000 estimated, ceiling 64,000 | 56,484 | synthesis, cff76ce |
 | Aspect ratio | about 1.6:1 | 2,750.40 x 1,719.90 um core (1.6:1) | outline |
-| Coverage | 90% lines and branches | 99.3% lines, 98.0% branches | signoff coverage, 41089a2 |
-| Mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 85% (17 of 20) | signoff mutants, 5f32902 |
+| Coverage | 90% lines and branches | 99.3% lines, 98.0% branches | signoff coverage, cff76ce |
+| Mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 85% (17 of 20) | signoff mutants, cff76ce |
 | Envelope estimator error | at most 0.2 fringe at 32 fringes per bin | 0.031 fringe | model test |
-| Routing | no violation | 0 router violations, 0 antenna nets, 323 diodes | route, 2,750 x 1,719, 8275905 |
-| Clock slew | at most 150 ps at the typical corner | 622 ps at a calibration capture register, 182 of 6,896 clock pins over | signoff clocks, 8275905 |
-| Idle power | at most 15% of full load | 15.98% (9.43 of 59.00 mW, final netlist with extracted parasitics): missed | scripts/idle_power.py on 6_final.v, 8275905 |
+| Routing | no violation | 0 router violations, 0 antenna nets, 323 diodes | first pass, route, 8275905 |
+| Clock slew | at most 150 ps at the typical corner | 622 ps at a calibration capture register, 182 of 6,896 clock pins over | first pass, signoff clocks, 8275905 |
+| Idle power | at most 15% of full load | 15.98% (9.43 of 59.00 mW, final netlist with extracted parasitics), not met | first pass, scripts/idle_power.py on 6_final.v, 8275905 |
 
 ## Open items
 
-- Setup at the slow corner: WNS -3.424 ns on the routed block. The worst paths are (a) the AXI address
-  field ``cal_addr[0]`` (``clk_axi``) into the calibration ports' half select of ``ax_rdata``
-  (``clk_core``), a single-cycle path from the north edge to the west macros, (b) the AXI read-data
-  select from the ``clk_core`` sources to ``s_axi_rdata`` (``clk_axi``), and (c) FFT bank read data from
-  the capture registers in the pair channels to the FFT read-out. The global route read these paths met
-  on its own estimates; after detailed routing the long nets of the selects are driven by small cells.
-- Hold at the fast corner: WNS -0.370 ns after routing, on paths into ``axi_regs`` and the calibration
-  ports.
-- The repair stage on the routed database (flow/route_repair.tcl) stops in the resizer of this OpenROAD
-  (RSZ-0074 with the incremental global router on, signal 11 in the global router with it off), so no
-  repair follows detailed routing; the finish reads the routed database as it is (runs record
-  "Routed-area outline").
-- Clock slew at the read capture registers of the calibration macros: 622 ps against 150 ps at the
-  typical corner; their pair channels open only at the east end, so their clock nets run the channel's
-  length.
-- Electrical: 190 pins over the slew limit and 174 over the capacitance limit at the slow corner, on long
-  routed nets that no repair after routing has buffered.
-- The sign-off command's RTL-to-netlist comparison finds no partner for 187 RTL registers, mostly in the
-  FFT engine, and 695 registers' next states differ; the equivalence of the synthesized and final
-  netlists and gate-level simulation of both pass. The cause has not been found.
-- Idle power: 15.98% of full load on the final netlist with its parasitics, against 15%; the clock trunk
-  to the unit gates, the memories' clock tree and the AXI tree's root delay buffers toggle in idle.
-- The routing stage's own extraction read the clocks up to 1.9 ns fast; timing after routing is taken
-  from the finish stage's fresh extraction.
-- The cell count is 75% over the specification's estimate; the FFT engine alone is about 23,000 cells.
+- Setup at the slow corner. In the first pass's routed block, WNS -3.424 ns, mostly on paths between
+  `clk_axi` and `clk_core`, which the RTL change of 2e59599 turned into register-to-register paths: at the
+  second pass's global route they have 0.26 ns to spare. That global route reads -2.417 ns on the input
+  stage's calibration select (changed in cff76ce, not yet through layout), -1.0 ns from the AXI write-data
+  registers to the calibration macros' data pins, and -0.33 ns on the FFT read-out.
+- Global-route overflow: the second pass's first route had none at Metal3 0.20 and Metal5 0.10, but the
+  repairs' incremental routes left 99 gcells in the upper calibration pair's channel, which opens only at
+  its east end. The flow now uses 0.10 and 0.05; that setting has not been through a full global route
+  of the current RTL yet.
+- Hold at the fast corner: WNS -0.370 ns in the first pass's routed block. The repair after routing took
+  it to -0.021 ns on that block in a trial (runs/route_repair.rst).
+- The repair after routing judges each net that it changes on a placement estimate until the finish
+  extracts it again; on the first pass's block it read setup +0.051 ns and the finish -2.554 ns.
+- Clock slew: 622 ps against 150 ps at the first pass's calibration capture registers, whose leaves ran
+  from buffers 600 um outside the channel. The capture branches now stay in the channel. On the second
+  pass's clock-tree estimate the worst clock pins are the wrappers' `read_pending` registers and a
+  resampler register, ungated sinks far apart that one leaf serves (0.53 to 0.68 ns at the slow corner);
+  `repair_clock_nets` did not shorten those leaves in a trial.
+- Electrical: 190 pins over the slew limit and 174 over the capacitance limit at the slow corner in the
+  first pass's routed block, on long nets that no repair after routing buffered then.
+- Idle power: 15.98% of full load in the first pass, against 15%. The tree builder's balance chains
+  ahead of the gates (1.5 mW in idle) and the memory tree's buffers (0.93 mW) are now `sg13g2_buf_8`
+  instead of `sg13g2_buf_16`; on the clock-tree estimates with the gates held still, the free clock
+  network drops from 5.01 to 4.37 mW (slow-corner library). Not measured on a final netlist yet.
+- The cell count is 76% over the specification's estimate; the FFT engine alone is about 23,000 cells.
 - Mutant survivors: a resampler look-ahead constant whose change stays within its queue, the FFT bank
   capture enable, the FFT negate phase, the CORDIC direction capture and the history read select, which
   were analysed as not reachable at the ports, and a history pointer bit that no run reaches.
 - The tracker loop measures about 6.4 ns at the slow corner after placement, not the plan's 4 ns; it
   closes in one cycle without exceptions.
-- The AXI request fields reach the calibration macros' pins and half select without a local register
-  (item above), and an AXI reset that lands on the access edge of a table write can corrupt that word.
+- An AXI reset that lands on the access edge of a calibration table write can corrupt that word.
 - The workload run sets no correction bit, so the port comparison alone would not see a change of the
   fringe-order rule; the jumps and onechannel runs of the bench do.
 - The functional ECO (its patch, its configuration and its bench case) is not started.
