@@ -38,4 +38,5 @@ repair trial on that block  finish      -2.554     -39.39    -0.021     0       
 same, links as buf_4        cts         -0.016     -0.506    +0.031     n/a       n/a    1.120      second_pass.rst
 2nd pass, Metal3 0.45       global      -9.416     n/a       -0.591     1,014     n/a    n/a        second_pass.rst
 2nd pass, Metal3 0.20       global      -2.417     -79.64    -0.043     99        n/a    1.138      second_pass.rst
+same tree, Metal3 0.10      global      -0.852     -3.209    +0.043     0         n/a    1.137      second_pass.rst
 ==========================  ==========  =========  ========  =========  ========  =====  =========  ====================

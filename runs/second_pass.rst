@@ -128,3 +128,14 @@ clk_core to clk_axi (``rdata``, ``s_axi_rdata``)  +0.264      -2.574 ns in the f
 
 The first of these gave the RTL change of cff76ce (record "RTL changes after the first freeze").
 
+Global route at Metal3 0.10 and Metal5 0.05
+-------------------------------------------
+
+The clock-tree database of the pass (79da748) was routed globally again in a worktree with Metal3 at 0.10
+and Metal5 at 0.05 (``make -o build/ruidoso/4_cts.odb grt``, since the adjustments do not enter the
+clock-tree stage). The first route had no overflow and read -4.706 ns before repair. After the repairs
+and antenna diodes the overflow stayed at 0, setup read -0.852 ns (TNS -3.209 ns) and hold +0.043 ns, with
+334 diodes and 1.137 mm2 of cells. The remaining misses were the FFT bank read-out to ``ro_rdata``
+(-0.852 ns) and the input stage's calibration select (-0.770 ns); the AXI write data to the calibration
+macros met. The flow now uses these adjustments (d64d35b).
+
