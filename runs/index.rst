@@ -10,7 +10,8 @@ hold slack at the fast corner, both from the flow's own reports at the stage rea
 routing they come from a fresh extraction of the routed database with the corners' capacitance spread. Overflow is global-route
 overflow and DRC the router's violation count, where those stages were reached. Area is the standard-cell area
 without fill. A run stopped inside a stage gives the figures at which it was stopped: the Metal3 0.45 row
-those of its first global route, before repair.
+those of its first global route, before repair. The sign-off rows give the worst slack over both modes and
+all corners: in the second one, shift-mode recovery and hold, with functional mode met.
 
 ==========================  ==========  =========  ========  =========  ========  =====  =========  ====================
 Run                         Stage       WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Area (mm2)  Record
@@ -39,4 +40,10 @@ same, links as buf_4        cts         -0.016     -0.506    +0.031     n/a     
 2nd pass, Metal3 0.45       global      -9.416     n/a       -0.591     1,014     n/a    n/a        second_pass.rst
 2nd pass, Metal3 0.20       global      -2.417     -79.64    -0.043     99        n/a    1.138      second_pass.rst
 same tree, Metal3 0.10      global      -0.852     -3.209    +0.043     0         n/a    1.137      second_pass.rst
+frozen RTL cff76ce          placement   +0.324     0.000     -0.177     n/a       n/a    1.025      second_routing.rst
+same                        cts         +0.168     0.000     +0.041     n/a       n/a    1.119      second_routing.rst
+same                        global      -0.451     -0.762    +0.025     0         n/a    1.133      second_routing.rst
+same                        detailed    +0.149     0.000     -0.026     0         0      n/a        second_routing.rst
+same, repaired              finish      +0.282     0.000     +0.045     0         0      1.136      second_routing.rst
+same, sign-off run          sign-off    -0.629     -26.74    -0.253     0         0      1.136      second_routing.rst
 ==========================  ==========  =========  ========  =========  ========  =====  =========  ====================
