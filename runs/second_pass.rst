@@ -139,3 +139,5 @@ and antenna diodes the overflow stayed at 0, setup read -0.852 ns (TNS -3.209 ns
 (-0.852 ns) and the input stage's calibration select (-0.770 ns); the AXI write data to the calibration
 macros met. The flow now uses these adjustments (d64d35b).
 
+The frozen RTL of cff76ce was routed with these adjustments and run through the sign-off command; see
+the record "Routed block of the frozen RTL".
