@@ -256,8 +256,8 @@ is moved up one level or delayed by one buffer, until all lie within it.
 The macros' clock pins leave the tree while it is built and then get a tree of their own from the
 ``clk_core`` root: a buffer at the clock pins of the macros behind each gate and a repeater every
 400 um, all ``sg13g2_buf_8``. Delay buffers at its root bring the macros' lead over their capture
-registers down to 0.40 ns at the slow corner, and global routing moves the buffer of a macro that has fallen behind
-up its tree. Delay buffers at the ``clk_axi`` root bring that clock's mean arrival to that of
+registers down to 0.40 ns at the slow corner, and global routing moves the buffer of a macro that has
+fallen behind up its tree. Delay buffers at the ``clk_axi`` root bring that clock's mean arrival to that of
 ``clk_core``, with which it is timed.
 
 The estimates from placement to global routing use the wire capacitance by layer that was fitted to
