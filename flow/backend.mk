@@ -55,10 +55,10 @@ export MEMORY_CLOCK_MARGIN      = 0.10
 export MEMORY_ROUNDS            = 4
 export ROUTE_ITERATIONS         = 64
 
-# Repair on the routed and extracted database. Buffers are not removed there.
-# A changed net is judged on a placement estimate until the finish extracts
-# it again: on the full pass's database the repair read hold +0.031 ns and
-# the finish -0.021 ns, hence the margins.
+# Repair on the routed and extracted database, in three rounds. Buffers are
+# not removed there. A changed net is judged on a placement estimate until
+# the next round extracts it again: on the full pass's database the repair
+# read hold +0.031 ns and the finish -0.021 ns, hence the margins.
 export ECO_SETUP_MARGIN         = 0.10
 export ECO_HOLD_MARGIN          = 0.06
 export ECO_MOVES                = sizeup,swap,buffer
@@ -79,8 +79,14 @@ export IMAGE_WIDTH              = 800
 export LEAF_LIMIT               = 7
 
 # Clock-pin slew limit at the typical corner, reported after the tree and
-# after routing
+# after routing. Each round of repair after routing moves a clock driver
+# that stands over CLOCK_LEAF_OFFSET um from the centre of its sinks to that
+# centre, and gives one nearer a larger buffer, where a sink is within
+# CLOCK_SLEW_MARGIN of the limit.
 export CLOCK_SLEW_LIMIT         = 0.150
+export CLOCK_SLEW_MARGIN        = 0.010
+export CLOCK_LEAF_OFFSET        = 100
+export CLOCK_LEAF_BUFFER        = sg13g2_buf_16
 
 BACKEND_SETTINGS = TRACK_ENTRIES MACROS BUILD BACKEND_DONT_USE CTS_BUFFERS CTS_ROOT_BUFFER CTS_FREE_BUFFER CTS_CLUSTER_SIZE \
                   CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_BRANCH_DISTANCE CTS_DELAY_BUFFER CLOCK_DELAY_CELL CLOCK_SINK_REACH CTS_BALANCE_BUFFER BALANCE_DELAY_CELLS BALANCE_LINK_SPAN CAPTURE_CLOCK_BUFFER MEMORY_CLOCK_BUFFER \
@@ -103,7 +109,7 @@ $(BUILD)/5_2_route.stamp: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS)))
 
 $(BUILD)/5_3_repair.stamp: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb flow/extract.tcl flow/route_repair.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MOVES ECO_SLEW_MARGIN ECO_CAP_MARGIN))
+	$(call stamp,$(BUILD)/5_2_route.odb flow/extract.tcl flow/clock_slew.tcl flow/route_repair.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MOVES ECO_SLEW_MARGIN ECO_CAP_MARGIN CLOCK_SLEW_LIMIT CLOCK_SLEW_MARGIN CLOCK_LEAF_OFFSET CLOCK_LEAF_BUFFER))
 
 $(BUILD)/6_final.stamp: $(BUILD)/5_3_repair.odb FORCE
 	$(call stamp,$(BUILD)/5_3_repair.odb flow/finish.tcl flow/clock_slew.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS)))
@@ -135,14 +141,20 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 	@$(call run,5_2_route,$(OPENROAD) flow/detail_route.tcl)
 	@cat $(REPORTS)/5_2_route_summary.txt
 
+# A round of repair after routing: extraction in a session of its own, the
+# clock drivers near the slew limit at the typical corner, then the repair.
+repair_round = $(call run,$(2)_extract,REPAIR_INPUT=$(1) $(OPENROAD) flow/extract.tcl); \
+	ODB=$(BUILD)/$(1).odb SPEF=$(BUILD)/$(1).spef LEAVES=$(REPORTS)/$(2)_clock_leaves.txt $(OPENROAD) flow/clock_slew.tcl 2>&1 \
+	    | grep -v "^\[INFO" > $(REPORTS)/$(2)_clock_slew.txt || { cat $(REPORTS)/$(2)_clock_slew.txt; exit 1; }; \
+	grep "^clock" $(REPORTS)/$(2)_clock_slew.txt; \
+	$(call run,$(2),REPAIR_INPUT=$(1) REPAIR_OUTPUT=$(2) CLOCK_LEAVES=$(REPORTS)/$(2)_clock_leaves.txt $(OPENROAD) flow/route_repair.tcl); \
+	cat $(REPORTS)/$(2)_summary.txt
+
 $(BUILD)/5_3_repair.odb: THREADS = $(BACKEND_THREADS)
 $(BUILD)/5_3_repair.odb: $(BUILD)/5_3_repair.stamp
-	@$(call run,5_3_extract,REPAIR_INPUT=5_2_route $(OPENROAD) flow/extract.tcl)
-	@$(call run,5_3_repair_first,REPAIR_INPUT=5_2_route REPAIR_OUTPUT=5_3_repair_first $(OPENROAD) flow/route_repair.tcl)
-	@cat $(REPORTS)/5_3_repair_first_summary.txt
-	@$(call run,5_3_extract_second,REPAIR_INPUT=5_3_repair_first $(OPENROAD) flow/extract.tcl)
-	@$(call run,5_3_repair,REPAIR_INPUT=5_3_repair_first REPAIR_OUTPUT=5_3_repair $(OPENROAD) flow/route_repair.tcl)
-	@cat $(REPORTS)/5_3_repair_summary.txt
+	@$(call repair_round,5_2_route,5_3_repair_first)
+	@$(call repair_round,5_3_repair_first,5_3_repair_second)
+	@$(call repair_round,5_3_repair_second,5_3_repair)
 
 $(BUILD)/6_final.odb: THREADS = $(BACKEND_THREADS)
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp

@@ -216,7 +216,17 @@ proc write_corner_spefs {prefix} {
     }
 }
 
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC measures when it is read. Read on placement estimates, its reference
+# pin stood 0.1 ns from the extracted mean, and a scan input's hold read
+# +0.060 ns here against -0.052 ns at sign-off. So the SDC is read again on
+# the extraction, as the sign-off does, and the SPEF once more after it,
+# because the timer keeps the reduced models that the arrival query built.
 proc read_corner_spefs {prefix} {
+    foreach {corner scale} $::env(RC_SPREAD) {
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+    read_flow_sdc
     foreach {corner scale} $::env(RC_SPREAD) {
         read_spef -corner $corner ${prefix}_$corner.spef
     }

@@ -36,6 +36,7 @@ if {$spef ne ""} {
 # Sinks are the clock pins of registers, gates and memories, which the clock
 # slew limit covers; the network adds the inputs of the tree's own cells.
 set sinks {}
+set sink_nets {}
 set network {}
 foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
@@ -46,6 +47,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         set name "[$inst getName]/[[$iterm getMTerm] getName]"
         if {[[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
             lappend sinks $name
+            dict set sink_nets $name $net
         } elseif {[$net getSigType] eq "CLOCK"} {
             lappend network $name
         }
@@ -80,3 +82,29 @@ proc report_slews {label names} {
 
 report_slews sinks $sinks
 report_slews "tree cells" $network
+
+# ----------------------------------------------------------------------------
+# Drivers to repair
+# ----------------------------------------------------------------------------
+# The repair after routing moves or resizes the driver of each sink within
+# CLOCK_SLEW_MARGIN of the limit, because extractions differ by a few ps.
+if {[info exists ::env(LEAVES)]} {
+    set threshold [expr {$limit - $::env(CLOCK_SLEW_MARGIN)}]
+    set drivers {}
+    foreach name $sinks {
+        if {[get_property [get_pins $name] slew_max] <= $threshold} {
+            continue
+        }
+        foreach iterm [[dict get $sink_nets $name] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] 1
+            }
+        }
+    }
+    set channel [open $::env(LEAVES) w]
+    foreach driver [dict keys $drivers] {
+        puts $channel $driver
+    }
+    close $channel
+    puts [format "clock drivers of sinks over %.3f ns: %d" $threshold [dict size $drivers]]
+}

@@ -72,13 +72,17 @@ proc load_stage {odb} {
     read_flow_constraints
 }
 
-proc read_flow_constraints {} {
+proc read_flow_sdc {} {
     strict_lookups 1
     set failed [catch {read_sdc $::env(SDC_FLOW)} message]
     strict_lookups 0
     if {$failed} {
         fail $message
     }
+}
+
+proc read_flow_constraints {} {
+    read_flow_sdc
 
     source $::env(RC_SETTINGS)
 

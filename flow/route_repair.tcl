@@ -43,6 +43,73 @@ foreach inst [$block getInsts] {
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
+# Clock drivers
+# ----------------------------------------------------------------------------
+proc cell_state {} {
+    set state {}
+    foreach inst [$::block getInsts] {
+        dict set state $inst [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $state
+}
+
+set old_state [cell_state]
+
+# The drivers of the clock pins that the typical-corner report of the input
+# found near the slew limit. A leaf buffer that stands far from its sinks
+# was routed around the macros between them (one buf_16 250 um from its
+# seven sinks drove 0.32 pF, twice its neighbours' load), so it goes to the
+# centre of its sinks. A driver already near them gets a larger buffer. The
+# changes come before the parasitics are read, because the resizer refuses
+# a cell swapped under it (EST-0104), so their nets keep the old extraction
+# until the next round.
+set channel [open $::env(CLOCK_LEAVES)]
+set clock_drivers [split [string trim [read $channel]] \n]
+close $channel
+set moved 0
+set resized 0
+set left {}
+foreach name $clock_drivers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fail "no clock driver $name"
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lassign [$load getAvgXY] found x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+    }
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set target_x [expr {$sum_x / $count}]
+    set target_y [expr {$sum_y / $count}]
+    set offset [expr {(abs($target_x - $center_x) + abs($target_y - $center_y)) / 1000.0}]
+    if {$offset > $::env(CLOCK_LEAF_OFFSET) && ![$master isBlock]} {
+        $inst setLocation [expr {$target_x - [$master getWidth] / 2}] [expr {$target_y - [$master getHeight] / 2}]
+        incr moved
+    } elseif {[string match sg13g2_buf_* [$master getName]] && [$master getName] ne $::env(CLOCK_LEAF_BUFFER)} {
+        replace_cell $name $::env(CLOCK_LEAF_BUFFER)
+        incr resized
+    } else {
+        lappend left $name
+    }
+}
+puts "clock drivers: $moved moved, $resized resized, [llength $left] left [join $left]"
+
+# ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 # Written by flow/extract.tcl in a session of its own. A changed net gets a
@@ -64,16 +131,8 @@ report_timing_paths ${output}_before
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-proc cell_state {} {
-    set state {}
-    foreach inst [$::block getInsts] {
-        dict set state $inst [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    return $state
-}
-
-set old_state [cell_state]
 global_route -start_incremental
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_MOVES) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
@@ -167,6 +226,9 @@ foreach {name value} [list \
     "diode pins routed again" $diode_pins \
     "before repair" $before \
     "after repair, estimated" $after_repair \
+    "clock drivers moved" $moved \
+    "clock drivers resized" $resized \
+    "clock drivers left" [llength $left] \
     "cells added or changed" [dict size $changed] \
     "nets routed again" [dict size $rerouted] \
     "router violations" $violations \
