@@ -109,6 +109,72 @@ foreach name $clock_drivers {
 }
 puts "clock drivers: $moved moved, $resized resized, [llength $left] left [join $left]"
 
+# Drivers near their capacitance limit
+# repair_design finds a routed net's violation on the extraction but builds
+# its fix on its own estimate of the wire, and left 17 such nets as they
+# were in one round. One of them, a 1,180 um run at 593 fF against 600 fF,
+# went over once a neighbour was routed again. So a driver within
+# ECO_CAP_MARGIN of its limit on the slow extraction gets the next larger
+# cell of its kind here.
+proc larger_master {master} {
+    if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> kind size]} {
+        return ""
+    }
+    set best ""
+    set best_size 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            set name [$other getName]
+            if {[regexp "^${kind}_(\[0-9\]+)\$" $name -> other_size] && $other_size > $size &&
+                $name ni $::env(BACKEND_DONT_USE) && ($best eq "" || $other_size < $best_size)} {
+                set best $other
+                set best_size $other_size
+            }
+        }
+    }
+    return $best
+}
+
+read_spef -corner slow $build/${input}_slow.spef
+sta::with_output_to_variable loads {
+    report_check_types -max_capacitance -max_count 1000 -digits 4
+}
+set loaded 0
+set loaded_left {}
+set listed 0
+set near 0
+foreach line [split $loads \n] {
+    if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name pin limit load]} {
+        continue
+    }
+    incr listed
+    set near [expr {$load > $limit * (1 - $::env(ECO_CAP_MARGIN) / 100.0)}]
+    if {!$near} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        fail "no instance $name"
+    }
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set larger [larger_master [$inst getMaster]]
+    if {$larger eq ""} {
+        lappend loaded_left $name
+        continue
+    }
+    $inst swapMaster $larger
+    incr loaded
+}
+if {$listed == 0 || ($listed == 1000 && $near)} {
+    fail "the capacitance report listed $listed pins, and the last was near its limit"
+}
+puts "drivers near their load limit: $loaded resized, [llength $loaded_left] left [join $loaded_left]"
+
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
@@ -229,6 +295,8 @@ foreach {name value} [list \
     "clock drivers moved" $moved \
     "clock drivers resized" $resized \
     "clock drivers left" [llength $left] \
+    "loaded drivers resized" $loaded \
+    "loaded drivers left" [llength $loaded_left] \
     "cells added or changed" [dict size $changed] \
     "nets routed again" [dict size $rerouted] \
     "router violations" $violations \
