@@ -280,6 +280,12 @@ The estimates from placement to global routing use the wire capacitance by layer
 the extraction of the first routed block, scaled by corner as the final extraction is, and a clock wire
 from the routed clock's layer mix.
 
+After routing, each of the three rounds of repair reads the clock-pin slew at the typical corner on a
+fresh extraction. Where a pin lies within 10 ps of the 150 ps limit, its driver is placed at the centre
+of its sinks if it stands more than 100 um from it, and otherwise gets a ``sg13g2_buf_16``. A leaf
+buffer that the tree builder left on the far side of a macro from its sinks was routed around the
+macro with twice its neighbours' wire.
+
 9 Scan chains
 =============
 

@@ -201,3 +201,68 @@ the flow's extraction read +0.060 ns, exactly its repair margin; one net that th
 routed again and that only the finish's extraction judged; and one leaf of the FFT engine's gated tree
 whose buffer stands about 300 um from all seven of its sinks, below the 500 um at which the flow gives a
 sink a buffer of its own. Each needs another pass through the flow, which this session did not run.
+
+9 Repair rounds after routing
+-----------------------------
+
+The three misses of section 8 were traced on its routed databases, and each was fixed in the repair
+stage after routing (d19409a, addad11). The stages before it are unchanged, so the trial ran the new
+stage by hand on the fresh-clone build's routed database of section 8, eight threads, and its finish
+was judged by ``signoff run signoff/ruidoso.toml --only slack,electrical,clocks``.
+
+Shift-mode hold. The flow read +0.060 ns where the sign-off read -0.052 ns, on the same extraction. The
+port budgets count from the registers' mean clock arrival, and ``at_mean_arrival`` picks its reference
+pin when the SDC is read. The flow read the SDC with the database, on placement estimates, and the
+extraction afterwards, so the pin it chose stood about 0.1 ns from the extracted mean. The sign-off
+reads the SPEF, then the SDC, then the SPEF again. With that order, an OpenROAD session on the final
+database of section 8 gave the sign-off's figure exactly::
+
+    Startpoint: scan_in[3] (input port clocked by clk_core)
+    Endpoint: u_fft_engine.u_fft_bank_1_2.dout[26]$_DFFE_PP_
+                                 -0.052   slack (VIOLATED)
+
+``read_corner_spefs`` now reads the flow SDC again between two readings of the SPEF. The late capture
+branch named in section 8 is real but was not the cause of the difference. At the routed database the
+repair now reads hold -0.201 ns at the fast corner (it read -0.069 ns before) and mends it.
+
+Clock slew. The seven sinks over 150 ps hang on ``clkbuf_leaf_244_u_fft_engine.gclk``, a buf_16 at
+y = 174 um whose sinks lie at y = 421 to 433 um. Its net was routed around the FFT macros between
+them: 0.319 pF of wire, against 0.148 pF for a neighbouring leaf with sinks 420 um from its buffer.
+Many leaf buffers of the gated trees stand 350 to 490 um from their sinks' centre, already in the tree
+stage's database. Each round of repair now runs ``flow/clock_slew.tcl`` at the typical corner on its
+input and lists the drivers of clock pins within 10 ps of the limit. A listed driver more than 100 um
+from the centre of its sinks is placed there, and one nearer gets a buf_16. In the first round this
+moved two leaf buffers and gave two memory-tree buffers a buf_16, and the next round's report read
+0.123 ns worst and no pin over.
+
+Capacitance. ``place30239/X`` (buf_2) drives one buf_1 1,180 um away. On the second round's
+extraction its net read 593 fF against the 600 fF limit, and 636 fF after the third round had routed a
+neighbour again. ``repair_design`` found 17 capacitance violations within its margin in each later round
+and left them as they were, since it rebuilds a net on its own wire estimate. A round now gives every
+driver within ``ECO_CAP_MARGIN`` (10%) of its limit on the slow extraction the next larger cell of its
+kind, before the parasitics are read. The resizer refuses a cell swapped under it once it holds
+parasitics (EST-0104), which is why these swaps and the clock moves come first. The stage runs three
+rounds instead of two.
+
+The table gives the trial's rounds and finish, with d19409a, which has the SDC order and the clock
+rule but not the drivers' resizing.
+
+=======================  =========  ==============  ==============  ===========  ==========================
+Step                     Time (s)   Setup WNS (ns)  Hold WNS (ns)   Shift hold   Other
+=======================  =========  ==============  ==============  ===========  ==========================
+routed, extracted                   -0.113          -0.201          n/a          SDC read after the SPEF
+first round              1,032      +0.165          +0.020          n/a          62 cells, 2 clock moves
+second round             1,080      +0.185          +0.060          n/a          2 cells
+third round              974        +0.180          +0.059          n/a          1 cell
+finish                   246        +0.180          +0.059          +0.059       clock slew 0.123 ns
+sign-off, three groups              +0.180          +0.059          met          636.2 fF at place30239/X
+=======================  =========  ==============  ==============  ===========  ==========================
+
+Each round's figures are those of the extraction that the next step read. The sign-off run ended
+``SIGNOFF FAIL ruidoso (not signed off)``: slack and clocks failed only on their stale pending rows
+(shift hold and clock slew are met), and electrical was open on the capacitance pin. The drivers'
+resizing (addad11) was then run as one more round on the second round's database: it resized 16
+drivers, routed 38 nets again with no violation, and on its extraction ``repair_design``'s report held
+no capacitance violation, worst 0.29 of 0.30 pF at ``u_history.write_unwrap[30]``. That round was not
+taken to a finish or a sign-off run. A driver that the last round's detailed route brings over its
+limit is still judged only by the finish and the sign-off.
