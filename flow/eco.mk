@@ -15,6 +15,10 @@ export ECO_BASE        ?= build/ruidoso
 ECO_DESIGN_JSON         = $(firstword $(wildcard $(ECO_TREE)/design.json) design.json)
 ECO_SYNTH_FILES         = $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[2]))["files"]))' $(ECO_TREE) $(ECO_DESIGN_JSON))
 
+# Order logic of the patch, mapped alone with this ABC delay target
+ECO_ORDER_MODULE        = eco/tracker_order.sv
+ECO_ORDER_DELAY_PS      = 3000
+
 # New cells: the port buffer of a rewired output, as on every base output,
 # and the window around each new cell that its filler cells clear
 export ECO_PORT_BUFFER  = sg13g2_buf_1
@@ -41,10 +45,10 @@ ifneq ($(BUILD),$(ECO_BUILD))
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
-ECO_SETTINGS = ECO_BASE ECO_PORT_BUFFER ECO_FILL_WINDOW ECO_CONE_SETUP_MARGIN ECO_CONE_HOLD_MARGIN
+ECO_SETTINGS = ECO_BASE ECO_ORDER_DELAY_PS ECO_PORT_BUFFER ECO_FILL_WINDOW ECO_CONE_SETUP_MARGIN ECO_CONE_HOLD_MARGIN
 
 $(ECO_BUILD)/eco_patch.stamp: $(ECO_BUILD)/1_synth.v FORCE
-	$(call stamp,$(ECO_BASE)/1_synth.v $(ECO_BUILD)/1_synth.v flow/eco_patch.py,$(call values,$(ECO_SETTINGS)))
+	$(call stamp,$(ECO_BASE)/6_final.v $(ECO_BUILD)/1_synth.v flow/eco_patch.py $(ECO_ORDER_MODULE),$(call values,$(ECO_SETTINGS)))
 
 $(ECO_BUILD)/eco_edit.stamp: $(ECO_BUILD)/eco_patch.tcl $(ECO_BASE)/6_final.odb FORCE
 	$(call stamp,$(ECO_BUILD)/eco_patch.tcl $(ECO_BASE)/6_final.odb flow/eco_edit.tcl $(BACKEND_COMMON),$(call values,$(ECO_SETTINGS) $(BACKEND_SETTINGS)))
@@ -62,9 +66,12 @@ $(ECO_BUILD)/1_synth.v: FORCE
 	@test -f $(ECO_TREE)/rtl/tracker.sv || { echo "ECO FAIL: no patched tree at $(ECO_TREE) (make eco-tree)"; exit 1; }
 	@$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_SYNTH_FILES)" $@
 
+# The order logic is mapped alone and bound to the base's final netlist,
+# which is checked against the ECO's own synthesis of the patched RTL.
 $(ECO_BUILD)/eco_patch.tcl: $(ECO_BUILD)/eco_patch.stamp
-	@$(call eco_run,eco_patch,python3 flow/eco_patch.py $(ECO_BASE)/1_synth.v $(ECO_BUILD)/1_synth.v $@ \
-	    --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW))
+	@$(call eco_run,eco_patch,python3 flow/eco_patch.py $(ECO_BASE)/6_final.v $(ECO_BUILD)/1_synth.v $@ \
+	    --liberty $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW) --module $(ECO_ORDER_MODULE) \
+	    --delay $(ECO_ORDER_DELAY_PS) --dont-use $(DONT_USE))
 	@cat $(ECO_LOGS)/eco_patch.log
 
 $(ECO_BUILD)/5_2_route.odb: THREADS = $(BACKEND_THREADS)

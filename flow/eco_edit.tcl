@@ -62,8 +62,8 @@ foreach inst [$block getInsts] {
 # Existing signals
 # ----------------------------------------------------------------------------
 # An existing signal is the output of the first of its base drivers that
-# the database still holds. ABC's buffers were removed at the floorplan, so
-# a buffer's driver stands in for it.
+# the database still holds. The patch reads the base's final netlist, so the
+# first is there unless the database was edited since.
 set signal_net {}
 dict for {ident entry} $eco_existing {
     lassign $entry base_net drivers
@@ -173,7 +173,7 @@ foreach cell $eco_cells {
 set new_registers {}
 set position {}
 foreach register $eco_registers {
-    lassign $register name master pins neighbour
+    lassign $register name pins neighbour
     set sibling [find_inst $neighbour]
     set inst [new_inst [[$sibling getMaster] getName] $name]
     dict set new_registers $inst $sibling
@@ -207,79 +207,70 @@ proc rewire {iterm net} {
     dict set ::touched [$iterm getInst] 1
 }
 
+# A cut net keeps its name and routing, and every reader moves to the new
+# signal, so that the base's own gates behind it stay in use.
 set port_buffers 0
 foreach change $eco_rewires {
     lassign $change kind target pin ident
-    if {$kind eq "pin"} {
-        set inst [find_inst $target]
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL"} {
-            fail "$target has no pin $pin"
-        }
-        if {[string match const* $ident]} {
-            set old [$iterm getNet]
-            dict set emptied $old 1
-            dict set changed_nets $old 1
-            $iterm disconnect
-            connect_signal $iterm $ident
-            dict set touched $inst 1
-        } else {
+    switch $kind {
+        pin {
+            set inst [find_inst $target]
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} {
+                fail "$target has no pin $pin"
+            }
             rewire $iterm [new_net $ident]
         }
-        continue
-    }
-
-    # An output port keeps its net and gets a port buffer in place of its
-    # old driver, like every other output of the base.
-    set port [$block findBTerm $target]
-    if {$port eq "NULL" || [set net [$port getNet]] eq "NULL"} {
-        fail "no output port $target"
-    }
-    incr port_buffers
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            $iterm disconnect
-            set spare [odb::dbNet_create $block "eco_unused_$port_buffers"]
-            $iterm connect $spare
-            dict set emptied $spare 1
-        }
-    }
-    set buffer [new_inst $::env(ECO_PORT_BUFFER) "eco_output_$port_buffers"]
-    [$buffer findITerm A] connect [new_net $ident]
-    [$buffer findITerm X] connect $net
-}
-
-# Base gates that read a new signal in place of an old one. A repair may
-# have swapped like pins or buffered the old signal, so the input is found
-# by the signal that it carries.
-foreach change $eco_load_rewires {
-    lassign $change name pin old ident
-    set inst [find_inst $name]
-    set carriers [buffered_nets [dict get $signal_net $old]]
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [lsearch -exact $carriers [$iterm getNet]] < 0} {
-        set iterm ""
-        foreach candidate [$inst getITerms] {
-            if {[$candidate isInputSignal] && [lsearch -exact $carriers [$candidate getNet]] >= 0} {
-                set iterm $candidate
-                break
+        net {
+            set net [$block findNet [db_name $target]]
+            if {$net eq "NULL"} {
+                fail "no net $target in the base database"
+            }
+            set readers 0
+            foreach iterm [loads_of $net] {
+                if {[[[$iterm getInst] getMaster] getName] ne $::env(DIODE_CELL)} {
+                    rewire $iterm [new_net $ident]
+                    incr readers
+                }
+            }
+            if {!$readers} {
+                fail "net $target has no reader"
             }
         }
-        if {$iterm eq ""} {
-            fail "[plain_name $inst] reads the old signal $old on no input"
+        port {
+            # An output port keeps its net and gets a port buffer in place
+            # of its old driver, like every other output of the base.
+            set port [$block findBTerm $target]
+            if {$port eq "NULL" || [set net [$port getNet]] eq "NULL"} {
+                fail "no output port $target"
+            }
+            incr port_buffers
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    $iterm disconnect
+                    set spare [odb::dbNet_create $block "eco_unused_$port_buffers"]
+                    $iterm connect $spare
+                    dict set emptied $spare 1
+                }
+            }
+            set buffer [new_inst $::env(ECO_PORT_BUFFER) "eco_output_$port_buffers"]
+            [$buffer findITerm A] connect [new_net $ident]
+            [$buffer findITerm X] connect $net
+        }
+        default {
+            fail "unknown change $kind"
         }
     }
-    rewire $iterm [new_net $ident]
 }
 
-foreach name $eco_removed {
-    set inst [find_inst $name]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-            dict set emptied [$iterm getNet] 1
-        }
+# The gates that drive the loop nets read by the new logic join the repair,
+# so that it can size them for their new loads.
+dict for {ident entry} $eco_existing {
+    set net [dict get $signal_net $ident]
+    set driver [driver_of $net]
+    if {$driver ne "" && [[$driver getInst] findITerm CLK] eq "NULL" && [llength [loads_of $net]] <= 16} {
+        dict set touched [$driver getInst] 1
     }
-    odb::dbInst_destroy $inst
 }
 
 # ----------------------------------------------------------------------------
@@ -345,7 +336,7 @@ puts "dead logic: $removed_cells cells removed"
 # is placed among that leaf's sinks. The tree is not otherwise changed.
 set leaf_report {}
 foreach register $eco_registers {
-    lassign $register name master pins neighbour
+    lassign $register name pins neighbour
     set inst [find_inst $name]
     set root [dict get $signal_net [dict get $pins CLK]]
     set leaves {}
@@ -531,7 +522,7 @@ close $channel
 
 set scan_enable_port [$block findBTerm scan_en]
 foreach register $eco_registers {
-    lassign $register name master pins neighbour
+    lassign $register name pins neighbour
     set inst [find_inst $name]
     set domain ""
     dict for {bit flops} $chains {

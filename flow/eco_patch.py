@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 # ============================================================================
-# eco_patch.py : changed register cones between two synthesized netlists
+# eco_patch.py : fringe-order patch on the base's final netlist
 # ============================================================================
-"""Compare the base and ECO netlists of flow/synth.tcl and write the logic
-that the ECO adds, as a Tcl data file for flow/eco_edit.tcl."""
+"""Map the ECO's fringe-order logic, bind it to the base's final netlist and
+check the result against the resynthesized ECO netlist. The patch is written
+as a Tcl data file for flow/eco_edit.tcl."""
 
 import argparse
 import collections
 import os
 import re
+import subprocess
 import sys
+import tempfile
 import zlib
 
 import numpy
@@ -211,7 +214,11 @@ class Netlist:
                     for index, net in enumerate(nets):
                         connections[f"{pin}[{len(nets) - 1 - index}]"] = net
             self.cells[name] = (kind, connections)
+        self.index()
 
+    def index(self):
+        self.drivers = {}
+        self.loads = collections.defaultdict(list)
         for port in self.inputs:
             self.drivers[port] = ("port", port)
         for name, (kind, connections) in self.cells.items():
@@ -219,7 +226,7 @@ class Netlist:
             for pin, net in connections.items():
                 if pin.split("[")[0] in outputs:
                     if net in self.drivers:
-                        fail(f"{path}: net {net} has two drivers")
+                        fail(f"net {net} has two drivers")
                     self.drivers[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
@@ -262,12 +269,9 @@ def register_key(name):
 # signature is its value on all of them. Registers, macro outputs and input
 # ports take values a bus at a time, with small and near-zero values mixed
 # in: a constant compare on a sum (S > 0x1199A, say) then sees both outcomes,
-# which uniform bits would almost never give.
+# which uniform bits would almost never give. The first patterns of a bus
+# can be given, to place a sum exactly on a limit.
 PATTERNS = 16384
-LEVEL_SLACK = 1
-TRIALS = 20
-INVERTER = "sg13g2_inv_1"
-MINIMUM_COUNT = 64
 
 
 def bus_of(name):
@@ -276,10 +280,11 @@ def bus_of(name):
 
 
 class Stimulus:
-    def __init__(self, seed):
+    def __init__(self, seed, directed=None):
         self.seed = seed
         self.ones = (1 << PATTERNS) - 1
         self.cache = {}
+        self.directed = directed or {}
 
     def bus_values(self, bus):
         generator = numpy.random.default_rng([self.seed, zlib.crc32(bus.encode())])
@@ -295,7 +300,10 @@ class Stimulus:
             mask |= generator.integers(0, 2**63, PATTERNS, dtype=numpy.uint64) * 2
         sparse = uniform & ~mask
         dense = ~sparse
-        return numpy.select([choice == 0, choice == 1, choice == 2], [uniform, small, sparse], dense)
+        values = numpy.select([choice == 0, choice == 1, choice == 2], [uniform, small, sparse], dense)
+        given = self.directed.get(bus, [])
+        values[:len(given)] = numpy.array([v % 2**64 for v in given], dtype=numpy.uint64)
+        return values
 
     def bit(self, name):
         """Pattern word of one leaf bit, buses above 64 bits wrapping"""
@@ -357,472 +365,418 @@ def simulate(netlist, stimulus, overrides=None):
     return result
 
 
-# Logic depth in gates from registers, macros and ports, buffers not counted:
-# a rewired path may be no deeper than the same register's path in either
-# netlist, so that the rewiring keeps the timing of synthesis.
-def levels(netlist):
-    library = netlist.library
-    result = {}
-    for start in netlist.drivers:
-        stack = [start]
-        while stack:
-            net = stack[-1]
-            if net in result:
-                stack.pop()
-                continue
-            driver = netlist.drivers.get(net)
-            if net.startswith("1'b") or driver is None or driver[0] == "port" \
-                    or netlist.is_sequential(driver[0]) or netlist.is_tie(driver[0]):
-                result[net] = 0
-                stack.pop()
-                continue
-            kind, connections = netlist.cells[driver[0]]
-            inputs = [n for p, n in connections.items() if p not in library.outputs[kind]]
-            missing = [n for n in inputs if n not in result]
-            if missing:
-                stack.extend(missing)
-                continue
-            deepest = max([result[n] for n in inputs] or [0])
-            result[net] = deepest if netlist.is_buffer(driver[0]) else deepest + 1
-            stack.pop()
-    return result
+
+
+# ----------------------------------------------------------------------------
+# Binding to the base
+# ----------------------------------------------------------------------------
+# Inputs of the order logic. S is found by name; a loop net that a repair
+# renamed is the input of the buffer that carries its n copy (n = S[31:16]).
+INPUTS = [
+    ("S",                 32, lambda k: ("sum", k)),
+    ("unwrap_integer",    16, lambda k: ("register", f"u_tracker.loop_unwrap[{16 + k}]")),
+    ("present",            1, lambda k: ("register", "u_tracker.loop_present")),
+    ("valid",              1, lambda k: ("register", "u_tracker.loop_valid")),
+    ("direct",             1, lambda k: ("register", "u_tracker.in_direct")),
+    ("history",           16, lambda k: ("register", f"u_tracker.hw_position[{16 + k}]")),
+    ("record",            16, lambda k: ("register", f"u_tracker.record_fields[{46 + k}]")),
+    ("record_correction",  1, lambda k: ("register", "u_tracker.record_fields[0]")),
+    ("write_correction",   1, lambda k: ("register", "u_tracker.write_correction")),
+    ("record_jump",        1, lambda k: ("new", "u_tracker.record_jump")),
+]
+
+OUTPUTS = [
+    ("position_integer",       16),
+    ("position_integer_n",     16),
+    ("correction",              1),
+    ("predecessor_next",       16),
+    ("history_next",           16),
+    ("record_next",            16),
+    ("record_correction_next",  1),
+    ("write_correction_next",   1),
+    ("record_jump_next",        1),
+]
+
+# Registers whose input changes, and the output that feeds it
+SINKS = [
+    (r"u_tracker\.predecessor\[(1[6-9]|2\d|3[01])\]", "predecessor_next", 16),
+    (r"u_tracker\.hw_position\[(1[6-9]|2\d|3[01])\]", "history_next", 16),
+    (r"u_tracker\.record_fields\[(4[6-9]|5\d|6[01])\]", "record_next", 46),
+    (r"u_tracker\.record_fields\[0\]", "record_correction_next", None),
+    (r"u_tracker\.write_correction", "write_correction_next", None),
+    (r"u_tracker\.record_jump", "record_jump_next", None),
+]
+NEW_REGISTER_NEIGHBOUR = "u_tracker.record_present"
+NEW_REGISTER_PORT = "rec_data[1]"
+
+# The chains are stitched after synthesis, so the base's scan outputs carry
+# chain data where the ECO netlist's are tied low.
+UNCOMPARED_PORTS = r"scan_out\[\d+\]"
+
+# Sums on each limit of the rule and one LSB either side, with the integer
+# part of U at the ends of its carry and borrow chains
+LIMITS = [0x1199A, -0x199A, 0x20000, -0x10000]
+UNWRAP = [0x0000_8000, 0xFFFF_8000, 0x7FFF_0000, 0x8000_0000, 0x00FF_1234, 0xFF00_4321]
+
+
+def directed_patterns():
+    sums = [limit + step for limit in LIMITS for step in (-1, 0, 1)]
+    offsets = [value for _ in UNWRAP for value in sums]
+    unwraps = [unwrap for unwrap in UNWRAP for _ in sums]
+    count = len(offsets)
+    return {
+        "u_tracker.predecessor":  [0] * count,
+        "u_tracker.loop_offset":  offsets,
+        "u_tracker.loop_unwrap":  unwraps,
+        "u_tracker.loop_present": [1] * count,
+        "u_tracker.loop_valid":   [1] * count,
+        "u_tracker.in_direct":    [0] * count,
+    }
+
+
+def port_bits(name, width):
+    return [f"{name}[{k}]" for k in range(width)] if width > 1 else [name]
+
+
+def output_of(register):
+    for pattern, output, offset in SINKS:
+        match = re.fullmatch(pattern, register)
+        if match:
+            return output if offset is None else f"{output}[{int(match.group(1)) - offset}]"
+    return None
+
+
+def is_inverter(netlist, name):
+    return netlist.kind(name).startswith("sg13g2_inv_")
+
+
+class Base:
+    """The base's final netlist, looked up by register and loop net"""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.registers = {register_key(n): n for n in netlist.cells if netlist.is_sequential(n)}
+
+    def register(self, key):
+        if key not in self.registers:
+            fail(f"no register {key} in the base netlist")
+        return self.registers[key]
+
+    def register_output(self, key):
+        net = self.netlist.cells[self.register(key)][1].get("Q")
+        if net is None:
+            fail(f"register {key} has no Q output")
+        return net
+
+    def loop_sum(self, k):
+        netlist = self.netlist
+        named = f"u_tracker.S[{k}]"
+        if named in netlist.drivers:
+            return named
+        copy = f"u_tracker.n[{k - 16}]"
+        driver = netlist.drivers.get(copy) if k >= 16 else None
+        if driver is None or driver[0] == "port" or not netlist.is_buffer(driver[0]):
+            fail(f"loop net S[{k}] is in the base netlist neither by name nor behind a buffer of n[{k - 16}]")
+        return netlist.cells[driver[0]][1]["A"]
+
+    def chain(self, net):
+        """Drivers of a net, nearest first, through its buffers"""
+        found = []
+        while True:
+            name, pin = self.netlist.drivers[net]
+            found.append(("port", pin) if name == "port" else (name, pin))
+            if name == "port" or not self.netlist.is_buffer(name):
+                return found
+            net = self.netlist.cells[name][1]["A"]
+
+    def clock_root(self, key):
+        """Clock net of a register above its buffers and inverters"""
+        netlist = self.netlist
+        net = netlist.cells[self.register(key)][1]["CLK"]
+        while True:
+            name, _ = netlist.drivers[net]
+            if name == "port" or not (netlist.is_buffer(name) or is_inverter(netlist, name)):
+                return net
+            net = netlist.cells[name][1]["A"]
+
+
+# ----------------------------------------------------------------------------
+# Order logic
+# ----------------------------------------------------------------------------
+def port_name(bit):
+    return bit.replace("[", "_").replace("]", "")
+
+
+def synthesize(module, outputs, cell_liberty, dont_use, delay, work):
+    """Maps the order module with only the given output bits left"""
+    wrapper = os.path.join(work, "order_patch.sv")
+    mapped = os.path.join(work, "order_patch.v")
+    ports = [f"    input  logic {f'[{width - 1}:0] ' if width > 1 else ''}{name}" for name, width, _ in INPUTS]
+    ports += [f"    output logic {port_name(bit)}" for bit in outputs]
+    lines = ["module order_patch (", ",\n".join(ports), ");"]
+    lines += [f"    logic {f'[{width - 1}:0] ' if width > 1 else ''}{name}_bits;" for name, width in OUTPUTS]
+    connections = [f"        .{name}({name})" for name, _, _ in INPUTS]
+    connections += [f"        .{name}({name}_bits)" for name, _ in OUTPUTS]
+    lines += ["    tracker_order u_order (", ",\n".join(connections), "    );"]
+    for bit in outputs:
+        name, index = bus_of(bit)
+        select = f"[{index}]" if "[" in bit else ""
+        lines.append(f"    assign {port_name(bit)} = {name}_bits{select};")
+    lines.append("endmodule")
+    with open(wrapper, "w") as output:
+        output.write("\n".join(lines) + "\n")
+
+    script = [f"read_liberty -lib {cell_liberty}",
+              f"read_verilog -sv {module} {wrapper}",
+              "synth -top order_patch -flatten",
+              f"abc -liberty {cell_liberty} -D {delay} " + " ".join(f"-dont_use {cell}" for cell in dont_use),
+              "opt_clean -purge",
+              "insbuf -buf sg13g2_buf_1 A X",
+              f"write_verilog -noattr -noexpr {mapped}"]
+    result = subprocess.run(["yosys", "-q", "-p", "; ".join(script)], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"yosys on the order logic: {(result.stderr or result.stdout).strip()}")
+    return mapped
 
 
 # ----------------------------------------------------------------------------
 # Patch
 # ----------------------------------------------------------------------------
-def tcl_word(text):
-    return "{" + text + "}"
-
-
 class Patch:
-    def __init__(self, base, eco, prefix, seed):
-        self.base = base
+    def __init__(self, base, eco, library, synthesis, seed):
+        self.base = Base(base)
         self.eco = eco
-        self.prefix = prefix
-        self.stimulus = stimulus = Stimulus(seed)
-        self.base_signatures = simulate(base, stimulus)
-        self.eco_signatures = simulate(eco, stimulus)
-        self.base_levels = levels(base)
-        self.eco_levels = levels(eco)
-        self.base_nets = collections.defaultdict(list)
-        for net, signature in self.base_signatures.items():
-            if net in base.drivers and self.exercised(signature):
-                self.base_nets[signature].append(net)
-        self.signals = {}
-        self.existing = {}
-        self.constants = {}
-        self.cells = []
-        self.new_registers = {}
-        self.made = {}
-        self.base_names = {register_key(n): n for n in base.cells if base.is_sequential(n)}
-        self.points = []
-        self.region = set()
-        self.override_levels = {}
+        self.library = library
+        self.synthesis = synthesis
+        self.stimulus = Stimulus(seed, directed_patterns())
+        self.base_signatures = simulate(base, self.stimulus)
+        self.eco_signatures = simulate(eco, self.stimulus)
 
-    @staticmethod
-    def exercised(signature):
-        """A net stands for another only if both values occur often enough"""
-        ones = signature.bit_count()
-        return MINIMUM_COUNT <= ones <= PATTERNS - MINIMUM_COUNT
-
-    def candidates(self, net):
-        """Drivers of an existing base net, nearest first, through its buffers"""
-        found = []
-        while True:
-            name, pin = self.base.drivers[net]
-            if name == "port":
-                found.append(("port", pin))
-                return found
-            found.append((name, pin))
-            if not self.base.is_buffer(name):
-                return found
-            net = self.base.cells[name][1]["A"]
-
-    def signal(self, net):
-        """The signal id that carries an ECO net in the database"""
-        if net in self.made:
-            return self.made[net]
-        signature = self.eco_signatures[net]
-        driver = self.eco.drivers.get(net)
-        if net.startswith("1'b") or (driver and driver[0] != "port" and self.eco.is_tie(driver[0])):
-            value = net[-1] if net.startswith("1'b") else ("1" if self.eco.kind(driver[0]) == "sg13g2_tiehi" else "0")
-            ident = f"const{value}"
-            self.made[net] = ident
-            return ident
-        if driver is None:
-            fail(f"ECO net {net} has no driver")
-        name, pin = driver
-        if name != "port" and self.eco.is_sequential(name) and register_key(name) in self.new_registers:
-            ident = f"q:{register_key(name)}:{pin}"
-            self.made[net] = ident
-            return ident
-        if name == "port" or self.eco.is_sequential(name):
-            if name == "port":
-                drivers = [("port", pin)]
-            elif register_key(name) in self.base_names:
-                drivers = [(self.base_names[register_key(name)], pin)]
-            else:
-                fail(f"ECO net {net} comes from {name}, which the base netlist lacks")
-            ident = f"e{len(self.existing)}"
-            self.existing[ident] = (net, drivers)
-            self.made[net] = ident
-            return ident
-        if signature in self.base_nets:
-            base_net = sorted(self.base_nets[signature], key=lambda n: (n.startswith("_"), n))[0]
-            ident = f"e{len(self.existing)}"
-            self.existing[ident] = (base_net, self.candidates(base_net))
-            self.made[net] = ident
-            return ident
-        kind, connections = self.eco.cells[name]
-        if self.eco.is_buffer(name):
-            ident = self.signal(connections["A"])
-            self.made[net] = ident
-            return ident
-        ident = f"n{len(self.made)}"
-        self.made[net] = ident
-        inputs = {}
-        for input_pin, input_net in sorted(connections.items()):
-            if input_pin not in self.eco.library.outputs[kind]:
-                inputs[input_pin] = self.signal(input_net)
-        cell = f"{self.prefix}{len(self.cells)}"
-        self.cells.append((cell, kind, inputs, pin, ident, name))
-        return ident
-
-    def build(self):
-        base_sinks = self.base.sinks()
-        eco_sinks = self.eco.sinks()
+    def changed_sinks(self):
+        """Sinks whose value differs between the base and the ECO netlist"""
+        base_sinks = self.base.netlist.sinks()
+        eco_sinks = {key: net for key, net in self.eco.sinks().items()
+                     if not (key[0] == "port" and re.fullmatch(UNCOMPARED_PORTS, key[1]))}
         base_registers = {key[1] for key in base_sinks if key[0] == "pin"}
         eco_registers = {key[1] for key in eco_sinks if key[0] == "pin"}
-
-        eco_names = {register_key(n): n for n in self.eco.cells if self.eco.is_sequential(n)}
-        base_names = self.base_names
-        for key in sorted(eco_registers - base_registers):
-            self.new_registers[key] = eco_names[key]
-        self.removed_registers = sorted(base_names[key] for key in base_registers - eco_registers)
-
-        self.rewires = []
-        self.new_register_pins = collections.defaultdict(dict)
-        changed = {}
+        self.new_registers = sorted(eco_registers - base_registers)
+        if self.new_registers != ["u_tracker.record_jump"]:
+            fail(f"new registers {self.new_registers}, expected u_tracker.record_jump alone")
+        changed = []
         for key, net in sorted(eco_sinks.items()):
-            kind, owner, pin = key
-            if kind == "pin" and owner in self.new_registers:
-                self.new_register_pins[owner][pin] = self.signal(net)
+            if key[0] == "pin" and key[1] in self.new_registers:
                 continue
             if key not in base_sinks:
-                fail(f"sink {owner} {pin} of the ECO netlist is not in the base netlist")
+                fail(f"sink {key[1]} {key[2]} of the ECO netlist is not in the base netlist")
             if self.eco_signatures[net] != self.base_signatures[base_sinks[key]]:
-                changed[key] = net
-        self.changed_sinks = len(changed)
+                changed.append(key)
+        self.eco_sinks = eco_sinks
+        return changed
 
-        self.load_rewires = []
-        rectified = self.rectify(base_sinks, changed)
-        for key, net in sorted(changed.items()):
-            if key in rectified:
+    def bind_inputs(self):
+        self.input_nets = {}
+        for name, width, source in INPUTS:
+            for k, bit in enumerate(port_bits(name, width)):
+                kind, what = source(k)
+                if kind == "sum":
+                    self.input_nets[bit] = self.base.loop_sum(what)
+                elif kind == "register":
+                    self.input_nets[bit] = self.base.register_output(what)
+                else:
+                    self.input_nets[bit] = f"q:{what}:Q"
+
+    def find_cuts(self):
+        """Base nets that carry the old integer part of P, either polarity,
+        above any buffer or inverter that copies them"""
+        netlist = self.base.netlist
+        ones = self.stimulus.ones
+        wanted = {}
+        carry = 0
+        for k in range(16):
+            unwrap = self.base_signatures[self.input_nets[f"unwrap_integer[{k}]"]]
+            loop_sum = self.base_signatures[self.input_nets[f"S[{16 + k}]"]]
+            position = unwrap ^ loop_sum ^ carry
+            carry = (unwrap & loop_sum) | (carry & (unwrap ^ loop_sum))
+            wanted[position] = f"position_integer[{k}]"
+            wanted[position ^ ones] = f"position_integer_n[{k}]"
+        matches = {}
+        for net, value in self.base_signatures.items():
+            driver = netlist.drivers.get(net)
+            if value in wanted and driver and driver[0] != "port" and not netlist.is_sequential(driver[0]):
+                matches[net] = wanted[value]
+        cuts = {}
+        for net, output in sorted(matches.items()):
+            name, _ = netlist.drivers[net]
+            if (netlist.is_buffer(name) or is_inverter(netlist, name)) and netlist.cells[name][1]["A"] in matches:
                 continue
-            kind, owner, pin = key
-            target = base_names[owner] if kind == "pin" else owner
-            self.rewires.append((kind, target, pin, self.signal(net)))
+            cuts[net] = output
+        return cuts
 
-    def neighbour(self, name):
-        """The base register of the same master whose name shares the longest start"""
-        kind = self.eco.kind(name)
-        best = max((n for n in self.base_names.values() if self.base.kind(n) == kind),
-                   key=lambda n: (len(os.path.commonprefix([n, name])), n))
-        return best
+    def patched(self, module, cuts, rewires):
+        """The base netlist with the order logic, the new register, the cut
+        nets' readers and the rewired pins"""
+        base = self.base.netlist
+        result = Netlist.__new__(Netlist)
+        result.library = self.library
+        result.buses = {}
+        result.inputs = list(base.inputs)
+        result.outputs = list(base.outputs)
+        result.cells = {name: (kind, dict(connections)) for name, (kind, connections) in base.cells.items()}
 
-    def inverted(self, signal):
-        key = ("inverted", signal)
-        if key not in self.made:
-            ident = self.made[key] = f"n{len(self.made)}"
-            cell = f"{self.prefix}{len(self.cells)}"
-            self.cells.append((cell, INVERTER, {"A": signal}, "Y", ident, ""))
-        return self.made[key]
+        self.signal = dict(self.input_nets)
+        self.cells = []
+        for index, (name, (kind, connections)) in enumerate(sorted(module.cells.items())):
+            pins = {}
+            for pin, net in connections.items():
+                if net.startswith("1'b"):
+                    pins[pin] = net
+                elif net in self.input_nets:
+                    pins[pin] = self.input_nets[net]
+                else:
+                    pins[pin] = f"eco:{net}"
+            result.cells[f"eco_{index}"] = (kind, pins)
+            self.cells.append((f"eco_{index}", kind, connections))
+        for port in module.outputs:
+            self.signal[port] = f"eco:{port}"
 
-    def fanin(self, nets):
-        """Combinational base cells behind the given nets, up to registers and ports"""
-        cells = set()
-        stack = list(nets)
+        register = self.new_registers[0]
+        kind, connections = base.cells[self.base.register(NEW_REGISTER_NEIGHBOUR)]
+        result.cells[f"{register}$_DFFE_PN0P_"] = (kind, {
+            "CLK": connections["CLK"], "RESET_B": connections["RESET_B"], "SCD": "1'b0", "SCE": "1'b0",
+            "D": self.signal.get(port_name(output_of(register)), "1'b0"), "Q": f"q:{register}:Q"})
+
+        for net, output in cuts.items():
+            for cell, pin in base.loads.get(net, []):
+                result.cells[cell][1][pin] = self.signal.get(port_name(output), net)
+        for owner, output in rewires.items():
+            name = self.base.register(owner)
+            result.cells[name][1]["D"] = self.signal.get(port_name(output), result.cells[name][1]["D"])
+        driver, pin = base.drivers[NEW_REGISTER_PORT]
+        result.cells[driver][1][pin] = "eco_unused"
+        result.cells["eco_port"] = ("sg13g2_buf_1", {"A": f"q:{register}:Q", "X": NEW_REGISTER_PORT})
+        result.index()
+        return result
+
+    def mismatches(self, netlist):
+        values = simulate(netlist, self.stimulus)
+        sinks = netlist.sinks()
+        return [key for key, net in sorted(self.eco_sinks.items())
+                if key not in sinks or values[sinks[key]] != self.eco_signatures[net]]
+
+    def build(self):
+        changed = self.changed_sinks()
+        for kind, owner, pin in changed:
+            if kind == "port" and owner != NEW_REGISTER_PORT:
+                fail(f"output port {owner} changes")
+            if kind == "pin" and (pin != "D" or output_of(owner) is None):
+                fail(f"changed sink {owner} {pin} is not an input of the order logic")
+        self.changed = changed
+        self.bind_inputs()
+        self.cuts = self.find_cuts()
+
+        # The first mapping has every output. A changed register that the
+        # cuts leave wrong takes its input from the order logic directly.
+        everything = [bit for name, width in OUTPUTS for bit in port_bits(name, width)]
+        module = Netlist(synthesize(self.synthesis["module"], everything, *self.synthesis["args"]), self.library)
+        left = self.mismatches(self.patched(module, self.cuts, {}))
+        self.rewires = {}
+        for kind, owner, pin in left:
+            if kind != "pin" or output_of(owner) is None or owner in self.new_registers:
+                fail(f"sink {owner} {pin} differs from the ECO netlist after the cuts")
+            self.rewires[owner] = output_of(owner)
+
+        # The second mapping keeps the outputs in use.
+        used = sorted(set(self.cuts.values()) | set(self.rewires.values())
+                      | {output_of(register) for register in self.new_registers})
+        module = Netlist(synthesize(self.synthesis["module"], used, *self.synthesis["args"]), self.library)
+        result = self.patched(module, self.cuts, self.rewires)
+        left = self.mismatches(result)
+        if left:
+            fail(f"{len(left)} sinks differ from the ECO netlist after the patch, first {left[0][1]} {left[0][2]}")
+        self.module = module
+        self.dead = self.dead_cells(result)
+
+    def dead_cells(self, netlist):
+        """Base cells that no register, macro or port reads any more"""
+        live = set()
+        stack = [net for net in netlist.sinks().values()]
         seen = set()
         while stack:
             net = stack.pop()
             if net in seen:
                 continue
             seen.add(net)
-            driver = self.base.drivers.get(net)
-            if driver is None or driver[0] == "port" or self.base.is_sequential(driver[0]):
+            driver = netlist.drivers.get(net)
+            if driver is None or driver[0] == "port" or driver[0] in live:
                 continue
-            cells.add(driver[0])
-            kind, connections = self.base.cells[driver[0]]
-            stack += [n for p, n in connections.items() if p not in self.base.library.outputs[kind]]
-        return cells
-
-    def rectify(self, base_sinks, changed):
-        changed_cone = self.fanin(base_sinks[key] for key in changed)
-        kept_cone = self.fanin(net for key, net in base_sinks.items() if key not in changed)
-        self.region = changed_cone - kept_cone
-        return self.search(base_sinks, changed, {})
-
-    # ------------------------------------------------------------------------
-    # Single rewiring points
-    # ------------------------------------------------------------------------
-    # For a base net X behind the changed registers, the registers are
-    # simulated with X forced to 0 and to 1. Where X can steer a register to
-    # its ECO value, an ECO net Y that takes the needed values is looked for,
-    # and the readers of X then read Y. A point is taken while it costs fewer
-    # new gates than the registers' own cones, and the registers that no
-    # point serves keep a copy of their cone.
-    def region_order(self):
-        library = self.base.library
-        level = {}
-        for name in self.region:
-            stack = [name]
-            while stack:
-                cell = stack[-1]
-                if cell in level:
-                    stack.pop()
-                    continue
-                kind, connections = self.base.cells[cell]
-                drivers = []
-                for pin, net in connections.items():
-                    if pin in library.outputs[kind]:
-                        continue
-                    driver = self.base.drivers.get(net)
-                    if driver and driver[0] in self.region and driver[0] not in level:
-                        drivers.append(driver[0])
-                if drivers:
-                    stack += drivers
-                    continue
-                level[cell] = 1 + max([level[self.base.drivers[n][0]] for p, n in connections.items()
-                                        if p not in library.outputs[kind] and self.base.drivers.get(n)
-                                        and self.base.drivers[n][0] in self.region] or [0])
-                stack.pop()
-        return sorted(self.region, key=lambda cell: (level[cell], cell)), level
-
-    def evaluate(self, cell, values, overrides):
-        library = self.base.library
-        kind, connections = self.base.cells[cell]
-        pins = {}
-        outputs = []
-        for pin, net in connections.items():
-            if pin in library.outputs[kind]:
-                outputs.append((pin, net))
-            elif (cell, pin) in overrides:
-                pins[pin] = overrides[(cell, pin)]
-            else:
-                pins[pin] = values[net]
-        result = []
-        for pin, net in outputs:
-            result.append((net, eval(library.functions[(kind, pin)], {"PINS": pins, "ONES": self.stimulus.ones})
-                           & self.stimulus.ones))
-        return result
-
-    def region_values(self, overrides):
-        values = dict(self.base_signatures)
-        order, _ = self.region_order()
-        for cell in order:
-            for net, value in self.evaluate(cell, values, overrides):
-                values[net] = value
-        return values
-
-    def reference_level(self, base_net, eco_net):
-        return max(self.base_levels[base_net], self.eco_levels[eco_net]) + LEVEL_SLACK
-
-    def region_levels(self):
-        depth = dict(self.base_levels)
-        order, _ = self.region_order()
-        library = self.base.library
-        for cell in order:
-            kind, connections = self.base.cells[cell]
-            deepest = 0
-            for pin, net in connections.items():
-                if pin in library.outputs[kind]:
-                    continue
-                deepest = max(deepest, self.override_levels.get((cell, pin), depth[net]))
-            for pin, net in connections.items():
-                if pin in library.outputs[kind]:
-                    depth[net] = deepest if self.base.is_buffer(cell) else deepest + 1
-        return depth
-
-    def real_loads(self, net):
-        """Reader pins of a net, through ABC's buffers, which the floorplan removed"""
-        found = []
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            for cell, pin in self.base.loads.get(current, []):
-                if self.base.is_buffer(cell):
-                    stack.append(self.base.cells[cell][1]["X"])
-                else:
-                    found.append((cell, pin))
-        return found
-
-    def cost(self, net, seen):
-        """New gates that the ECO net would need, beyond those already made"""
-        if net in self.made or net in seen or net.startswith("1'b"):
-            return 0
-        seen.add(net)
-        driver = self.eco.drivers.get(net)
-        if driver is None or driver[0] == "port" or self.eco.is_sequential(driver[0]) or self.eco.is_tie(driver[0]):
-            return 0
-        if self.eco_signatures[net] in self.base_nets:
-            return 0
-        kind, connections = self.eco.cells[driver[0]]
-        inputs = [n for p, n in connections.items() if p not in self.eco.library.outputs[kind]]
-        own = 0 if self.eco.is_buffer(driver[0]) else 1
-        return own + sum(self.cost(n, seen) for n in inputs)
-
-    def eco_cone_nets(self, nets):
-        found = set()
-        stack = list(nets)
+            live.add(driver[0])
+            kind, connections = netlist.cells[driver[0]]
+            stack += [n for p, n in connections.items() if p not in self.library.outputs[kind]]
+        base = self.base.netlist
+        was_live = set()
+        stack = [net for net in base.sinks().values()]
+        seen = set()
         while stack:
             net = stack.pop()
-            if net in found or net.startswith("1'b"):
+            if net in seen:
                 continue
-            found.add(net)
-            driver = self.eco.drivers.get(net)
-            if driver is None or driver[0] == "port" or self.eco.is_sequential(driver[0]):
+            seen.add(net)
+            driver = base.drivers.get(net)
+            if driver is None or driver[0] == "port" or driver[0] in was_live:
                 continue
-            if self.eco_signatures[net] in self.base_nets:
-                continue
-            kind, connections = self.eco.cells[driver[0]]
-            stack += [n for p, n in connections.items() if p not in self.eco.library.outputs[kind]]
-        return found
+            was_live.add(driver[0])
+            kind, connections = base.cells[driver[0]]
+            stack += [n for p, n in connections.items() if p not in self.library.outputs[kind]]
+        return sorted(was_live - live)
 
-    def search(self, base_sinks, changed, overrides):
-        ones = self.stimulus.ones
-        order, level = self.region_order()
-        position = {cell: index for index, cell in enumerate(order)}
-        sink_nets = collections.defaultdict(list)
-        for key in changed:
-            sink_nets[base_sinks[key]].append(key)
-        served = set()
-        while True:
-            values = self.region_values(overrides)
-            depth = self.region_levels()
-            remaining = {key for key, net in changed.items()
-                         if values[base_sinks[key]] != self.eco_signatures[net]
-                         or depth[base_sinks[key]] > self.reference_level(base_sinks[key], net)}
-            remaining = {key for key in remaining if key not in served}
-            if not remaining:
-                break
-            pool = sorted(n for n in self.eco_cone_nets(changed[key] for key in remaining) if self.exercised(self.eco_signatures[n]))
-            prices = {}
-            directs = {}
-            options = []
-            for cell in order:
-                kind, connections = self.base.cells[cell]
-                if self.base.is_buffer(cell):
-                    continue
-                for pin, net in connections.items():
-                    if pin not in self.base.library.outputs[kind]:
-                        continue
-                    forced = []
-                    distance = {net: 0}
-                    for value in (0, ones):
-                        changes = {net: value}
-                        for later in order[position[cell] + 1:]:
-                            inputs = self.base.cells[later][1]
-                            if not any(n in changes for n in inputs.values()):
-                                continue
-                            merged = collections.ChainMap(changes, values)
-                            step = 0 if self.base.is_buffer(later) else 1
-                            reach = max(distance.get(n, -1) for n in inputs.values()) + step
-                            for out, result in self.evaluate(later, merged, overrides):
-                                changes[out] = result
-                                if value == 0:
-                                    distance[out] = max(distance.get(out, 0), reach)
-                        forced.append(changes)
-                    needs = []
-                    for sink_net, keys in sink_nets.items():
-                        if sink_net not in forced[0] and sink_net not in forced[1]:
-                            continue
-                        low = forced[0].get(sink_net, values[sink_net])
-                        high = forced[1].get(sink_net, values[sink_net])
-                        mask = low ^ high
-                        for key in keys:
-                            if key not in remaining:
-                                continue
-                            wanted = self.eco_signatures[changed[key]]
-                            if (low ^ wanted) & ~mask & ones:
-                                continue
-                            room = self.reference_level(sink_net, changed[key]) - distance.get(sink_net, 0)
-                            needs.append((key, mask, ~(wanted ^ high) & ones, room))
-                    if not needs:
-                        continue
-                    for candidate in pool:
-                        signature = self.eco_signatures[candidate]
-                        for inverted in (False, True):
-                            value = signature ^ ones if inverted else signature
-                            arrival = self.eco_levels[candidate] + inverted
-                            covered = [key for key, mask, target, room in needs
-                                       if not (value ^ target) & mask and arrival <= room]
-                            if not covered:
-                                continue
-                            if candidate not in prices:
-                                prices[candidate] = self.cost(candidate, set())
-                            price = prices[candidate] + (1 if inverted else 0)
-                            group = frozenset(covered)
-                            if group not in directs:
-                                directs[group] = self.cost_many([changed[key] for key in covered])
-                            direct = directs[group]
-                            gain = direct - price
-                            if gain > 0:
-                                options.append((gain, cell, pin, net, candidate, inverted, covered))
-
-            # The best option that leaves fewer registers to copy is taken;
-            # another rewiring may still keep a register's path too deep.
-            chosen = None
-            for option in sorted(options, key=lambda item: -item[0])[:TRIALS]:
-                gain, cell, pin, net, candidate, inverted, covered = option
-                value = self.eco_signatures[candidate] ^ (ones if inverted else 0)
-                trial_overrides = dict(overrides)
-                saved_levels = dict(self.override_levels)
-                for load_cell, load_pin in self.real_loads(net):
-                    if load_cell in self.region and (load_cell, load_pin) not in overrides:
-                        trial_overrides[(load_cell, load_pin)] = value
-                        self.override_levels[(load_cell, load_pin)] = self.eco_levels[candidate] + inverted
-                trial = self.region_values(trial_overrides)
-                depth = self.region_levels()
-                self.override_levels = saved_levels
-                left = {key for key in remaining if key not in sink_nets.get(net, [])
-                        and (trial[base_sinks[key]] != self.eco_signatures[changed[key]]
-                             or depth[base_sinks[key]] > self.reference_level(base_sinks[key], changed[key]))}
-                if len(left) < len(remaining):
-                    chosen = option
-                    break
-            if chosen is None:
-                break
-            gain, cell, pin, net, candidate, inverted, covered = chosen
-            signal = self.signal(candidate)
-            if inverted:
-                signal = self.inverted(signal)
-            ident = f"e{len(self.existing)}"
-            self.existing[ident] = (net, self.candidates(net))
-            value = self.eco_signatures[candidate] ^ (ones if inverted else 0)
-            for load_cell, load_pin in self.real_loads(net):
-                if load_cell in self.region and (load_cell, load_pin) not in overrides:
-                    overrides[(load_cell, load_pin)] = value
-                    self.override_levels[(load_cell, load_pin)] = self.eco_levels[candidate] + inverted
-                    self.load_rewires.append((load_cell, load_pin, ident, signal))
-            for key in sink_nets.get(net, []):
-                served.add(key)
-                kind, owner, sink_pin = key
-                self.rewires.append((kind, self.base_names[owner] if kind == "pin" else owner, sink_pin, signal))
-            self.points.append((net, candidate, inverted, len(covered), gain))
-        values = self.region_values(overrides)
-        depth = self.region_levels()
-        return {key for key, net in changed.items() if values[base_sinks[key]] == self.eco_signatures[net]
-                and depth[base_sinks[key]] <= self.reference_level(base_sinks[key], net)} | served
-
-    def cost_many(self, nets):
-        seen = set()
-        return sum(self.cost(net, seen) for net in nets)
-
+    # ------------------------------------------------------------------------
+    # Tcl data for the edit
+    # ------------------------------------------------------------------------
     def write(self, path, sources):
+        existing = {}
+        idents = {}
+
+        def base_ident(net):
+            if net not in idents:
+                idents[net] = f"e{len(idents)}"
+                existing[idents[net]] = (net, self.base.chain(net))
+            return idents[net]
+
+        def ident(net):
+            if net.startswith("1'b"):
+                return f"const{net[-1]}"
+            if net in self.input_nets:
+                if self.input_nets[net].startswith("q:"):
+                    return self.input_nets[net]
+                return base_ident(self.input_nets[net])
+            return f"n:{net}"
+
+        cells = []
+        for name, kind, connections in self.cells:
+            inputs = []
+            output = None
+            for pin, net in sorted(connections.items()):
+                if pin in self.library.outputs[kind]:
+                    output = (pin, ident(net))
+                else:
+                    inputs.append(f"{pin} {ident(net)}")
+            cells.append(f"    {{{name} {kind} {{{' '.join(inputs)}}} {output[0]} {output[1]}}}")
+
+        register = self.new_registers[0]
+        neighbour = self.base.register(NEW_REGISTER_NEIGHBOUR)
+        base = self.base.netlist
+        pins = [f"D {ident(port_name(output_of(register)))}",
+                f"RESET_B {base_ident(base.cells[neighbour][1]['RESET_B'])}",
+                f"CLK {base_ident(self.base.clock_root(NEW_REGISTER_NEIGHBOUR))}"]
+        rewires = [f"    {{port {tcl_word(NEW_REGISTER_PORT)} {{}} q:{register}:Q}}"]
+        for net, output in sorted(self.cuts.items()):
+            rewires.append(f"    {{net {tcl_word(net)} {{}} {ident(port_name(output))}}}")
+        for owner, output in sorted(self.rewires.items()):
+            rewires.append(f"    {{pin {tcl_word(self.base.register(owner))} D {ident(port_name(output))}}}")
+
         lines = [
             "# " + "=" * 76,
-            f"# {path.split('/')[-1]} : generated by flow/eco_patch.py, do not edit",
+            f"# {os.path.basename(path)} : written by flow/eco_patch.py",
             "# " + "=" * 76,
             f"# base {sources[0]}",
             f"# eco  {sources[1]}",
@@ -830,41 +784,34 @@ class Patch:
             "# existing signals: id, base net, drivers nearest first",
             "set eco_existing {",
         ]
-        for ident, (net, drivers) in sorted(self.existing.items(), key=lambda item: int(item[0][1:])):
+        for key, (net, drivers) in sorted(existing.items(), key=lambda item: int(item[0][1:])):
             words = " ".join(tcl_word(f"{name} {pin}") for name, pin in drivers)
-            lines.append(f"    {ident} {{{tcl_word(net)} {{{words}}}}}")
-        lines += ["}", "", "# new cells: name, master, inputs, output pin and signal, synthesized name",
-                  "set eco_cells {"]
-        for cell, kind, inputs, pin, ident, source in self.cells:
-            pins = " ".join(f"{p} {s}" for p, s in inputs.items())
-            lines.append(f"    {{{cell} {kind} {{{pins}}} {pin} {ident} {tcl_word(source)}}}")
-        lines += ["}", "", "# new registers: name, synthesized master, inputs, nearest base register by name",
-                  "set eco_registers {"]
-        for key, name in sorted(self.new_registers.items()):
-            pins = " ".join(f"{p} {s}" for p, s in sorted(self.new_register_pins[key].items()))
-            lines.append(f"    {{{tcl_word(name)} {self.eco.kind(name)} {{{pins}}} {tcl_word(self.neighbour(name))}}}")
-        lines += ["}", "", "# changed sinks: kind, instance or port, pin, new signal", "set eco_rewires {"]
-        for kind, target, pin, ident in self.rewires:
-            lines.append(f"    {{{kind} {tcl_word(target)} {tcl_word(pin)} {ident}}}")
-        lines += ["}", "", "# base gate inputs that read a new signal: instance, pin, old signal, new signal",
-                  "set eco_load_rewires {"]
-        for name, pin, old, ident in self.load_rewires:
-            lines.append(f"    {{{tcl_word(name)} {pin} {old} {ident}}}")
-        lines += ["}", "", "# registers that the ECO removes", "set eco_removed {"]
-        for name in self.removed_registers:
-            lines.append(f"    {tcl_word(name)}")
+            lines.append(f"    {key} {{{tcl_word(net)} {{{words}}}}}")
+        lines += ["}", "", "# new cells: name, master, inputs, output pin and signal", "set eco_cells {"]
+        lines += cells
+        lines += ["}", "", "# new registers: name, inputs, neighbour whose master and leaf it takes",
+                  "set eco_registers {",
+                  f"    {{{tcl_word(register + '$_DFFE_PN0P_')} {{{' '.join(pins)}}} {tcl_word(neighbour)}}}",
+                  "}", "", "# changes: kind (pin, port or net), target, pin, new signal", "set eco_rewires {"]
+        lines += rewires
         lines += ["}", ""]
         with open(path, "w") as output:
             output.write("\n".join(lines))
 
 
+def tcl_word(text):
+    return "{" + text + "}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("base")
-    parser.add_argument("eco")
+    parser.add_argument("base", help="final netlist of the base revision")
+    parser.add_argument("eco", help="synthesized netlist of the patched RTL")
     parser.add_argument("output")
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--liberty", nargs="+", required=True, help="cell library first, then the macros")
+    parser.add_argument("--module", required=True, help="order logic, module tracker_order")
+    parser.add_argument("--dont-use", nargs="*", default=[])
+    parser.add_argument("--delay", type=int, default=3000, help="ABC delay target of the order logic, ps")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -873,22 +820,22 @@ def main():
         library.read(path)
     base = Netlist(args.base, library)
     eco = Netlist(args.eco, library)
-    patch = Patch(base, eco, args.prefix, args.seed)
-    patch.build()
+    with tempfile.TemporaryDirectory() as work:
+        synthesis = {"module": args.module, "args": (args.liberty[0], args.dont_use, args.delay, work)}
+        patch = Patch(base, eco, library, synthesis, args.seed)
+        patch.build()
     patch.write(args.output, (args.base, args.eco))
 
-    changed = collections.Counter(kind for kind, _, _, _ in patch.rewires)
-    kinds = collections.Counter(kind for _, kind, _, _, _, _ in patch.cells)
+    kinds = collections.Counter(kind for _, kind, _ in patch.cells)
     print(f"base {len(base.cells)} cells, eco {len(eco.cells)} cells")
-    print(f"changed sinks {patch.changed_sinks}: rewired at their pin {changed['pin']} register or macro pins "
-          f"and {changed['port']} output ports, the rest through {len(patch.load_rewires)} base gate inputs")
-    for net, candidate, inverted, count, gain in patch.points:
-        print(f"rewiring point {net}: reads {'the inverse of ' if inverted else ''}ECO net {candidate}, "
-              f"{count} registers, {gain} gates fewer")
-    print(f"new registers {len(patch.new_registers)}, removed registers {len(patch.removed_registers)}")
-    print(f"new gates {len(patch.cells)}, existing signals used {len(patch.existing)}")
+    print(f"changed sinks {len(patch.changed)}, new register {patch.new_registers[0]}")
+    print(f"cut nets {len(patch.cuts)}: " + " ".join(f"{net}>{output}" for net, output in sorted(patch.cuts.items())))
+    print(f"register inputs from the order logic {len(patch.rewires)}: " + " ".join(sorted(patch.rewires)))
+    print(f"order logic {len(patch.cells)} cells, base cells left unread {len(patch.dead)}")
     for kind, count in sorted(kinds.items()):
         print(f"  {kind:24s} {count}")
+    print("every sink equals the ECO netlist on "
+          f"{PATTERNS} patterns, {len(directed_patterns()['u_tracker.loop_offset'])} of them on the limits")
 
 
 if __name__ == "__main__":
