@@ -28,22 +28,22 @@ module tracker_order (
     output logic        record_jump_next
 );
 
-    localparam logic signed [31:0] ORDER_UP   = 32'sh0001_199A;
-    localparam logic signed [31:0] ORDER_DOWN = -32'sh0000_199A;
-    localparam logic signed [31:0] JUMP_UP    = 32'sh0002_0000;
-    localparam logic signed [31:0] JUMP_DOWN  = -32'sh0001_0000;
+    // ABC maps the design as if every input arrived at once, and it then
+    // moved the compares to the head of the carry chains. The kept nets
+    // bound each part, so that S passes the compares and a select only.
+    (* keep *) logic        order_up;
+    (* keep *) logic        order_down;
+    (* keep *) logic        jump;
+    (* keep *) logic [15:0] all_ones;
+    (* keep *) logic [15:0] all_zeros;
+    logic [15:0]            toggle;
 
-    logic        order_up;
-    logic        order_down;
-    logic        jump;
-    logic [15:0] all_ones;
-    logic [15:0] all_zeros;
-    logic [15:0] toggle;
-
-    // Compares on S
-    assign order_up = $signed(S) > ORDER_UP;
-    assign order_down = $signed(S) < ORDER_DOWN;
-    assign jump = ($signed(S) > JUMP_UP) | ($signed(S) < JUMP_DOWN);
+    // Compares on S against 0x1199A, -0x199A, 0x20000 and -0x10000. Each is
+    // split at the limit's upper bits, so that the late upper bits of S pass
+    // one OR or AND tree and the low compare uses early bits only.
+    assign order_up = ~S[31] & ((|S[30:17]) | (S[16] & (S[15:0] > 16'h199A)));
+    assign order_down = S[31] & (~(&S[30:16]) | (S[15:0] < 16'hE666));
+    assign jump = (~S[31] & ((|S[30:18]) | (S[17] & (|S[16:0])))) | (S[31] & ~(&S[30:16]));
 
     // U[31:16] + 1 and - 1 as a toggle of bit k. The carry and borrow
     // chains depend on the loop register alone, so only the toggle select
