@@ -34,8 +34,8 @@ module tracker_order (
     (* keep *) logic        order_up;
     (* keep *) logic        order_down;
     (* keep *) logic        jump;
-    (* keep *) logic [15:0] all_ones;
-    (* keep *) logic [15:0] all_zeros;
+    (* keep *) logic [15:1] all_ones;
+    (* keep *) logic [15:1] all_zeros;
     logic [15:0]            toggle;
 
     // Compares on S against 0x1199A, -0x199A, 0x20000 and -0x10000. Each is
@@ -48,13 +48,14 @@ module tracker_order (
     // U[31:16] + 1 and - 1 as a toggle of bit k. The carry and borrow
     // chains depend on the loop register alone, so only the toggle select
     // and one XOR follow the compares.
-    assign all_ones[0] = 1'b1;
-    assign all_zeros[0] = 1'b1;
-    for (genvar k = 1; k < 16; k++) begin : g_chain
+    assign all_ones[1] = unwrap_integer[0];
+    assign all_zeros[1] = ~unwrap_integer[0];
+    for (genvar k = 2; k < 16; k++) begin : g_chain
         assign all_ones[k] = all_ones[k - 1] & unwrap_integer[k - 1];
         assign all_zeros[k] = all_zeros[k - 1] & ~unwrap_integer[k - 1];
     end
-    assign toggle = ({16{order_up}} & all_ones) | ({16{order_down}} & all_zeros);
+    assign toggle[0] = order_up | order_down;
+    assign toggle[15:1] = ({15{order_up}} & all_ones) | ({15{order_down}} & all_zeros);
 
     assign position_integer = unwrap_integer ^ toggle;
     assign position_integer_n = ~position_integer;

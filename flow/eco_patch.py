@@ -539,6 +539,37 @@ def synthesize(module, outputs, cell_liberty, dont_use, delay, work):
     return mapped
 
 
+# Buffers that insbuf put on the kept nets are bridged, and gates that no
+# output needs are dropped.
+def prune(module):
+    outputs = set(module.outputs)
+    alias = {}
+    for name, (kind, connections) in list(module.cells.items()):
+        if module.is_buffer(name) and connections["X"] not in outputs:
+            alias[connections["X"]] = connections["A"]
+            del module.cells[name]
+
+    def source(net):
+        while net in alias:
+            net = alias[net]
+        return net
+
+    for name, (kind, connections) in module.cells.items():
+        for pin in connections:
+            connections[pin] = source(connections[pin])
+    while True:
+        read = outputs | {net for kind, connections in module.cells.values()
+                          for pin, net in connections.items() if pin not in module.library.outputs[kind]}
+        unread = [name for name, (kind, connections) in module.cells.items()
+                  if not any(net in read for pin, net in connections.items() if pin in module.library.outputs[kind])]
+        if not unread:
+            break
+        for name in unread:
+            del module.cells[name]
+    module.index()
+    return module
+
+
 # ----------------------------------------------------------------------------
 # Patch
 # ----------------------------------------------------------------------------
@@ -677,7 +708,7 @@ class Patch:
         # The first mapping has every output. A changed register that the
         # cuts leave wrong takes its input from the order logic directly.
         everything = [bit for name, width in OUTPUTS for bit in port_bits(name, width)]
-        module = Netlist(synthesize(self.synthesis["module"], everything, *self.synthesis["args"]), self.library)
+        module = prune(Netlist(synthesize(self.synthesis["module"], everything, *self.synthesis["args"]), self.library))
         left = self.mismatches(self.patched(module, self.cuts, {}))
         self.rewires = {}
         for kind, owner, pin in left:
@@ -688,7 +719,7 @@ class Patch:
         # The second mapping keeps the outputs in use.
         used = sorted(set(self.cuts.values()) | set(self.rewires.values())
                       | {output_of(register) for register in self.new_registers})
-        module = Netlist(synthesize(self.synthesis["module"], used, *self.synthesis["args"]), self.library)
+        module = prune(Netlist(synthesize(self.synthesis["module"], used, *self.synthesis["args"]), self.library))
         result = self.patched(module, self.cuts, self.rewires)
         left = self.mismatches(result)
         if left:
