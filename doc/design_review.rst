@@ -115,9 +115,11 @@ R3-5     low       Global route passed only at Metal3 0.10     None: the overflo
                                                                adjustments stay and no blockage is added.
 R-ECO-1  high      The routed base keeps 6 of the 32 bits of   The floorplan stage holds the 48 nets       The floorplan stage fails unless it finds
                    S and no bit of n, so the ECO script        dont-touch while it removes synthesis       all 48 nets; the finish stage reports
-                   cannot find its nets by name.               buffers. Open: the later repairs rename     how many are left (38 in the fresh-clone
-                                                               some of them, and the ECO stage finds its   build, 6 on the routed block of cff76ce).
-                                                               changes by simulation instead.
+                   cannot find its nets by name.               buffers. The later repairs rename some      how many are left (38 in the fresh-clone
+                                                               of them, so the ECO patch takes a renamed   build). flow/eco_patch.py stops unless it
+                                                               bit of S as the input of the buffer that    finds all 32 bits of S, by name (22) or
+                                                               drives its copy in n.                       behind n (10), and checks the patched
+                                                                                                           netlist against the ECO's synthesis.
 R-ECO-2  medium    Reflector 0 alone slips by 2 fringes: the   Behaviour stated in the specification;      Tracker model test of a single slip;
                    ECO moves reflector 1 one fringe wrong for  the chain keeps the ECO's own P[r-1],       ECO bench run fringes (channel 2 slip).
                    a line, with no flag.                       because the base rule's position there

@@ -132,12 +132,51 @@ Scan chain             chain 5 of ``clk_core`` (``scan_in[5]`` to ``scan_out[5]`
                        strip, which holds the record register
 Reset                  the tracker's synchronized ``rst_core_n``, as the record register
 Removed                the tie cell on ``rec_data[1]``
-Compare logic          on ``u_tracker.S``, driving ``u_tracker.n``, the select of P[31:16], ``correction``
-                       and ``record_jump``; the base's 16 bits of ``n`` are bits 31 to 16 of ``S``, and the
-                       ECO's ``n`` is 2 bits wide
-+-1 of U[31:16]        fed from the ``loop_unwrap`` register, off the path through ``S``
+Compare logic          ``tracker_order.sv``, mapped alone and bound to the base's final netlist on
+                       ``u_tracker.S``, the ``loop_unwrap`` register and the record and history
+                       registers
++-1 of U[31:16]        carry and borrow chains from the ``loop_unwrap`` register, off the path through
+                       ``S``
 Limits                 at most 250 cells added and 500 moved, clock tree and macros as routed
 =====================  ===============================================================================
+
+The gates of the patch do not come from the resynthesis of the patched tracker. ABC restructures the
+whole loop there, so 51 register inputs differ from the base in 361 gates, where the plan counts about 60.
+The order logic of section 3 is held instead in ``tracker_order.sv``, a module whose inputs are the loop
+sum S, the integer part of U, the loop stage's present, valid and direct bits and the outputs of the
+registers that it feeds, and whose outputs are the integer part of P in both polarities and the next
+value of each changed register. ``flow/eco_patch.py`` maps it alone with ABC, keeping only the outputs
+in use, and binds it to the base's final netlist (``build/ruidoso/6_final.v``) as follows:
+
+1. a bit of S is taken by its name, and a bit that a repair renamed is the input of the buffer that
+   drives its copy in n;
+2. every other input is the output of its register, found by the register's name;
+3. a base net that carries the old integer part of P in either polarity keeps its readers, which are
+   the base's own clear and enable gates of the three position registers, and is driven from the new
+   logic;
+4. a changed register that no such net reaches takes its input from the new logic directly.
+
+The script then simulates the patched base netlist and the ECO's own synthesis of the patched RTL on
+16,384 patterns and stops unless every register input and output port agrees. In 72 of the patterns S
+lies on a limit of the rule or one LSB beside it. Changing any one limit of ``tracker_order.sv`` by one
+LSB stops the script. The edit removes the base gates that the patch leaves without a reader.
+
+The compares are written with the limits' upper bits split off, and the compares and carry chains are
+kept nets. ABC otherwise treats every input as arriving at once, and it moved the compares to the head
+of the carry chains, 12 gates deep after S.
+
+The patch on the base of the fresh-clone build is listed below.
+
+==========================================  ==========================================================
+Item                                        Patch
+==========================================  ==========================================================
+S bits by name, renamed                     22, 10 (found behind the buffers of n)
+nets that carry the old P[31:16], cut       14 (bits 16 to 29, inverted polarity)
+register inputs moved to the new logic      8 (bits 30 and 31 of the three position registers,
+                                            both correction registers)
+order logic                                 136 gates
+base gates left without a reader            142
+==========================================  ==========================================================
 
 The ECO's netlists and layout are written to ``build/ruidoso_eco/``: ``1_synth.v`` from the patched RTL,
 and ``6_final.odb``, ``6_final.gds`` and ``6_final.v`` from the ECO script.
@@ -261,12 +300,11 @@ below.
 ========  ========  ==================================================================  ==========================================
 ID        Severity  Outcome                                                             Test
 ========  ========  ==================================================================  ==========================================
-R-ECO-1   high      Not applied here. ``S`` and ``n`` survive synthesis, but the        None yet (open); the proposed check of
-                    buffer removal at the floorplan drops them, and only 6 bits of S    all 32 S and 16 n nets on the base's
-                    remain in the routed base. Keeping them needs the base flow to      ``6_final.odb`` is not written.
-                    mark the 48 nets dont-touch ahead of that step, which is outside
-                    this patch. Until then the ECO script finds the loop adder's
-                    inputs by structure, from the predecessor register back.
+R-ECO-1   high      Applied in the base flow. The floorplan stage holds the 48 nets     ``flow/eco_patch.py`` stops unless it
+                    dont-touch while it removes synthesis buffers, and the later        finds all 32 bits of S; the floorplan
+                    repairs rename 10 bits of S (fresh-clone build). The ECO patch      stage fails unless it finds all 48 nets.
+                    takes such a bit as the input of the buffer that drives its copy
+                    in n (section 4).
 R-ECO-2   medium    Behaviour stated in section 7.1 of the specification, and the       Model test of a single reflector's slip;
                     chain keeps the ECO's own P[r-1] (see below).                       run ``fringes``, channel 2 slip.
 R-ECO-3   medium    Firmware rule in the interface specification, section 6.3, and      Model test of a far envelope move with and

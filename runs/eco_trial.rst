@@ -172,3 +172,71 @@ the report file behind, so a second ``make eco`` counted the stage as built; the
 file when the report fails. The revision's sign-off run was started and stopped before it ended, so it
 has no verdict. Not run on this revision: the sign-off run, its scan shift, its port comparisons on the
 final netlist and its idle power.
+
+Netlist patch from the order logic
+----------------------------------
+
+The stage was rebuilt so that its gates come from the planned logic and not from the resynthesis of the
+patched tracker. ``eco/tracker_order.sv`` holds the compares on S, the carry and borrow chains of U[31:16]
+and the next value of each changed register. ``flow/eco_patch.py`` maps it alone with ABC and binds it to
+the base's final netlist: 22 bits of S by name, the 10 that the repairs renamed as the input of the
+buffer that drives their copy in n, and the register outputs by register name. Fourteen base nets carry
+the old ~P[29:16] into the base's own clear and enable gates of ``predecessor``, ``hw_position`` and the
+record. They keep their readers and are driven from the new logic, and eight register inputs (bits 30
+and 31, both correction registers) move to it. The patched netlist is simulated against the ECO's own
+synthesis on 16,384 patterns, 72 of them with S on a limit of the rule or one LSB beside it, and every
+register input and output port agrees. A change of any one limit by one LSB stops the script. The runs
+below were made on a copy of the fresh-clone base with ``make -o build/ruidoso/6_final.odb eco
+THREADS=3 BACKEND_THREADS=3``, because the base's placement and routing scripts have changed since that
+base was built and make would otherwise rebuild it.
+
+The first mapping gave the patch 130 gates, but ABC treats every input as arriving at once and placed the
+compares at the head of the carry chains. The repair's extraction read 12 gates after S:
+
+.. code-block:: none
+
+   edited, routed, extracted: setup WNS slow -2.157 TNS -48.156, hold WNS fast 0.060 TNS 0.000
+     3    0.021    0.299    0.330    9.593 ^ _114058_/X (sg13g2_xor2_1)
+     1    0.019    0.172    0.255    9.848 v eco_28/Y (sg13g2_nor2_1)
+   ...
+     4    0.029    0.599    0.711   13.539 v eco_100/Y (sg13g2_nand4_1)
+   ...
+                   0.288    0.001   14.508 ^ u_tracker.record_fields[61]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+
+That run was stopped in its repair. The compares were then split at each limit's upper bits, and the
+compares and the chains became kept nets, so that S passes five compare gates, the toggle select and one
+XOR. The next run stopped in the edit with ``FLOW FAIL: eco_143 has no placed neighbour``, a buffer that
+Yosys had put on a constant kept net with no reader. The script now bridges such buffers and drops gates
+that no output needs, and the chains start at bit 1, which leaves 136 gates. On ideal
+wires the new logic's latest output moved from 2.59 to 1.79 ns after S[30]. After routing, the repair
+found a loop path of 1.6 ns too slow, mostly minimum cells driving the spread-out clear and enable gates,
+and closed it with 26 buffers and six larger new gates:
+
+.. code-block:: none
+
+   edited, routed, extracted: setup WNS slow -1.622 TNS -43.711, hold WNS fast 0.060 TNS 0.000
+   after repair, estimated    setup WNS slow 0.091 TNS 0.000, hold WNS fast 0.060 TNS 0.000
+   ECO PASS: 172 cells added, 0 moved, 142 removed, 0 resized
+   CLOCK LEAF PASS: 63 record flip-flops on 14 leaves, fewest sinks 2 (limit 8)
+
+The finish's worst path is now the loop itself, from ``loop_offset[0]`` through the 32-bit add of S
+(9.68 ns at bit 30), the compare, the select and a repair buffer into ``predecessor[19]``, at +0.072 ns.
+
+The cells added are 136 gates of the order logic, the flag's flip-flop, its port buffer, 26 repair
+buffers and 8 antenna diodes. The edit took 34 minutes, most of it in two detailed routes around one
+antenna round, and the repair 35 minutes. The figures below are the finish stages'.
+
+=========================  ================  ================  ================
+Figure                     Base              Resynthesized     Order logic
+                                             cones             patch
+=========================  ================  ================  ================
+new cells from the edit    n/a               361               138
+cells added in all         n/a               429               172 (limit 250)
+cells moved                n/a               1                 0 (limit 500)
+base cells removed         n/a               164               142
+setup WNS, slow            +0.160 ns         -1.250 ns         +0.072 ns
+setup TNS, slow            0.000             -24.4 ns          0.000
+hold WNS, fast             +0.060 ns         +0.001 ns         +0.060 ns
+hold WNS, slow             +0.101 ns         +0.101 ns         +0.097 ns
+flag's clock leaf          5 sinks           6 (limit 8)       6 (limit 8)
+=========================  ================  ================  ================
