@@ -240,9 +240,6 @@ class Netlist:
     def is_buffer(self, name):
         return self.kind(name).startswith("sg13g2_buf_")
 
-    def is_tie(self, name):
-        return self.kind(name) in ("sg13g2_tiehi", "sg13g2_tielo")
-
     def sinks(self):
         """Input pins of registers and macros, and output ports"""
         found = {}
