@@ -132,7 +132,8 @@ R-ECO-3  medium    A locked entry whose envelope moves far     Firmware changes 
 R-ECO-4  low       A reflector moving 1.7 fringes per line is  Speed limit of 1.5 fringes per line         Tracker model test at +-1.4 and +-1.7
                    never recovered in the ECO.                 stated.                                     fringes per line.
 R-ECO-5  low       The ECO netlist has no scan chain report,   The ECO script writes its chain report      Scan shift simulation on the ECO's final
-                   so the scan shift simulation cannot run.    with the new flip-flop on chain 5.          netlist (open).
+                   so the scan shift simulation cannot run.    with the new flip-flop on chain 5.          database: SCAN PASS chains=8, chain 5
+                                                                                                           at 1,062 flip-flops.
 R-ECO-6  low       The ECO plan miscounted the trimmed exact   Corrected.                                  None.
                    values and the first value at which the
                    limit differs from the base rule.

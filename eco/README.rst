@@ -248,17 +248,23 @@ The port comparison takes a run name besides the workload (``tests/compare/run.s
 fringe. Over ``fringes`` they must differ, on ``rec_data`` at the first record of the 0.55 line. This is
 the comparison's test on a bad input, and the same run passes with the base RTL against the frozen
 revision. ``make eco-compare`` runs both comparisons of the ECO and passes only when the second fails in
-``rec_data``. The results are listed below.
+``rec_data``. The ECO's final netlist is compared with the patched tree's RTL over both runs
+(``tests/compare/run.sh --reference build/eco/tree/rtl --netlist build/ruidoso_eco/6_final.v``). The
+results are listed below.
 
-=============================  ==========  ==========================================================
-Design under test, run         Reference   Result
-=============================  ==========  ==========================================================
-base RTL, ``workload``         cff76ce     COMPARE PASS, 103,024 core cycles, 64 of 64 records
-base RTL, ``fringes``          cff76ce     COMPARE PASS, 146,047 core cycles, 128 of 128 records
-patched tree, ``workload``     cff76ce     COMPARE PASS, 103,024 core cycles, 64 of 64 records
-patched tree, ``fringes``      cff76ce     COMPARE FAIL in ``clk_pix`` cycle 30,971, ``rec_data``
-                                           (record 16, the 0.55 line)
-=============================  ==========  ==========================================================
+=============================  ============  ==========================================================
+Design under test, run         Reference     Result
+=============================  ============  ==========================================================
+base RTL, ``workload``         cff76ce       COMPARE PASS, 103,024 core cycles, 64 of 64 records
+base RTL, ``fringes``          cff76ce       COMPARE PASS, 146,047 core cycles, 128 of 128 records
+patched tree, ``workload``     cff76ce       COMPARE PASS, 103,024 core cycles, 64 of 64 records
+patched tree, ``fringes``      cff76ce       COMPARE FAIL in ``clk_pix`` cycle 30,971, ``rec_data``
+                                             (record 16, the 0.55 line)
+ECO final netlist,             patched tree  COMPARE PASS, 103,024 core cycles, 64 of 64 records
+``workload``
+ECO final netlist,             patched tree  COMPARE PASS, 146,047 core cycles, 128 of 128 records
+``fringes``
+=============================  ============  ==========================================================
 
 7 Sign-off
 ==========
@@ -288,8 +294,29 @@ mutants     PASS     2 of 2 items, survivors in the resampler, an FFT bank wrapp
 After the loop was restructured to the select of section 3, lock, design and bench were run again and
 passed with the same figures, and coverage and mutants were not run again.
 
-Not run here: the layout, timing, equivalence and frozen checks, which need the ECO's netlists and
-database, and the gate-level simulation.
+On the ECO stage's database of the fresh-clone base, ``slack``, ``equiv``, ``frozen`` and ``goals`` were
+run with ``--only``, and ``bench`` again on the patched tree. Their results are listed below.
+
+==========  =======  ==========================================================================
+Check       Result   Figures
+==========  =======  ==========================================================================
+bench       PASS     16 of 16 items, cycles per line 1,199.6
+equiv       PASS     6 of 6 items, final netlist proved equal to the ECO's synthesis with
+                     ``scan_en`` low
+frozen      PASS     6 of 6 items, one clock-tree change allowed (the flag's flip-flop)
+goals       PASS     cells added 164 (limit 250), cells moved 0 (limit 500); the other two
+                     goals need figures of checks that this run left out
+slack       FAIL     38 of 39 items, setup +0.072 ns in ``func`` at the slow corner; shift-mode
+                     hold -0.049 ns at the fast corner from ``scan_in[3]``, the base's own
+                     pending miss at the same chain head
+==========  =======  ==========================================================================
+
+The sign-off count of cells added leaves out the 8 antenna diodes that the stage's own report counts
+(172). The scan shift simulation on the revision's database passed (``SCAN PASS chains=8``, chain 5 at
+1,062 flip-flops).
+
+Not run on this revision: lock, design, coverage, mutants, gate simulation, size, rtl, structure,
+crossings, the layout and deck checks, power, IR drop, the remaining timing checks and idle power.
 
 8 Review of the plan
 ====================
@@ -312,8 +339,8 @@ R-ECO-3   medium    Firmware rule in the interface specification, section 6.3, a
                                                                                         absent peaks back far away.
 R-ECO-4   low       Speed limit of 1.5 fringes per line stated in section 7.1 and in    Model test at +-1.4 and +-1.7 fringes per
                     the interface specification.                                        line.
-R-ECO-5   low       For the ECO script, which writes the chain report of its netlist    Scan shift simulation on
-                    with chain 5 at 1,062 flip-flops and ``record_jump`` in place.      ``build/ruidoso_eco/6_final.v`` (open).
+R-ECO-5   low       For the ECO script, which writes the chain report of its netlist    Scan shift simulation on the ECO's
+                    with chain 5 at 1,062 flip-flops and ``record_jump`` in place.      final database: SCAN PASS chains=8.
 R-ECO-6   low       Both sentences corrected.                                           None.
 ========  ========  ==================================================================  ==========================================
 

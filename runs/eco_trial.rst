@@ -240,3 +240,30 @@ hold WNS, fast             +0.060 ns         +0.001 ns         +0.060 ns
 hold WNS, slow             +0.101 ns         +0.101 ns         +0.097 ns
 flag's clock leaf          5 sinks           6 (limit 8)       6 (limit 8)
 =========================  ================  ================  ================
+
+Checks on the revision of the order-logic patch:
+
+=====================================================  ==================================================
+Check                                                  Result
+=====================================================  ==================================================
+``make eco-compare`` (patched tree against cff76ce)    pass, ``fringes`` fails in ``rec_data`` at
+                                                       ``clk_pix`` cycle 30,971 as it must
+port comparison of ``6_final.v``, ``workload``         COMPARE PASS, 103,024 core cycles, 64 of 64 records
+port comparison of ``6_final.v``, ``fringes``          COMPARE PASS, 146,047 core cycles, 128 of 128
+                                                       records
+scan shift on ``6_final.odb``                          SCAN PASS chains=8, chain 5 at 1,062 flip-flops
+sign-off ``bench`` (patched tree)                      PASS, 16 of 16 items
+sign-off ``equiv``                                     PASS, 6 of 6 items, with ``scan_en`` low
+sign-off ``frozen``                                    PASS, 6 of 6 items, one clock-tree change allowed
+sign-off ``goals``                                     cells added 164, moved 0, both within their goals
+sign-off ``slack``                                     FAIL, 38 of 39 items: setup +0.072 ns; shift-mode
+                                                       hold -0.049 ns at ``scan_in[3]``, the base's own
+                                                       pending miss
+=====================================================  ==================================================
+
+The sign-off count of cells added (164) leaves out the 8 antenna diodes that the stage's report counts.
+The setup margin of 0.072 ns lies on the loop, so a base with a slower S would not close without a
+faster mapping of the order logic. ABC's delay script (``map -B 0.9`` with sizing) gave 0.39 ns less on
+ideal wires for 33 more gates, and was not tried after routing. Not run on this revision: the whole
+sign-off run with ``--record``, gate simulation, coverage, mutants, the layout and deck checks, IR drop,
+power and idle power. The fresh-clone base itself was not rebuilt from the present scripts.
