@@ -126,8 +126,8 @@ Item                   ECO revision
 =====================  ===============================================================================
 New flip-flop          ``u_tracker.record_jump``, scan flip-flop with asynchronous reset
 Clock                  the tracker's gated clock, on the record register's leaf with the fewest sinks
-                       (4 on the routed base, runs record "Second routing"), which stays within the
-                       kit's fanout of 8
+                       (5 on the fresh-clone base, 6 after the ECO), which stays within the kit's
+                       fanout of 8
 Scan chain             chain 5 of ``clk_core`` (``scan_in[5]`` to ``scan_out[5]``), the easternmost
                        strip, which holds the record register
 Reset                  the tracker's synchronized ``rst_core_n``, as the record register
@@ -151,9 +151,8 @@ in use, and binds it to the base's final netlist (``build/ruidoso/6_final.v``) a
 1. a bit of S is taken by its name, and a bit that a repair renamed is the input of the buffer that
    drives its copy in n;
 2. every other input is the output of its register, found by the register's name;
-3. a base net that carries the old integer part of P in either polarity keeps its readers, which are
-   the base's own clear and enable gates of the three position registers, and is driven from the new
-   logic;
+3. the readers of a base net that carries the old integer part of P in either polarity, which are the
+   base's own clear and enable gates of the three position registers, move to the new logic;
 4. a changed register that no such net reaches takes its input from the new logic directly.
 
 The script then simulates the patched base netlist and the ECO's own synthesis of the patched RTL on

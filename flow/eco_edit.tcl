@@ -207,8 +207,8 @@ proc rewire {iterm net} {
     dict set ::touched [$iterm getInst] 1
 }
 
-# A cut net keeps its name and routing, and every reader moves to the new
-# signal, so that the base's own gates behind it stay in use.
+# Every reader of a cut net moves to the new signal, so that the base's own
+# gates behind it stay in use, and the old driver is then dead logic.
 set port_buffers 0
 foreach change $eco_rewires {
     lassign $change kind target pin ident

@@ -182,8 +182,8 @@ and the next value of each changed register. ``flow/eco_patch.py`` maps it alone
 the base's final netlist: 22 bits of S by name, the 10 that the repairs renamed as the input of the
 buffer that drives their copy in n, and the register outputs by register name. Fourteen base nets carry
 the old ~P[29:16] into the base's own clear and enable gates of ``predecessor``, ``hw_position`` and the
-record. They keep their readers and are driven from the new logic, and eight register inputs (bits 30
-and 31, both correction registers) move to it. The patched netlist is simulated against the ECO's own
+record. Their readers move to the new logic, whose old drivers the edit then removes, and eight
+register inputs (bits 30 and 31, both correction registers) move to it too. The patched netlist is simulated against the ECO's own
 synthesis on 16,384 patterns, 72 of them with S on a limit of the rule or one LSB beside it, and every
 register input and output port agrees. A change of any one limit by one LSB stops the script. The runs
 below were made on a copy of the fresh-clone base with ``make -o build/ruidoso/6_final.odb eco
