@@ -24,9 +24,11 @@ ECO_ORDER_DELAY_PS      = 3000
 export ECO_PORT_BUFFER  = sg13g2_buf_1
 export ECO_FILL_WINDOW  = 20.0
 
-# Repair inside the changed cone only
+# Repair inside the changed cone only, with the kit's fanout limit
 export ECO_CONE_SETUP_MARGIN = 0.05
 export ECO_CONE_HOLD_MARGIN  = 0.03
+export ECO_FANOUT_LIMIT      = 8
+export ECO_FANOUT_BUFFER     = sg13g2_buf_2
 
 # Limits of the revision
 export ECO_CELLS_ADDED  = 250
@@ -45,7 +47,8 @@ ifneq ($(BUILD),$(ECO_BUILD))
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
-ECO_SETTINGS = ECO_BASE ECO_ORDER_DELAY_PS ECO_PORT_BUFFER ECO_FILL_WINDOW ECO_CONE_SETUP_MARGIN ECO_CONE_HOLD_MARGIN
+ECO_SETTINGS = ECO_BASE ECO_ORDER_DELAY_PS ECO_PORT_BUFFER ECO_FILL_WINDOW ECO_CONE_SETUP_MARGIN ECO_CONE_HOLD_MARGIN \
+               ECO_FANOUT_LIMIT ECO_FANOUT_BUFFER
 
 $(ECO_BUILD)/eco_patch.stamp: $(ECO_BUILD)/1_synth.v FORCE
 	$(call stamp,$(ECO_BASE)/6_final.v $(ECO_BUILD)/1_synth.v flow/eco_patch.py $(ECO_ORDER_MODULE),$(call values,$(ECO_SETTINGS)))

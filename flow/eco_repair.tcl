@@ -94,6 +94,71 @@ proc cell_state {} {
 
 set old_state [cell_state]
 global_route -start_incremental
+
+# The new cells' loads took nets that the base had filled to the fanout
+# limit (loop_valid at 13, the reset buffer at 9). repair_design stops on
+# the held base loads (RSZ-3006), so such a net hands the loads of new cells
+# first, then the nearest base loads, to one buffer placed among them.
+set fanout_buffers 0
+dict for {net unused} $open_nets {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set excess [expr {[llength $loads] - $::env(ECO_FANOUT_LIMIT) + 1}]
+    if {$excess < 2 || [driver_of $net] eq ""} {
+        continue
+    }
+    set own [lmap iterm $loads {expr {[dict exists $cone [$iterm getInst]] ? $iterm : [continue]}}]
+    set group [lrange $own 0 [expr {$excess - 1}]]
+    if {[llength $group]} {
+        lassign [center [[lindex $group 0] getInst]] x y
+    } else {
+        lassign [center [[driver_of $net] getInst]] x y
+    }
+    set others {}
+    foreach iterm $loads {
+        if {[lsearch -exact $group $iterm] < 0 && [[[$iterm getInst] getMaster] getName] ne $::env(DIODE_CELL)} {
+            lassign [center [$iterm getInst]] px py
+            lappend others [list [expr {abs($px - $x) + abs($py - $y)}] $iterm]
+        }
+    }
+    foreach entry [lsort -integer -index 0 $others] {
+        if {[llength $group] >= $excess} {
+            break
+        }
+        lappend group [lindex $entry 1]
+    }
+    set sx 0
+    set sy 0
+    foreach iterm $group {
+        lassign [center [$iterm getInst]] px py
+        incr sx $px
+        incr sy $py
+    }
+    incr fanout_buffers
+    set master [[ord::get_db] findMaster $::env(ECO_FANOUT_BUFFER)]
+    set buffer [odb::dbInst_create $block $master "eco_fanout_$fanout_buffers"]
+    set output [odb::dbNet_create $block "eco_fanout_net_$fanout_buffers"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $group {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $output
+        $inst setDoNotTouch $held
+    }
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    dict set cone $buffer 1
+}
+puts "fanout: $fanout_buffers buffers"
+
+# The estimator loses track of nets edited outside the resizer (EST-0104),
+# so the parasitics are loaded again. The split nets keep their old
+# extraction until the finish extracts them.
+estimate_parasitics -placement
+read_corner_spefs $build/5_2_route
+
 repair_timing -setup -setup_margin $::env(ECO_CONE_SETUP_MARGIN) -sequence $::env(ECO_MOVES) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_CONE_HOLD_MARGIN) -allow_setup_violations
 set after_repair [slacks]
@@ -183,12 +248,11 @@ check_supplies
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
-# Repaired cells join the cone for the stage report.
-set channel [open $build/eco_cone.txt a]
+# Repaired cells are listed apart, so that the edit's cone stays as written
+# and the repair can run again on the same edit.
+set channel [open $build/eco_repaired.txt w]
 dict for {inst unused} $changed {
-    if {![dict exists $cone $inst]} {
-        puts $channel [plain_name $inst]
-    }
+    puts $channel [plain_name $inst]
 }
 close $channel
 

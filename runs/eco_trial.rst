@@ -222,26 +222,28 @@ and closed it with 26 buffers and six larger new gates:
 The finish's worst path is now the loop itself, from ``loop_offset[0]`` through the 32-bit add of S
 (9.68 ns at bit 30), the compare, the select and a repair buffer into ``predecessor[19]``, at +0.072 ns.
 
-The cells added are 136 gates of the order logic, the flag's flip-flop, its port buffer, 26 repair
-buffers and 8 antenna diodes. The edit took 34 minutes, most of it in two detailed routes around one
-antenna round, and the repair 35 minutes. The figures below are the finish stages'.
+The cells added are 136 gates of the order logic, the flag's flip-flop, its port buffer, 9 fanout
+buffers, 27 repair buffers and 8 antenna diodes. The edit took 34 minutes, most of it in two detailed
+routes around one antenna round, and the repair 35 minutes. The fanout buffers came with the second
+repair described below, which ran on the same edit. The figures below are the finish stages'.
 
-=========================  ================  ================  ================
-Figure                     Base              Resynthesized     Order logic
-                                             cones             patch
-=========================  ================  ================  ================
-new cells from the edit    n/a               361               138
-cells added in all         n/a               429               172 (limit 250)
-cells moved                n/a               1                 0 (limit 500)
-base cells removed         n/a               164               142
-setup WNS, slow            +0.160 ns         -1.250 ns         +0.072 ns
-setup TNS, slow            0.000             -24.4 ns          0.000
-hold WNS, fast             +0.060 ns         +0.001 ns         +0.060 ns
-hold WNS, slow             +0.101 ns         +0.101 ns         +0.097 ns
-flag's clock leaf          5 sinks           6 (limit 8)       6 (limit 8)
-=========================  ================  ================  ================
+=========================  ================  ================  ================  ================
+Figure                     Base              Resynthesized     Order logic,      Order logic,
+                                             cones             first repair      fanout split
+=========================  ================  ================  ================  ================
+new cells from the edit    n/a               361               138               138
+cells added in all         n/a               429               172               182 (limit 250)
+cells moved                n/a               1                 0                 0 (limit 500)
+base cells removed         n/a               164               142               142
+setup WNS, slow            +0.160 ns         -1.250 ns         +0.072 ns         +0.057 ns
+setup TNS, slow            0.000             -24.4 ns          0.000             0.000
+hold WNS, fast             +0.060 ns         +0.001 ns         +0.060 ns         +0.060 ns
+hold WNS, slow             +0.101 ns         +0.101 ns         +0.097 ns         +0.099 ns
+fanout over 8 (finish)     2 pins            n/a               11 pins           2 pins (base's)
+flag's clock leaf          5 sinks           6 (limit 8)       6 (limit 8)       6 (limit 8)
+=========================  ================  ================  ================  ================
 
-Checks on the revision of the order-logic patch:
+Checks on the revision of the first repair, before the fanout split:
 
 =====================================================  ==================================================
 Check                                                  Result
@@ -262,8 +264,35 @@ sign-off ``slack``                                     FAIL, 38 of 39 items: set
 =====================================================  ==================================================
 
 The sign-off count of cells added (164) leaves out the 8 antenna diodes that the stage's report counts.
-The setup margin of 0.072 ns lies on the loop, so a base with a slower S would not close without a
+
+Fanout
+------
+
+A sign-off run of ``structure`` and ``electrical`` on that revision passed the first and failed the
+second on fanout, which the flow's own finish report also lists:
+
+.. code-block:: none
+
+   fail fanout/func/slow_1p08V_125C: 8 pins over; worst u_tracker.loop_valid$_DFF_PN0_/Q 13 (at most 8),
+        eco_33/Y 12 (at most 8)
+
+The new gates had joined nets that the base had filled to the limit of 8: ``loop_valid`` (13),
+``in_direct`` and ``loop_unwrap[16]`` (10), three more register outputs, the record's reset buffer and
+scan enable (9), and two nets of the order logic itself (12). The two capture nets at 9 are the base's own.
+``repair_design`` inside the cone stopped with ``RSZ-3006`` (load pin ``_191746_/B`` is dont_touch), so
+the repair now hands the new gates' loads of such a net, and the nearest base loads where those are too
+few, to one ``sg13g2_buf_2`` placed among them, and loads the parasitics again (the estimator otherwise
+stops with ``EST-0104``). The split nets keep their routed extraction until the finish. The repair and
+finish were run again on the same edit with ``make -o build/ruidoso/6_final.odb -o
+build/ruidoso_eco/5_2_route.odb eco``: 9 fanout buffers, then 27 repair buffers, an estimate of +0.106 ns
+and +0.057 ns at the finish, with only the base's two capture nets over the limit. The repair no longer
+appends its cells to the edit's cone list, which had made that second repair impossible, and lists them
+in ``eco_repaired.txt``.
+
+The setup margin of about 0.06 ns lies on the loop, so a base with a slower S would not close without a
 faster mapping of the order logic. ABC's delay script (``map -B 0.9`` with sizing) gave 0.39 ns less on
-ideal wires for 33 more gates, and was not tried after routing. Not run on this revision: the whole
-sign-off run with ``--record``, gate simulation, coverage, mutants, the layout and deck checks, IR drop,
-power and idle power. The fresh-clone base itself was not rebuilt from the present scripts.
+ideal wires for 33 more gates, and was not tried after routing. The edit of these runs was made with
+``flow/eco_edit.tcl`` and ``flow/eco_patch.py`` as committed except for one comment and an unused method,
+and the patch file was written again and compared equal. Not run on this revision: the whole sign-off run
+with ``--record``, gate simulation, coverage, mutants, the layout and deck checks, IR drop, power and idle
+power. The fresh-clone base itself was not rebuilt from the present scripts.
