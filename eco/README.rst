@@ -293,8 +293,10 @@ mutants     PASS     2 of 2 items, survivors in the resampler, an FFT bank wrapp
 After the loop was restructured to the select of section 3, lock, design and bench were run again and
 passed with the same figures, and coverage and mutants were not run again.
 
-On the ECO stage's database of the fresh-clone base, ``slack``, ``equiv``, ``frozen`` and ``goals`` were
-run with ``--only``, and ``bench`` again on the patched tree. Their results are listed below.
+On the ECO stage's database of the fresh-clone base (182 cells added, none moved), ``slack``,
+``electrical``, ``equiv`` and ``frozen`` were run with ``--only``, and ``bench`` again on the patched tree.
+``goals`` ran on the database of the first repair, which had 10 cells fewer. Their results are listed
+below.
 
 ==========  =======  ==========================================================================
 Check       Result   Figures
@@ -302,19 +304,22 @@ Check       Result   Figures
 bench       PASS     16 of 16 items, cycles per line 1,199.6
 equiv       PASS     6 of 6 items, final netlist proved equal to the ECO's synthesis with
                      ``scan_en`` low
-frozen      PASS     6 of 6 items, one clock-tree change allowed (the flag's flip-flop)
-goals       PASS     cells added 164 (limit 250), cells moved 0 (limit 500); the other two
-                     goals need figures of checks that this run left out
-slack       FAIL     38 of 39 items, setup +0.072 ns in ``func`` at the slow corner; shift-mode
-                     hold -0.049 ns at the fast corner from ``scan_in[3]``, the base's own
-                     pending miss at the same chain head
+frozen      PASS     6 of 6 items, one clock-tree change allowed (the flag's flip-flop), cells
+                     added 174, moved 0
+goals       PASS     cells added 164 (limit 250) and moved 0 (limit 500) on the first repair;
+                     the other two goals need figures of checks that the run left out
+electrical  FAIL     17 of 19 items, fanout within 8; ``place30239/X`` at 640.9 fF against
+                     600 fF, the base's own pending miss
+slack       FAIL     38 of 39 items, setup +0.057 ns in ``func`` at the slow corner, hold
+                     +0.052 ns at the fast corner; shift-mode hold -0.051 ns from
+                     ``scan_in[3]``, the base's own pending miss at the same chain head
 ==========  =======  ==========================================================================
 
 The sign-off count of cells added leaves out the 8 antenna diodes that the stage's own report counts
-(172). The scan shift simulation on the revision's database passed (``SCAN PASS chains=8``, chain 5 at
+(182). ``structure`` passed on the first repair's database (7 of 7 items). The scan shift simulation on the revision's database passed (``SCAN PASS chains=8``, chain 5 at
 1,062 flip-flops).
 
-Not run on this revision: lock, design, coverage, mutants, gate simulation, size, rtl, structure,
+Not run on this revision: lock, design, coverage, mutants, gate simulation, size, rtl,
 crossings, the layout and deck checks, power, IR drop, the remaining timing checks and idle power.
 
 8 Review of the plan

@@ -289,6 +289,25 @@ and +0.057 ns at the finish, with only the base's two capture nets over the limi
 appends its cells to the edit's cone list, which had made that second repair impossible, and lists them
 in ``eco_repaired.txt``.
 
+Checks on the final revision:
+
+=====================================================  ==================================================
+Check                                                  Result
+=====================================================  ==================================================
+port comparison of ``6_final.v``, ``workload``         COMPARE PASS, 103,024 core cycles
+port comparison of ``6_final.v``, ``fringes``          COMPARE PASS, 146,047 core cycles
+scan shift on ``6_final.odb``                          SCAN PASS chains=8, chain 5 at 1,062 flip-flops
+sign-off ``equiv``                                     PASS, 6 of 6 items
+sign-off ``frozen``                                    PASS, 6 of 6 items, 174 cells added, 0 moved
+sign-off ``electrical``                                FAIL, 17 of 19 items: fanout within 8, and
+                                                       ``place30239/X`` at 640.9 fF, the base's own
+                                                       pending miss
+sign-off ``slack``                                     FAIL, 38 of 39 items: setup +0.057 ns, hold
+                                                       +0.052 ns at the fast corner; shift-mode hold
+                                                       -0.051 ns at ``scan_in[3]``, the base's own
+                                                       pending miss
+=====================================================  ==================================================
+
 The setup margin of about 0.06 ns lies on the loop, so a base with a slower S would not close without a
 faster mapping of the order logic. ABC's delay script (``map -B 0.9`` with sizing) gave 0.39 ns less on
 ideal wires for 33 more gates, and was not tried after routing. The edit of these runs was made with
