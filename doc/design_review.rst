@@ -115,9 +115,11 @@ R3-5     low       Global route passed only at Metal3 0.10     None: the overflo
                                                                adjustments stay and no blockage is added.
 R-ECO-1  high      The routed base keeps 6 of the 32 bits of   The floorplan stage holds the 48 nets       The floorplan stage fails unless it finds
                    S and no bit of n, so the ECO script        dont-touch while it removes synthesis       all 48 nets; the finish stage reports
-                   cannot find its nets by name.               buffers. Open: the later repairs rename     how many are left (38 in the fresh-clone
-                                                               some of them, and the ECO stage finds its   build, 6 on the routed block of cff76ce).
-                                                               changes by simulation instead.
+                   cannot find its nets by name.               buffers. The later repairs rename some      how many are left (38 in the fresh-clone
+                                                               of them, so the ECO patch takes a renamed   build). flow/eco_patch.py stops unless it
+                                                               bit of S as the input of the buffer that    finds all 32 bits of S, by name (22) or
+                                                               drives its copy in n.                       behind n (10), and checks the patched
+                                                                                                           netlist against the ECO's synthesis.
 R-ECO-2  medium    Reflector 0 alone slips by 2 fringes: the   Behaviour stated in the specification;      Tracker model test of a single slip;
                    ECO moves reflector 1 one fringe wrong for  the chain keeps the ECO's own P[r-1],       ECO bench run fringes (channel 2 slip).
                    a line, with no flag.                       because the base rule's position there
@@ -130,7 +132,8 @@ R-ECO-3  medium    A locked entry whose envelope moves far     Firmware changes 
 R-ECO-4  low       A reflector moving 1.7 fringes per line is  Speed limit of 1.5 fringes per line         Tracker model test at +-1.4 and +-1.7
                    never recovered in the ECO.                 stated.                                     fringes per line.
 R-ECO-5  low       The ECO netlist has no scan chain report,   The ECO script writes its chain report      Scan shift simulation on the ECO's final
-                   so the scan shift simulation cannot run.    with the new flip-flop on chain 5.          netlist (open).
+                   so the scan shift simulation cannot run.    with the new flip-flop on chain 5.          database: SCAN PASS chains=8, chain 5
+                                                                                                           at 1,062 flip-flops.
 R-ECO-6  low       The ECO plan miscounted the trimmed exact   Corrected.                                  None.
                    values and the first value at which the
                    limit differs from the base rule.

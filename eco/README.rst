@@ -126,18 +126,56 @@ Item                   ECO revision
 =====================  ===============================================================================
 New flip-flop          ``u_tracker.record_jump``, scan flip-flop with asynchronous reset
 Clock                  the tracker's gated clock, on the record register's leaf with the fewest sinks
-                       (4 on the routed base, runs record "Second routing"), which stays within the
-                       kit's fanout of 8
+                       (5 on the fresh-clone base, 6 after the ECO), which stays within the kit's
+                       fanout of 8
 Scan chain             chain 5 of ``clk_core`` (``scan_in[5]`` to ``scan_out[5]``), the easternmost
                        strip, which holds the record register
 Reset                  the tracker's synchronized ``rst_core_n``, as the record register
 Removed                the tie cell on ``rec_data[1]``
-Compare logic          on ``u_tracker.S``, driving ``u_tracker.n``, the select of P[31:16], ``correction``
-                       and ``record_jump``; the base's 16 bits of ``n`` are bits 31 to 16 of ``S``, and the
-                       ECO's ``n`` is 2 bits wide
-+-1 of U[31:16]        fed from the ``loop_unwrap`` register, off the path through ``S``
+Compare logic          ``tracker_order.sv``, mapped alone and bound to the base's final netlist on
+                       ``u_tracker.S``, the ``loop_unwrap`` register and the record and history
+                       registers
++-1 of U[31:16]        carry and borrow chains from the ``loop_unwrap`` register, off the path through
+                       ``S``
 Limits                 at most 250 cells added and 500 moved, clock tree and macros as routed
 =====================  ===============================================================================
+
+The gates of the patch do not come from the resynthesis of the patched tracker. ABC restructures the
+whole loop there, so 51 register inputs differ from the base in 361 gates, where the plan counts about 60.
+The order logic of section 3 is held instead in ``tracker_order.sv``, a module whose inputs are the loop
+sum S, the integer part of U, the loop stage's present, valid and direct bits and the outputs of the
+registers that it feeds, and whose outputs are the integer part of P in both polarities and the next
+value of each changed register. ``flow/eco_patch.py`` maps it alone with ABC, keeping only the outputs
+in use, and binds it to the base's final netlist (``build/ruidoso/6_final.v``) as follows:
+
+1. a bit of S is taken by its name, and a bit that a repair renamed is the input of the buffer that
+   drives its copy in n;
+2. every other input is the output of its register, found by the register's name;
+3. the readers of a base net that carries the old integer part of P in either polarity, which are the
+   base's own clear and enable gates of the three position registers, move to the new logic;
+4. a changed register that no such net reaches takes its input from the new logic directly.
+
+The script then simulates the patched base netlist and the ECO's own synthesis of the patched RTL on
+16,384 patterns and stops unless every register input and output port agrees. In 72 of the patterns S
+lies on a limit of the rule or one LSB beside it. Changing any one limit of ``tracker_order.sv`` by one
+LSB stops the script. The edit removes the base gates that the patch leaves without a reader.
+
+The compares are written with the limits' upper bits split off, and the compares and carry chains are
+kept nets. ABC otherwise treats every input as arriving at once, and it moved the compares to the head
+of the carry chains, 12 gates deep after S.
+
+The patch on the base of the fresh-clone build is listed below.
+
+==========================================  ==========================================================
+Item                                        Patch
+==========================================  ==========================================================
+S bits by name, renamed                     22, 10 (found behind the buffers of n)
+nets that carry the old P[31:16], cut       14 (bits 16 to 29, inverted polarity)
+register inputs moved to the new logic      8 (bits 30 and 31 of the three position registers,
+                                            both correction registers)
+order logic                                 136 gates
+base gates left without a reader            142
+==========================================  ==========================================================
 
 The ECO's netlists and layout are written to ``build/ruidoso_eco/``: ``1_synth.v`` from the patched RTL,
 and ``6_final.odb``, ``6_final.gds`` and ``6_final.v`` from the ECO script.
@@ -209,17 +247,23 @@ The port comparison takes a run name besides the workload (``tests/compare/run.s
 fringe. Over ``fringes`` they must differ, on ``rec_data`` at the first record of the 0.55 line. This is
 the comparison's test on a bad input, and the same run passes with the base RTL against the frozen
 revision. ``make eco-compare`` runs both comparisons of the ECO and passes only when the second fails in
-``rec_data``. The results are listed below.
+``rec_data``. The ECO's final netlist is compared with the patched tree's RTL over both runs
+(``tests/compare/run.sh --reference build/eco/tree/rtl --netlist build/ruidoso_eco/6_final.v``). The
+results are listed below.
 
-=============================  ==========  ==========================================================
-Design under test, run         Reference   Result
-=============================  ==========  ==========================================================
-base RTL, ``workload``         cff76ce     COMPARE PASS, 103,024 core cycles, 64 of 64 records
-base RTL, ``fringes``          cff76ce     COMPARE PASS, 146,047 core cycles, 128 of 128 records
-patched tree, ``workload``     cff76ce     COMPARE PASS, 103,024 core cycles, 64 of 64 records
-patched tree, ``fringes``      cff76ce     COMPARE FAIL in ``clk_pix`` cycle 30,971, ``rec_data``
-                                           (record 16, the 0.55 line)
-=============================  ==========  ==========================================================
+=============================  ============  ==========================================================
+Design under test, run         Reference     Result
+=============================  ============  ==========================================================
+base RTL, ``workload``         cff76ce       COMPARE PASS, 103,024 core cycles, 64 of 64 records
+base RTL, ``fringes``          cff76ce       COMPARE PASS, 146,047 core cycles, 128 of 128 records
+patched tree, ``workload``     cff76ce       COMPARE PASS, 103,024 core cycles, 64 of 64 records
+patched tree, ``fringes``      cff76ce       COMPARE FAIL in ``clk_pix`` cycle 30,971, ``rec_data``
+                                             (record 16, the 0.55 line)
+ECO final netlist,             patched tree  COMPARE PASS, 103,024 core cycles, 64 of 64 records
+``workload``
+ECO final netlist,             patched tree  COMPARE PASS, 146,047 core cycles, 128 of 128 records
+``fringes``
+=============================  ============  ==========================================================
 
 7 Sign-off
 ==========
@@ -249,8 +293,34 @@ mutants     PASS     2 of 2 items, survivors in the resampler, an FFT bank wrapp
 After the loop was restructured to the select of section 3, lock, design and bench were run again and
 passed with the same figures, and coverage and mutants were not run again.
 
-Not run here: the layout, timing, equivalence and frozen checks, which need the ECO's netlists and
-database, and the gate-level simulation.
+On the ECO stage's database of the fresh-clone base (182 cells added, none moved), ``slack``,
+``electrical``, ``equiv`` and ``frozen`` were run with ``--only``, and ``bench`` again on the patched tree.
+``goals`` ran on the database of the first repair, which had 10 cells fewer. Their results are listed
+below.
+
+==========  =======  ==========================================================================
+Check       Result   Figures
+==========  =======  ==========================================================================
+bench       PASS     16 of 16 items, cycles per line 1,199.6
+equiv       PASS     6 of 6 items, final netlist proved equal to the ECO's synthesis with
+                     ``scan_en`` low
+frozen      PASS     6 of 6 items, one clock-tree change allowed (the flag's flip-flop), cells
+                     added 174, moved 0
+goals       PASS     cells added 164 (limit 250) and moved 0 (limit 500) on the first repair;
+                     the other two goals need figures of checks that the run left out
+electrical  FAIL     17 of 19 items, fanout within 8; ``place30239/X`` at 640.9 fF against
+                     600 fF, the base's own pending miss
+slack       FAIL     38 of 39 items, setup +0.057 ns in ``func`` at the slow corner, hold
+                     +0.052 ns at the fast corner; shift-mode hold -0.051 ns from
+                     ``scan_in[3]``, the base's own pending miss at the same chain head
+==========  =======  ==========================================================================
+
+The sign-off count of cells added leaves out the 8 antenna diodes that the stage's own report counts
+(182). ``structure`` passed on the first repair's database (7 of 7 items). The scan shift simulation on the revision's database passed (``SCAN PASS chains=8``, chain 5 at
+1,062 flip-flops).
+
+Not run on this revision: lock, design, coverage, mutants, gate simulation, size, rtl,
+crossings, the layout and deck checks, power, IR drop, the remaining timing checks and idle power.
 
 8 Review of the plan
 ====================
@@ -261,12 +331,11 @@ below.
 ========  ========  ==================================================================  ==========================================
 ID        Severity  Outcome                                                             Test
 ========  ========  ==================================================================  ==========================================
-R-ECO-1   high      Not applied here. ``S`` and ``n`` survive synthesis, but the        None yet (open); the proposed check of
-                    buffer removal at the floorplan drops them, and only 6 bits of S    all 32 S and 16 n nets on the base's
-                    remain in the routed base. Keeping them needs the base flow to      ``6_final.odb`` is not written.
-                    mark the 48 nets dont-touch ahead of that step, which is outside
-                    this patch. Until then the ECO script finds the loop adder's
-                    inputs by structure, from the predecessor register back.
+R-ECO-1   high      Applied in the base flow. The floorplan stage holds the 48 nets     ``flow/eco_patch.py`` stops unless it
+                    dont-touch while it removes synthesis buffers, and the later        finds all 32 bits of S; the floorplan
+                    repairs rename 10 bits of S (fresh-clone build). The ECO patch      stage fails unless it finds all 48 nets.
+                    takes such a bit as the input of the buffer that drives its copy
+                    in n (section 4).
 R-ECO-2   medium    Behaviour stated in section 7.1 of the specification, and the       Model test of a single reflector's slip;
                     chain keeps the ECO's own P[r-1] (see below).                       run ``fringes``, channel 2 slip.
 R-ECO-3   medium    Firmware rule in the interface specification, section 6.3, and      Model test of a far envelope move with and
@@ -274,8 +343,8 @@ R-ECO-3   medium    Firmware rule in the interface specification, section 6.3, a
                                                                                         absent peaks back far away.
 R-ECO-4   low       Speed limit of 1.5 fringes per line stated in section 7.1 and in    Model test at +-1.4 and +-1.7 fringes per
                     the interface specification.                                        line.
-R-ECO-5   low       For the ECO script, which writes the chain report of its netlist    Scan shift simulation on
-                    with chain 5 at 1,062 flip-flops and ``record_jump`` in place.      ``build/ruidoso_eco/6_final.v`` (open).
+R-ECO-5   low       For the ECO script, which writes the chain report of its netlist    Scan shift simulation on the ECO's
+                    with chain 5 at 1,062 flip-flops and ``record_jump`` in place.      final database: SCAN PASS chains=8.
 R-ECO-6   low       Both sentences corrected.                                           None.
 ========  ========  ==================================================================  ==========================================
 
