@@ -8,7 +8,9 @@ Closure of the sign-off misses by class
 The routed block of the frozen RTL (runs record "Routed block of the frozen RTL") missed sign-off in
 shift-mode timing, electrical limits, clock slew and idle power. This record gives the cause found for
 each class, the flow change made for it, and the trial that judged the changes at placement, the clock
-tree and global route, and the fresh-clone build and sign-off run that followed them (section 8).
+tree and global route, and the fresh-clone build and sign-off run that followed them (section 8). The
+misses left by that build were fixed in the repair stage after routing (section 9), and a second
+fresh-clone build judged the result (section 10).
 
 1 Shift mode in the flow
 ------------------------
@@ -266,3 +268,38 @@ drivers, routed 38 nets again with no violation, and on its extraction ``repair_
 no capacitance violation, worst 0.29 of 0.30 pF at ``u_history.write_unwrap[30]``. That round was not
 taken to a finish or a sign-off run. A driver that the last round's detailed route brings over its
 limit is still judged only by the finish and the sign-off.
+
+10 Second fresh-clone build and sign-off
+----------------------------------------
+
+``make signoff`` was started in a fresh clone of 64df450 on an empty build folder of its own, eight
+threads, and ran without interruption. A first clone of d19409a was stopped in its detailed route, and
+one of addad11 in its clock tree, once the trial of section 9 had shown the capacitance miss and the
+stale rows of the pending list. Global routing took 1,729 s against 1,330 s in section 8 and ended at
++0.063 ns of setup against +0.105 ns. No script that the stages up to global routing run changed in
+what it does, and the tree stage's summary equals that of section 8 line for line, so global routing at
+a fixed thread count of eight did not repeat its result. The routed database therefore differs from
+that of section 8 and of the trial. Other runs shared the machine during both builds, and the cause was
+not looked into further.
+
+=======================  =========  ========  ========  =========  ===========  =============================
+Stage                    Time (s)   WNS (ns)  TNS (ns)  Hold (ns)  Shift hold   Other
+=======================  =========  ========  ========  =========  ===========  =============================
+synthesis                103        n/a       n/a       n/a        n/a          56,484 logic cells
+placement                344        +0.162    0.000     -0.190     +0.162       area 1.038 mm2
+clock tree               787        +0.162    0.000     +0.042     +0.042       17 far-sink buffers
+global route             1,729      +0.063    0.000     +0.043     +0.050       overflow 0, 417 diodes
+detailed route           2,689      -0.295    -0.560    +0.004     n/a          0 violations, 570 diodes
+repair, first round      1,260      -0.348    -0.348    +0.061     n/a          66 cells, 133 nets
+repair, second round     1,169      +0.099    0.000     +0.061     n/a          7 cells, 13 nets
+repair, third round      740        +0.149    0.000     +0.062     n/a          2 cells, 5 nets
+finish                   324        +0.149    0.000     +0.062     +0.062       52.3%, area 1.141 mm2
+=======================  =========  ========  ========  =========  ===========  =============================
+
+The detailed-route row is the first round's extraction, read with the SDC after the SPEF, and each
+repair row the extraction that the next step read. Each round's time includes its extraction. The first
+round moved one clock leaf buffer to the centre of its sinks and gave two clock drivers a buf_16 (12
+clock pins had read over 150 ps on the routed database, worst 0.244 ns), and gave 25 drivers near their
+capacitance limit a larger cell. The second round resized 4 more drivers and the third none. The
+finish's typical-corner report read the worst clock pin at 0.127 ns and none over the limit, and its
+electrical report listed no slew, capacitance or fanout violation.
