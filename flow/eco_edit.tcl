@@ -654,8 +654,13 @@ set route_options [list \
 detailed_route {*}$route_options
 set violations [drt::detailed_route_num_drvs]
 
-# Rerouted long nets can break the antenna rules again.
+# Rerouted long nets can break the antenna rules again. Diodes need free
+# sites beside the gates they protect, which the filler took on the second
+# fresh-clone base (DPL-0036 on four diodes); the finish places filler again.
 set antennas [check_antennas]
+if {$antennas > 0} {
+    remove_fillers
+}
 for {set round 0} {$antennas > 0 && $round < $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
     repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
     detailed_route {*}$route_options
