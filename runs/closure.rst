@@ -303,3 +303,10 @@ clock pins had read over 150 ps on the routed database, worst 0.244 ns), and gav
 capacitance limit a larger cell. The second round resized 4 more drivers and the third none. The
 finish's typical-corner report read the worst clock pin at 0.127 ns and none over the limit, and its
 electrical report listed no slew, capacitance or fanout violation.
+
+The sign-off command (``signoff run signoff/ruidoso.toml -j 8 --record``, 66 minutes) ended
+``SIGNOFF PASS ruidoso: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``,
+with setup +0.1485 ns and hold +0.0617 ns, DRC, LVS, IR, power, equivalence, the rtl comparison,
+gate-level simulation, coverage, mutants and the die-area goal among the passes. Its figures renewed
+runs/signoff.csv. The make went on to the project's own checks and the ECO revision after these figures
+were taken, and those steps are not recorded here.

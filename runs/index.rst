@@ -59,4 +59,13 @@ same                        detailed    -0.113     -0.182    -0.069     n/a     
 same, repaired twice        finish      +0.160     0.000     +0.060     +0.060      0         0      1.141      closure.rst
 same, sign-off run          sign-off    +0.160     0.000     -0.052     -0.052      0         0      1.141      closure.rst
 ECO on fresh-clone base     finish      -1.250     -24.42    +0.001     +0.001      0         0      1.143      eco_trial.rst
+ECO order logic, same base  finish      +0.057     0.000     +0.060     n/a         0         0      n/a        eco_trial.rst
+repair rounds, d19409a      finish      +0.180     0.000     +0.059     +0.059      0         0      1.141      closure.rst
+same, three groups          sign-off    +0.180     0.000     +0.059     +0.059      0         0      1.141      closure.rst
+fresh clone, 64df450        placement   +0.162     0.000     -0.190     +0.162      n/a       n/a    1.038      closure.rst
+same                        cts         +0.162     0.000     +0.042     +0.042      n/a       n/a    1.129      closure.rst
+same                        global      +0.063     0.000     +0.043     +0.050      0         n/a    1.139      closure.rst
+same                        detailed    -0.295     -0.560    +0.004     n/a         0         0      n/a        closure.rst
+same, three repair rounds   finish      +0.149     0.000     +0.062     +0.062      0         0      1.141      closure.rst
+same, sign-off run          sign-off    +0.149     0.000     +0.062     +0.062      0         0      1.141      closure.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================

@@ -5,16 +5,16 @@ ruidoso,bench_idle_start_ns,858478
 ruidoso,bench_load_end_ns,834053
 ruidoso,bench_load_start_ns,539292
 ruidoso,bench_record_latency_cycles,2657
-ruidoso,cell_area_um2,1.14062e+06
+ruidoso,cell_area_um2,1.14111e+06
 ruidoso,core_area_um2,4.73041e+06
 ruidoso,die_area_um2,4.82792e+06
 ruidoso,excepted_endpoints,5798
 ruidoso,exceptions,16
-ruidoso,hold_slack_ns,-0.052127
+ruidoso,hold_slack_ns,0.06167
 ruidoso,max_delays_ns,8
 ruidoso,period_ns,8.51
-ruidoso,power_mw,26.3387
-ruidoso,setup_slack_ns,0.159782
+ruidoso,power_mw,26.3556
+ruidoso,setup_slack_ns,0.148532
 ruidoso,synth_cells,120738
 ruidoso,timed_endpoints,33441
-ruidoso,wire_length_um,5.49959e+06
+ruidoso,wire_length_um,5.48845e+06

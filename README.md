@@ -11,11 +11,11 @@ project's own Yosys and OpenROAD scripts. It is sized at `TRACK_ENTRIES = 8`, so
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed and filled block of the fresh-clone build of the frozen RTL at ccc5d99 (runs
-record "Closure of the sign-off misses by class", section 8), streamed to GDS and drawn by
-flow/snapshot.py: the calibration pairs in the west corners, the two FFT sets on the north and south
-edges of the centre band with the raw-line pair between them, the history pair in the north-east corner,
-and the TopMetal1 supply straps over everything.
+The picture is the routed and filled block of the second fresh-clone build at 64df450 (runs record
+"Closure of the sign-off misses by class", section 10), streamed to GDS and drawn by flow/snapshot.py:
+the calibration pairs in the west corners, the two FFT sets on the north and south edges of the centre
+band with the raw-line pair between them, the history pair in the north-east corner, and the TopMetal1
+supply straps over everything.
 
 The specification is doc/specification.rst, the ports and registers are in doc/interface.rst, the
 floorplan in doc/floorplan.rst, the integration notes in doc/integration.rst and the review findings in
@@ -24,45 +24,49 @@ eco/README.rst.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at cff76ce (specification, section 14), and the outline
-at 2,750 by 1,719 um. `make signoff` in a fresh clone (7c96fd5, brought to ccc5d99 after an interrupted
-first start, runs record "Closure of the sign-off misses by class", section 8) built the block to GDS in
-about two hours on eight threads: setup +0.160 ns at the slow corner and hold +0.060 ns at the fast
-corner in the finish stage's extraction, no router violation, no antenna net, 52.3% utilization. The
-sign-off command on it ended `SIGNOFF FAIL ruidoso (not signed off): 25 passed; failed: slack,
-electrical; open: clocks`. DRC, LVS, IR, power, equivalence, the rtl comparison, gate-level simulation,
-coverage, mutants and the die-area goal pass, as do setup, recovery and removal in both modes. The
-failures are two stale pending rows (shift-mode setup and recovery, now met) and three misses, each on
-signoff/pending with its cause: shift-mode hold at one chain head (-0.052 ns), one net at 640.9 fF against
-600 fF, and clock slew of 294.35 ps at seven pins of one leaf.
-The project's own checks on that block all pass, idle power among them at 12.10% of full load (6.812 of
-56.319 mW, 15.19% before).
+The base revision is signed off. `make signoff` in a fresh clone of 64df450, on an empty build folder
+of its own and without interruption, built the block to GDS in about 2 h 30 min on eight threads, and
+the sign-off command (`signoff run signoff/ruidoso.toml -j 8 --record`) ended `SIGNOFF PASS ruidoso: 28
+passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (runs record "Closure of the
+sign-off misses by class", section 10). The flow's finish read setup +0.149 ns at the slow corner and
+hold +0.062 ns at the fast corner in both modes, which the sign-off run confirmed (+0.1485 and
++0.0617 ns). The RTL is frozen at cff76ce (specification, section 14), and the outline at 2,750 by
+1,719 um. The three misses of the first fresh-clone build (shift-mode hold, one net over its
+capacitance limit, clock slew at one leaf) were fixed in the repair stage after routing (section 9 of
+that record).
 
-The functional ECO revision (eco/) has its patch, model, bench case, sign-off configuration and a
-scripted stage on the routed base. Its RTL passes the bench (coverage and mutants ran on the patch's
-earlier form of the loop, not on the present one), and its port
-comparison against the frozen RTL fails on the fringe-rule run as it must. On the routed base it is not
-closed: the edit adds 361 cells and the repair inside the changed cone 68 more (429 against the limit of
-250), and the finish reads setup -1.250 ns at the slow corner, because the new compares lengthen the
-tracker loop. Its sign-off run was started and stopped unfinished, so the revision has no sign-off
-verdict (runs record "First trials of the ECO stage", last section). `make handoff handoff-check`, run by
-hand in the fresh clone afterwards, built and opened the views of both revisions (the ECO's from that
-unclosed database) and passed. Release 1.0 is not declared.
+The same `make signoff` goes on to the project's own checks on the block and then to the functional
+ECO revision. Those steps had not finished when these figures were taken, so the own checks (scan
+shift, cycle-for-cycle comparisons, idle power, clock leaf, port clocks, TopMetal2, four-state reset,
+floorplan) were not run on this build; on the first fresh-clone build (ccc5d99) they all passed, idle
+power at 12.10% of full load. That clone also runs the ECO stage of 64df450, which is the earlier method
+with 429 cells.
+
+The functional ECO revision (eco/) now patches the routed base with the planned order logic
+(eco/tracker_order.sv) instead of resynthesized cones. On the first fresh-clone base (ccc5d99) it added
+182 cells and moved none (limits 250 and 500), its finish read setup +0.057 ns and hold +0.060 ns,
+its final netlist equals the patched RTL cycle for cycle over the workload and fringe-rule runs, its
+scan shift passes, and the sign-off groups equiv and frozen pass; slack and electrical failed there
+only on that base's own misses (runs record "First trials of the ECO stage", last section). On the
+signed-off base of 64df450 its edit first stopped on four antenna diodes beside the filler (fixed in
+a709eed); the rerun's edit routed 224 nets with no violation, and its repair and finish had not ended
+when these figures were taken. The revision therefore has no sign-off verdict, and release 1.0 is not
+declared.
 
 ## Targets against results
 
-Figures come from the fresh-clone build at ccc5d99 (flow files of 7c96fd5, finish of ccc5d99) and its
-sign-off run, unless another run is named.
+Figures come from the fresh-clone build of 64df450 and its sign-off run (runs record "Closure of the
+sign-off misses by class", section 10), unless another run is named.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Sustained line rate | at most 1,200 core cycles per line | 1,199.6 | signoff bench, workload run |
 | Record latency | fixed | 2,657 core cycles from the line's last pixel, every line | signoff bench, workload run |
-| Core clock, slow corner with OCV | 8.51 ns, setup met | WNS +0.160 ns, TNS 0 | signoff slack, both modes |
-| Hold, all corners, both modes | met | functional met; shift -0.052 ns at the fast corner, 1 endpoint | signoff slack |
+| Core clock, slow corner with OCV | 8.51 ns, setup met | WNS +0.149 ns, TNS 0 | signoff slack, both modes |
+| Hold, all corners, both modes | met | WNS +0.062 ns | signoff slack |
 | Recovery and removal | met | met in both modes | signoff slack |
-| Clock slew | at most 150 ps at the typical corner | 294.35 ps, 7 of 7,094 clock pins over | signoff clocks |
-| Electrical | within the kit's and macros' limits | slew met; 1 pin at 640.9 fF against 600 fF | signoff electrical |
+| Clock slew | at most 150 ps at the typical corner | met (flow's report 127 ps worst) | signoff clocks |
+| Electrical | within the kit's and macros' limits | met | signoff electrical |
 | Die area | at most 4,830,000 um2 | 4,827,900 um2 | signoff goals |
 | Utilization | 52% | 52.3% (cells without fill and macros over the core) | finish |
 | Routed standard-cell area | | 1.141 mm2 without fill | finish |
@@ -70,22 +74,21 @@ sign-off run, unless another run is named.
 | Coverage | 90% lines and branches | 99.3% lines, 98.0% branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 85% (17 of 20) | signoff mutants |
 | Routing | no violation | 0 router violations, 0 antenna nets, DRC and LVS pass | route, signoff drc and lvs |
-| Idle power | at most 15% of full load | 12.10% (6.812 of 56.319 mW), 15.19% before | scripts/idle_power.py on the final netlist |
+| Idle power | at most 15% of full load | not run on this build; 12.10% (6.812 of 56.319 mW) on the first fresh-clone build (ccc5d99) | scripts/idle_power.py on the final netlist |
 | Envelope estimator error | at most 0.2 fringe at 32 fringes per bin | 0.031 fringe | model test |
 
 ## Open items
 
-- Hold in shift mode: scan_in[3] into the scan input of one FFT read-capture register, -0.052 ns at the
-  fast corner. Its capture branch is clocked 0.3 ns after the mean arrival that the port budget counts
-  from, and the flow's extraction read +0.060 ns there, its repair margin.
-- Capacitance: place30239/X at 640.9 fF against 600 fF, on a net that the second repair round routed
-  again and that only the finish's extraction judged.
-- Clock slew: 294.35 ps at the typical corner at seven registers of one leaf of the FFT engine's gated
-  tree, whose buffer stands about 300 um from all of them.
-- The functional ECO revision is not closed on the routed base (see Status).
-- The tracker's loop nets S and n: 38 of 48 are left on the final database, since the repairs after
-  the floorplan rename some of them; the ECO stage finds its changes by simulating both netlists and
-  does not need them.
+- Release 1.0 is not declared, because the functional ECO revision has no sign-off verdict (see Status).
+- Global routing did not repeat its result at a fixed thread count of eight: the second fresh-clone
+  build read setup +0.063 ns after it against +0.105 ns in the first, from the same placed and clocked
+  database (runs record "Closure of the sign-off misses by class", section 10). The cause was not
+  looked into.
+- The last round of repair after routing is judged only by the finish and the sign-off run. A net that
+  its detailed route brings near a limit gets no further round.
+- clk_core's arrivals spread over 2.2 ns at the slow corner, because the memory wrappers' read_pending
+  registers sit on the early memory tree; the sign-off's port skew check passes. A tree cell's input
+  (not a clock pin) reads 0.53 ns of slew at the typical corner.
 - An rst_axi_n assertion that reaches a calibration port inside the macro's setup and hold window of the
   write edge is not simulated (review row R3-2); the reset pins' paths are bounded, not timed.
 - Mutant survivor: the resampler look-ahead constant (review row R3-1a) has no test or proof. Four other
@@ -95,6 +98,8 @@ sign-off run, unless another run is named.
   by class", section 2).
 - The hand-off Liberty models hold no on-chip variation, and the chip-readable SDC counts port budgets
   from mean arrivals (doc/integration.rst).
+- TopMetal1's strap density (about 13%) lies under the technology LEF's minimum density of 25%, which no
+  deck run here checks.
 - The cell count is about 76% over the specification's estimate; the FFT engine alone is about 23,000 cells.
 
 The design is flat, so no timing across levels is needed.
