@@ -36,10 +36,11 @@ capacitance limit, clock slew at one leaf) were fixed in the repair stage after 
 that record).
 
 The same `make signoff` goes on to the project's own checks on the block and then to the functional
-ECO revision. Those steps had not finished when these figures were taken, so the own checks (scan
-shift, cycle-for-cycle comparisons, idle power, clock leaf, port clocks, TopMetal2, four-state reset,
-floorplan) were not run on this build; on the first fresh-clone build (ccc5d99) they all passed, idle
-power at 12.10% of full load. That clone also runs the ECO stage of 64df450, which is the earlier method
+ECO revision. Of the own checks, only the record register's clock-leaf check had finished on this build
+when these figures were taken (`CLOCK LEAF PASS: 62 record flip-flops on 14 leaves, fewest sinks 2`).
+The scan shift, cycle-for-cycle comparisons, idle power, port clocks, TopMetal2, four-state reset and
+floorplan checks are not recorded for this build; on the first fresh-clone build (ccc5d99) they all
+passed, idle power at 12.10% of full load. That clone also runs the ECO stage of 64df450, which is the earlier method
 with 429 cells.
 
 The functional ECO revision (eco/) now patches the routed base with the planned order logic
