@@ -50,9 +50,10 @@ its final netlist equals the patched RTL cycle for cycle over the workload and f
 scan shift passes, and the sign-off groups equiv and frozen pass; slack and electrical failed there
 only on that base's own misses (runs record "First trials of the ECO stage", last section). On the
 signed-off base of 64df450 its edit first stopped on four antenna diodes beside the filler (fixed in
-a709eed); the rerun's edit routed 224 nets with no violation, and its repair and finish had not ended
-when these figures were taken. The revision therefore has no sign-off verdict, and release 1.0 is not
-declared.
+a709eed). The rerun (stage report of `make eco` in a clone of a709eed on a copy of that base) added
+221 cells and moved none, hold +0.060 ns, but its finish read setup -0.287 ns at the slow corner (TNS
+-1.248 ns) on the tracker loop, so the revision is not closed there. Its sign-off run was not made, so
+it has no sign-off verdict, and release 1.0 is not declared.
 
 ## Targets against results
 
