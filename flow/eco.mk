@@ -54,10 +54,10 @@ $(ECO_BUILD)/eco_patch.stamp: $(ECO_BUILD)/1_synth.v FORCE
 	$(call stamp,$(ECO_BASE)/6_final.v $(ECO_BUILD)/1_synth.v flow/eco_patch.py $(ECO_ORDER_MODULE),$(call values,$(ECO_SETTINGS)))
 
 $(ECO_BUILD)/eco_edit.stamp: $(ECO_BUILD)/eco_patch.tcl $(ECO_BASE)/6_final.odb FORCE
-	$(call stamp,$(ECO_BUILD)/eco_patch.tcl $(ECO_BASE)/6_final.odb flow/eco_edit.tcl $(BACKEND_COMMON),$(call values,$(ECO_SETTINGS) $(BACKEND_SETTINGS)))
+	$(call stamp,$(ECO_BUILD)/eco_patch.tcl $(ECO_BASE)/6_final.odb flow/eco_edit.tcl flow/eco_common.tcl $(BACKEND_COMMON),$(call values,$(ECO_SETTINGS) $(BACKEND_SETTINGS)))
 
 $(ECO_BUILD)/eco_repair.stamp: $(ECO_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(ECO_BUILD)/5_2_route.odb flow/extract.tcl flow/eco_repair.tcl $(BACKEND_COMMON),$(call values,$(ECO_SETTINGS) $(BACKEND_SETTINGS)))
+	$(call stamp,$(ECO_BUILD)/5_2_route.odb flow/extract.tcl flow/eco_repair.tcl flow/eco_common.tcl $(BACKEND_COMMON),$(call values,$(ECO_SETTINGS) $(BACKEND_SETTINGS)))
 
 # ----------------------------------------------------------------------------
 # Stages

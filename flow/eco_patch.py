@@ -726,6 +726,10 @@ class Patch:
 
     def dead_cells(self, netlist):
         """Base cells that no register, macro or port reads any more"""
+        return sorted(self.live_cells(self.base.netlist) - self.live_cells(netlist))
+
+    def live_cells(self, netlist):
+        """Cells in the fan-in of a register, macro or port"""
         live = set()
         stack = [net for net in netlist.sinks().values()]
         seen = set()
@@ -740,22 +744,7 @@ class Patch:
             live.add(driver[0])
             kind, connections = netlist.cells[driver[0]]
             stack += [n for p, n in connections.items() if p not in self.library.outputs[kind]]
-        base = self.base.netlist
-        was_live = set()
-        stack = [net for net in base.sinks().values()]
-        seen = set()
-        while stack:
-            net = stack.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            driver = base.drivers.get(net)
-            if driver is None or driver[0] == "port" or driver[0] in was_live:
-                continue
-            was_live.add(driver[0])
-            kind, connections = base.cells[driver[0]]
-            stack += [n for p, n in connections.items() if p not in self.library.outputs[kind]]
-        return sorted(was_live - live)
+        return live
 
     # ------------------------------------------------------------------------
     # Tcl data for the edit
