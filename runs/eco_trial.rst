@@ -315,3 +315,31 @@ ideal wires for 33 more gates, and was not tried after routing. The edit of thes
 and the patch file was written again and compared equal. Not run on this revision: the whole sign-off run
 with ``--record``, gate simulation, coverage, mutants, the layout and deck checks, IR drop, power and idle
 power. The fresh-clone base itself was not rebuilt from the present scripts.
+
+On the signed-off base
+----------------------
+
+The order-logic patch was run with ``make eco`` in a clone of 505c44a on a copy of the signed-off base
+(fresh clone of 64df450). Its edit stopped in the antenna repair, with filler beside the gates:
+
+.. code-block:: none
+
+   [INFO DPL-0034] Detailed placement failed on the following 4 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+   Error: eco_edit.tcl, 664 DPL-0036
+
+The edit now removes the filler before it inserts diodes, as the repair does (a709eed), and the finish
+places filler again. The rerun, in the same clone brought to a709eed, routed 224 nets again with no
+violation and reached its finish:
+
+.. code-block:: none
+
+   cells added                     221 (limit 250)
+   cells moved                       0 (limit 500)
+   setup WNS slow                   0.149 ns    -0.287 ns
+   setup TNS slow                   0.000 ns    -1.248 ns
+   hold WNS fast                    0.062 ns     0.060 ns
+
+The revision is not closed on this base: the tracker loop misses setup by 0.287 ns, where the same patch
+had +0.057 ns on the first fresh-clone base. Its sign-off run, port comparisons, scan shift and idle
+power were not recorded on this base.
