@@ -24,8 +24,11 @@ ECO_ORDER_DELAY_PS      = 3000
 export ECO_PORT_BUFFER  = sg13g2_buf_1
 export ECO_FILL_WINDOW  = 20.0
 
-# Repair inside the changed cone only, with the kit's fanout limit
-export ECO_CONE_SETUP_MARGIN = 0.05
+# Repair inside the changed cone only, with the kit's fanout limit. The
+# setup margin is the base's own after routing (ECO_SETUP_MARGIN), since the
+# cone's new and resized cells are timed on placement estimates until the
+# finish extracts them.
+export ECO_CONE_SETUP_MARGIN = 0.10
 export ECO_CONE_HOLD_MARGIN  = 0.03
 export ECO_FANOUT_LIMIT      = 8
 export ECO_FANOUT_BUFFER     = sg13g2_buf_2

@@ -160,6 +160,43 @@ estimate_parasitics -placement
 read_corner_spefs $build/5_2_route
 
 repair_timing -setup -setup_margin $::env(ECO_CONE_SETUP_MARGIN) -sequence $::env(ECO_MOVES) -skip_last_gasp
+set after_setup [slacks]
+
+# The buffer move strings new buffers in series, each with one load and
+# all within a few microns (on the signed-off base, runs of 13 and 16
+# sg13g2_buf_1 on the tracker loop). On placement estimates they cost
+# nothing at the worst endpoint, but once legalized and routed each adds a
+# net, and the run of 16 put the loop at -0.287 ns after the finish. Every
+# new buffer that a new buffer drives alone is removed (the first of each
+# run stays), and sizing and pin swaps then recover what the estimate lost.
+proc chained_buffers {old_state} {
+    set names {}
+    foreach inst [$::block getInsts] {
+        if {[dict exists $old_state $inst] || ![is_buffer_cell $inst]} {
+            continue
+        }
+        set net [[$inst findITerm A] getNet]
+        set driver [driver_of $net]
+        if {$driver ne "" && [sink_count $net] == 1 && ![dict exists $old_state [$driver getInst]] &&
+            [is_buffer_cell [$driver getInst]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+set chained [chained_buffers $old_state]
+puts "buffers in series removed: [llength $chained]"
+# remove_buffers without a name removes every buffer of the block
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    repair_timing -setup -setup_margin $::env(ECO_CONE_SETUP_MARGIN) -sequence sizeup,swap -skip_last_gasp
+}
+set after_chains [slacks]
+set left [llength [chained_buffers $old_state]]
+if {$left} {
+    fail "$left new buffers in series remain after their removal"
+}
+
 repair_timing -hold -hold_margin $::env(ECO_CONE_HOLD_MARGIN) -allow_setup_violations
 set after_repair [slacks]
 
@@ -259,13 +296,16 @@ close $channel
 set channel [open $reports/eco_repair_summary.txt w]
 foreach {name value} [list \
     "before repair" $before \
+    "after setup repair, estimated" $after_setup \
+    "buffers in series removed" [llength $chained] \
+    "after their removal, estimated" $after_chains \
     "after repair, estimated" $after_repair \
     "cells added or changed" [dict size $changed] \
     "filler cells removed" $fillers_removed \
     "nets routed again" [dict size $rerouted] \
     "router violations" $violations \
     "antenna nets" $antennas] {
-    puts $channel [format "%-28s %s" $name $value]
+    puts $channel [format "%-32s %s" $name $value]
 }
 close $channel
 if {$violations > 0} {
