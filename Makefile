@@ -34,8 +34,8 @@ values = $(foreach name,$(1),$(name)=$($(name)))
 
 define stamp
 	@mkdir -p $(BUILD) $(LOGS) $(REPORTS)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage inputs changed: $@"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stage inputs changed: $@"; fi
 endef
 
 FLOW_COMMON = flow/settings.mk flow/common.tcl $(SDC_FLOW)

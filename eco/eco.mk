@@ -7,6 +7,7 @@
 ECO_TREE      = build/eco/tree
 ECO_PATCHES   = $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES = $(addprefix $(ECO_TREE)/,$(RTL_FILES))
+COMPARE_OUT  ?= build/compare
 
 # ----------------------------------------------------------------------------
 # Patched tree
@@ -33,5 +34,5 @@ eco-tree:
 # must differ in rec_data, which is the comparison's test on a bad input.
 eco-compare: eco-tree
 	tests/compare/run.sh --rtl $(ECO_TREE)/rtl
-	tests/compare/run.sh --rtl $(ECO_TREE)/rtl --run fringes | tee build/compare/eco_fringes.txt || true
-	grep -q "^COMPARE FAIL clk_[a-z]* cycle [0-9]*: rec_data " build/compare/eco_fringes.txt
+	tests/compare/run.sh --rtl $(ECO_TREE)/rtl --run fringes | tee $(COMPARE_OUT)/eco_fringes.txt || true
+	grep -q "^COMPARE FAIL clk_[a-z]* cycle [0-9]*: rec_data " $(COMPARE_OUT)/eco_fringes.txt

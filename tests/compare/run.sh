@@ -15,7 +15,8 @@ usage() {
 }
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/compare
+# COMPARE_OUT names another work folder, so that two comparisons can run at once
+out=$(realpath -m "${COMPARE_OUT:-$root/build/compare}")
 
 # ----------------------------------------------------------------------------
 # Arguments
