@@ -293,7 +293,31 @@ mutants     PASS     2 of 2 items, survivors in the resampler, an FFT bank wrapp
 After the loop was restructured to the select of section 3, lock, design and bench were run again and
 passed with the same figures, and coverage and mutants were not run again.
 
-On the ECO stage's database of the fresh-clone base (182 cells added, none moved), ``slack``,
+On the signed-off base (the fresh-clone build of 64df450), the ECO stage of 7c5e959 added 183 cells and
+moved none, and the whole sign-off run of the revision (``signoff run signoff/ruidoso_eco.toml -j 7
+--record``) ended ``SIGNOFF PASS ruidoso_eco: 29 passed; not applicable: lock, rebuilt, levels, faults,
+record`` (runs record "First trials of the ECO stage", section "Buffers in series"). Its figures are
+listed below; the rest of this section is the earlier trial on the first fresh-clone base.
+
+==========  =======  ==========================================================================
+Check       Result   Figures
+==========  =======  ==========================================================================
+slack       PASS     39 of 39 items, setup +0.1255 ns in ``func`` at the slow corner (``shift``
+                     +1.010 ns), hold +0.0593 ns at the fast corner in both modes
+electrical  PASS     19 of 19 items
+clocks      PASS     22 of 22 items, clock slew 126.7 ps at the typical corner
+equiv       PASS     6 of 6 items, with ``scan_en`` low
+rtl         PASS     7 of 7 items, 418 of 24,290 compare points on 20,000 random cycles
+frozen      PASS     6 of 6 items, one clock-tree change allowed (the flag's flip-flop)
+goals       PASS     4 of 4 items, cells added 173 (limit 250), moved 0 (limit 500)
+mutants     PASS     2 of 2 items, the same survivors as the base revision's run
+drc, lvs    PASS     3 of 3 and 13 of 13 items; macros are black boxes, density not checked
+==========  =======  ==========================================================================
+
+The sign-off count of cells added leaves out the 10 antenna diodes that the stage's own report counts
+(183).
+
+On the ECO stage's database of the first fresh-clone base (182 cells added, none moved), ``slack``,
 ``electrical``, ``equiv`` and ``frozen`` were run with ``--only``, and ``bench`` again on the patched tree.
 ``goals`` ran on the database of the first repair, which had 10 cells fewer. Their results are listed
 below.
@@ -319,7 +343,7 @@ The sign-off count of cells added leaves out the 8 antenna diodes that the stage
 (182). ``structure`` passed on the first repair's database (7 of 7 items). The scan shift simulation on the revision's database passed (``SCAN PASS chains=8``, chain 5 at
 1,062 flip-flops).
 
-Not run on this revision: lock, design, coverage, mutants, gate simulation, size, rtl,
+Not run on that earlier revision: lock, design, coverage, mutants, gate simulation, size, rtl,
 crossings, the layout and deck checks, power, IR drop, the remaining timing checks and idle power.
 
 8 Review of the plan

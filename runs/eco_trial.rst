@@ -343,3 +343,78 @@ violation and reached its finish:
 The revision is not closed on this base: the tracker loop misses setup by 0.287 ns, where the same patch
 had +0.057 ns on the first fresh-clone base. Its sign-off run, port comparisons, scan shift and idle
 power were not recorded on this base.
+
+Buffers in series
+-----------------
+
+The sign-off run's slack check on that revision (``--only`` with slack, electrical, clocks, frozen, goals
+and equiv) read the same miss, and its worst path shows where it came from. Between two gates of the
+base's loop sum, and again between the order logic's compare and the jump flag's input, the repair had
+put runs of 16 and 13 ``sg13g2_buf_1``, each driving the next alone and all within about 10 um:
+
+.. code-block:: none
+
+       2   11.8465    0.0875    0.1232    7.7515 ^ _113784_/Y (sg13g2_nand2_2)
+       1    5.6086    0.0513    0.1390    7.8905 ^ rebuffer34133/X (sg13g2_buf_1)
+       ...                                          (14 more)
+       1    6.0190    0.0526    0.1163    9.5161 ^ rebuffer34118/X (sg13g2_buf_1)
+       3   25.4936    0.2634    0.2630    9.7792 v _113786_/Y (sg13g2_xnor2_1)
+       ...
+                                          -0.2869   slack (VIOLATED)
+
+None of the base's 40 ``rebuffer`` cells is among them: all came from the ECO's own ``repair_timing
+-setup``. The repair's session was run again by hand on the same routed edit up to the repair. With
+placement estimates the runs cost nothing at the worst endpoint: removing every new buffer that a new
+buffer drives alone (38 of the 63) left the estimate at +0.052 ns. Routed, each of those buffers adds a
+net of its own; the 16 on the loop alone account for about 1.6 ns of the path above. Sizing and pin
+swaps without buffering reached -0.505 ns on the same edit, so the buffer move is needed, but not its
+runs.
+
+The repair now removes those buffers after the setup repair (``remove_buffers`` with their names, never
+without a name, which would remove every buffer of the block), repairs setup again with sizing and pin
+swaps only, and fails if a buffer in series is left. Its setup margin rose from 0.05 to 0.10 ns, the
+base's own after routing, since the cone is timed on placement estimates until the finish extracts it.
+Run with ``make eco BACKEND_THREADS=7`` in a clone of 7c5e959 on the same copy of the signed-off base
+(seven threads beside a fresh-clone build of the base on eight):
+
+.. code-block:: none
+
+   before repair                    setup WNS slow -1.472 TNS -35.710, hold WNS fast 0.061
+   after setup repair, estimated    setup WNS slow 0.052 TNS 0.000, hold WNS fast 0.061
+   buffers in series removed        38
+   after their removal, estimated   setup WNS slow 0.099 TNS 0.000, hold WNS fast 0.061
+   cells added or changed           44
+   nets routed again                77
+   router violations                0
+   antenna nets                     0
+
+   cells added                     183 (limit 250)
+   cells moved                       0 (limit 500)
+                                        base     revision
+   setup WNS slow                   0.149 ns     0.125 ns
+   setup TNS slow                   0.000 ns     0.000 ns
+   hold WNS fast                    0.062 ns     0.059 ns
+
+The edit took 1,288 s, the repair 722 s (1,158 s in the run before) and
+the finish 266 s. The worst path at the finish runs from ``loop_offset[0]`` through the order logic to
+``hw_position[22]``. The 183 cells added include 10 antenna diodes; 142 base cells were removed and one
+resized.
+
+The whole sign-off run of the revision, ``signoff run signoff/ruidoso_eco.toml -j 7 --record`` in the same
+clone, took 62 minutes and ended:
+
+.. code-block:: none
+
+   PASS  slack        39 of 39 items passed, 229 s
+   PASS  equiv        6 of 6 items passed, 282 s
+   PASS  frozen       6 of 6 items passed, 510 s
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  drc          3 of 3 items passed, 3683 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... power_mw=26.356 period_ns=8.51 setup_slack_ns=0.12549 hold_slack_ns=0.059317 ...
+   SIGNOFF PASS ruidoso_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Setup +0.1255 ns at the slow corner (functional mode; shift mode +1.010 ns), hold +0.0593 ns at the fast
+corner in both modes, clock slew 126.7 ps at the typical corner, 173 cells added (the 10 antenna diodes
+are not counted by the sign-off) and none moved. Lock is not applicable because the clone lies outside
+the folder that holds the locked files. Its figures are in runs/signoff.csv under ``ruidoso_eco``.

@@ -69,4 +69,6 @@ same                        detailed    -0.295     -0.560    +0.004     n/a     
 same, three repair rounds   finish      +0.149     0.000     +0.062     +0.062      0         0      1.141      closure.rst
 same, sign-off run          sign-off    +0.149     0.000     +0.062     +0.062      0         0      1.141      closure.rst
 ECO order logic, 64df450    finish      -0.287     -1.248    +0.060     +0.060      0         0      n/a        eco_trial.rst
+ECO, series buffers out     finish      +0.125     0.000     +0.059     +0.059      0         0      1.142      eco_trial.rst
+same, sign-off run          sign-off    +0.125     0.000     +0.059     +0.059      0         0      1.142      eco_trial.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================
