@@ -43,13 +43,15 @@ fi
 
 # the sign-off command, every check in both modes; --record renews
 # runs/signoff.csv, the figures that later runs are held to (commit it);
-# then the own checks on the final layout and netlist
+# then the own checks on the final layout and netlist, whose comparison
+# with the frozen RTL runs over the workload run and the fringe-rule run
 base_lane() {
     step signoff        signoff run signoff/ruidoso.toml -j $SIGNOFF_JOBS --record
     step clock-leaf     make check-clock-leaf
     step scan-shift     make scan-shift SCAN_NETLIST=$BUILD/6_final.odb
     step compare-rtl    make compare
     step compare-gates  make compare COMPARE_NETLIST=$BUILD/6_final.v
+    step base-fringes   tests/compare/run.sh --netlist $BUILD/6_final.v --run fringes
     step idle-power     make idle-power IDLE_NETLIST=$BUILD/6_final.v IDLE_SPEF=$BUILD/6_final.spef
     step port-clock     env SPEF_SLOW=$BUILD/6_final_slow.spef SPEF_FAST=$BUILD/6_final_fast.spef \
                             make port-clock PORT_CLOCK_ODB=$BUILD/6_final.odb
