@@ -22,7 +22,7 @@ TM2_GDS      ?= $(BUILD)/6_final.gds
 
 idle-power:
 	@mkdir -p $(CHECKS)
-	python3 scripts/idle_power.py --netlist $(IDLE_NETLIST) \
+	python3 scripts/idle_power.py --netlist $(IDLE_NETLIST) --folder $(CHECKS)/idle_power \
 	    --threads $(CHECK_THREADS) $(if $(IDLE_SPEF),--spef $(IDLE_SPEF)) 2>&1 | tee $(CHECKS)/idle_power.log
 
 port-clock:
