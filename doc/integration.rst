@@ -17,10 +17,12 @@ Two revisions are delivered: the base revision and the functional ECO revision. 
 ``ruidoso``, the same outline and the same pins, so the chip instantiates the block once and chooses a
 revision by the folder of views that it reads (section 8).
 
-The figures in these notes come from ``make handoff`` and ``make handoff-check`` on the routed block of
-the frozen RTL (run record "Routed block of the frozen RTL", flow files of d64d35b), which is the base
-revision. That block is not signed off. Its open items are listed in the project's README, and the one
-that the chip sees at the pins is shift-mode setup and recovery on ``rst_core_n`` (section 9.2).
+The figures in these notes come from ``make handoff`` and ``make handoff-check`` in a clone of 7c5e959,
+whose hand-off scripts are those of 64df450. The base revision's views were built from the fresh-clone
+build of 64df450 (run record "Closure of the sign-off misses by class", section 10). The ECO revision's
+views were built from ``make eco`` with the scripts of 7c5e959 on a copy of that database (run record
+"First trials of the ECO stage", section "Buffers in series"). Both databases passed sign-off. A figure
+given once holds for both revisions, and where they differ the ECO revision's figure is given as well.
 
 2 Outline and pins
 ==================
@@ -112,15 +114,17 @@ clocks, because its only path into the core is the pixel FIFO.
 
 The models give the clock insertion delay inside the block from each clock pin to its registers and
 macros, which the chip's tree can use to balance the block against its own logic. The rising-edge
-figures of each model are listed below in ns.
+figures of the base revision's models are listed below in ns.
 
 ==========  ==================  ==================  ==================
 Clock       slow, min / max     typical, min / max  fast, min / max
 ==========  ==================  ==================  ==================
-clk_core    3.060 / 4.926       1.894 / 3.012       1.262 / 1.972
-clk_axi     4.519 / 5.077       2.810 / 3.193       1.898 / 2.175
-clk_pix     0.766 / 0.782       0.488 / 0.500       0.340 / 0.350
+clk_core    2.447 / 4.643       1.531 / 2.955       1.026 / 2.019
+clk_axi     4.030 / 4.555       2.518 / 2.867       1.704 / 1.951
+clk_pix     0.773 / 0.805       0.488 / 0.507       0.336 / 0.348
 ==========  ==================  ==================  ==================
+
+The ECO revision's models give the same figures within 0.001 ns.
 
 4 Resets
 ========
@@ -178,26 +182,31 @@ so the hand-off constraints carry the budgets as plain numbers relative to the c
 pin. Each input delay has the reference pin's mean arrival added, and each output delay has it taken
 away. The mean is the midpoint of the early and late arrival at the reference pin, measured on the
 routed block with its extracted parasitics, at each corner in a session of its own, as sign-off reads
-them. The arrivals used in the functional mode are listed below in ns. Those of the shift mode are the
-same.
+them. The arrivals of the base revision in the functional mode are listed below in ns. Those of the shift
+mode are the same. The ECO revision's arrivals differ from them by at most 0.001 ns, at reference pins of
+their own.
 
 ==========  =======  =======  =======
 Clock       slow     typical  fast
 ==========  =======  =======  =======
-clk_core    4.689    2.902    1.903
-clk_axi     5.022    3.121    2.096
-clk_pix     0.969    0.610    0.409
+clk_core    4.253    2.631    1.724
+clk_axi     4.489    2.794    1.871
+clk_pix     0.987    0.615    0.407
 ==========  =======  =======  =======
 
-At the slow corner, for example, a pixel input may change up to 8.0 + 0.969 = 8.969 ns after the rising
+At the slow corner, for example, a pixel input may change up to 8.0 + 0.987 = 8.987 ns after the rising
 edge of ``clk_pix`` at the block's pin. The arrivals move with the corner, so the constraints are written
 once for each mode and corner.
 
 OpenSTA times a reference pin at its late arrival for maximum delays and its early arrival for minimum
-delays, while the numbers above are midpoints. The hand-off constraints are therefore less pessimistic
-than the block's own by half the spread between early and late arrival at the reference pin, 0.23 ns for
-``clk_core`` at the slow corner and 0.10 ns at the fast one. In shift-mode hold at the fast corner the
-block's own constraints read -0.253 ns at ``scan_in[3]`` and the hand-off constraints -0.146 ns.
+delays, while the numbers above are midpoints. At the inputs the hand-off constraints are therefore less
+pessimistic than the block's own by half the spread between early and late arrival at the reference pin,
+0.21 ns for ``clk_core`` at the slow corner and 0.09 ns at the fast one. At the outputs they are more
+pessimistic by the same amount, so the worst hold of the views (section 9.2) is below the figure of the
+block's own sign-off. On the routed block of the frozen RTL (flow files of d64d35b), shift-mode hold at
+the fast corner read -0.253 ns at ``scan_in[3]`` with the block's own constraints and -0.146 ns with the
+hand-off constraints. On the views of the signed-off builds the hand-off constraints read +0.305 ns there
+in the base revision and +0.302 ns in the ECO revision.
 
 6 Scan
 ======
@@ -207,7 +216,7 @@ domains. In the shift mode ``scan_en`` and ``scan_mode`` are high, every clock r
 gate inside the block is open and the reset synchronizers pass their pins through, so the resets must be
 held high while shifting. In the functional mode both scan controls must be held low. Chain k enters on
 ``scan_in[k]`` and leaves on ``scan_out[k]``. The chains of the base revision are listed below with their
-lengths from the routed block's chain report.
+lengths from its chain report.
 
 =========  ==========  ==============
 Chains     Clock       Flip-flops
@@ -219,8 +228,8 @@ Chains     Clock       Flip-flops
 =========  ==========  ==============
 
 The chains are stitched in placement order, so their order is given by the netlist of each revision. The
-ECO revision adds one flip-flop to a ``clk_core`` chain, and the test patterns must be generated from the
-netlist of the revision that the chip uses.
+ECO revision adds one flip-flop to chain 5, which then holds 1,062, and the test patterns must be
+generated from the netlist of the revision that the chip uses.
 
 7 Revisions
 ===========
@@ -296,9 +305,9 @@ The model has these limits, which the chip must allow for:
 
 - The writer sets the block's 5% derates aside, so the arcs hold no on-chip variation inside the block.
   A chip derate scales the clock-to-output arcs but not the setup and hold arcs, and the input checks
-  read up to 0.36 ns better than the netlist at the slow corner and 0.14 ns at the fast one (section 9.2).
+  read up to 0.31 ns better than the netlist at the slow corner and 0.12 ns at the fast one (section 9.2).
 - Each clock-to-output arc is the latest path to the pin at its corner, with no earlier arc for hold.
-  At the fast corner the model's output hold agrees with the netlist within 0.011 ns.
+  At the fast corner the model's output hold agrees with the netlist within 0.015 ns.
 - ``scan_en``, ``scan_mode`` and the scan ports have no arcs, since scan is off in the functional mode. Scan
   timing at the chip uses the netlist with the shift constraints.
 
@@ -309,7 +318,7 @@ The model has these limits, which the chip must allow for:
 ---------------------
 
 ``make handoff-check`` opens every view with a tool of the chip's flow and fails on anything it cannot
-read or match. The checks and their results on the base revision are listed below.
+read or match. The checks are listed below with their results, which were the same on both revisions.
 
 ==================  =========  ======================================================  ==========================
 View                Tool       Check                                                   Result
@@ -330,50 +339,79 @@ GDS                 KLayout    one top cell ``ruidoso`` within the LEF size;    
 Pins with no arc are allowed only where they are known: ``rec_data[5]`` (the reflector field's top bit at
 ``TRACK_ENTRIES`` 8), ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` (tied low), the byte address bits
 ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` (not read), and in the base revision ``rec_data[1]``. A pin
-on that list that has an arc fails the check, so the ECO revision's views fail if record bit 1 is
-not timed. This was seen on the base views built as if they were the ECO revision, which failed on
-``rec_data[1]``. The check was also seen to fail on a copy of the base views whose slow model lacked the
+on that list that has an arc fails the check, and so does a timed pin without one, so the ECO revision's
+views fail if record bit 1 is not timed. In the ECO revision's views ``rec_data[1]`` is timed, and through
+the netlist it reads setup +3.091 ns at the slow corner and hold +0.200 ns at the fast corner. The check
+was seen to fail on the views of the routed block of the frozen RTL (flow files of d64d35b) built as if
+they were the ECO revision, on ``rec_data[1]``, and on a copy of those views whose slow model lacked the
 pin ``pix_sol``.
 
 When both revisions are present, the check first requires the ECO revision's pins (``pins.txt``) and
-outline to equal those of the base revision. It was seen to fail on a copy in which ``rec_data[0]`` had
-moved by one pin pitch.
+outline to equal those of the base revision. The two signed-off builds passed it. It was seen to fail on a
+copy of the earlier build's views in which ``rec_data[0]`` had moved by one pin pitch.
 
-The SPEF leaves 59 drivers of the netlist without parasitics, all of them without a load: the four
-unread address bits, the 32 unused read-data pins of the two-port macros, six bits of the tracker's net
-``S`` that is kept by name for the ECO, 16 gates whose outputs drive nothing, and one clock buffer
-(``delaybuf_4_clk_core``) without sinks.
+The SPEF leaves drivers of the netlist without parasitics only where they have no load, 71 in the base
+revision and 55 in the ECO revision. In both revisions they are the four unread address bits, the 32
+read-data pins of port A of the two-port macros, which the block does not use, 16 buffers that keep the
+tracker's net ``n`` by name, and three clock delay buffers of ``clk_core`` without sinks
+(``delaybuf_4_clk_core``, ``delaybuf_29_clk_core`` and ``delaybuf_55_clk_core``). In the base revision 16
+more buffers, which keep bits [15:0] of the tracker's net ``S`` by name for the ECO, have no load. The ECO
+revision's logic reads them.
 
 9.2 Timing through the views
 ----------------------------
 
-The worst slack of each port group is listed below in ns, through the model under the wrapper and
-through the netlist with the same hand-off constraints of the functional mode. The model's inputs read
-better because it holds no on-chip variation (section 8.3).
+The worst slack of each port group of the base revision is listed below in ns, through the model under
+the wrapper and through the netlist with the same hand-off constraints of the functional mode. The
+model's inputs read better because it holds no on-chip variation (section 8.3).
 
 ========  ======================  ==========  ==========  ==========  ==========
 Corner    Ports                   Setup,      Setup,      Hold,       Hold,
                                   model       netlist     model       netlist
 ========  ======================  ==========  ==========  ==========  ==========
-slow      pixel inputs            10.213      10.194      0.441       0.327
-slow      AXI inputs              4.957       4.650       0.916       0.561
-slow      AXI outputs, ``irq``    7.541       7.479       0.159       0.224
-slow      record outputs          2.929       2.876       0.278       0.346
-fast      pixel inputs            10.935      10.916      0.131       0.092
-fast      AXI inputs              7.324       7.186       0.313       0.175
-fast      AXI outputs, ``irq``    8.306       8.296       0.030       0.041
-fast      record outputs          3.852       3.865       0.116       0.111
+slow      pixel inputs            10.224      10.205      0.403       0.288
+slow      AXI inputs              5.355       5.080       0.786       0.472
+slow      AXI outputs, ``irq``    7.452       7.394       0.156       0.218
+slow      record outputs          2.243       2.172       0.607       0.679
+fast      pixel inputs            10.940      10.921      0.120       0.082
+fast      AXI inputs              7.524       7.402       0.278       0.156
+fast      AXI outputs, ``irq``    8.304       8.296       0.041       0.052
+fast      record outputs          3.595       3.615       0.199       0.184
 ========  ======================  ==========  ==========  ==========  ==========
 
-Over the whole netlist, the functional mode reads setup +0.282 ns at the slow corner and hold +0.041 ns
-at the fast corner. The shift mode reads setup -0.629 ns at the slow corner, on ``rst_core_n`` through
-the reset synchronizers' scan bypass, and hold -0.146 ns at the fast corner. Both shift-mode misses are
-open items of the block and are seen by the chip with these views.
+The ECO revision's figures differ from these by at most 0.001 ns, except at the record outputs, which
+are listed below.
+
+========  ======================  ==========  ==========  ==========  ==========
+Corner    Ports                   Setup,      Setup,      Hold,       Hold,
+                                  model       netlist     model       netlist
+========  ======================  ==========  ==========  ==========  ==========
+slow      record outputs          2.327       2.256       0.617       0.690
+fast      record outputs          3.621       3.641       0.202       0.187
+========  ======================  ==========  ==========  ==========  ==========
+
+The whole netlist with the hand-off constraints reads as listed below, in ns, together with the number
+of ports that the check found timed.
+
+=======  =====================  ==========  ==========
+Mode     Figure                 Base        ECO
+=======  =====================  ==========  ==========
+func     setup, slow            0.149       0.125
+func     hold, fast             0.052       0.052
+func     timed ports            205         206
+shift    setup, slow            0.842       1.010
+shift    hold, fast             0.052       0.052
+shift    timed ports            221         222
+=======  =====================  ==========  ==========
+
+The functional setup of each revision equals that of its sign-off run. The worst shift-mode setup path
+starts at ``rst_core_n`` in both revisions, and the worst hold in both modes ends at the output
+``s_axi_awready``. The ECO revision times one port more, ``rec_data[1]``.
 
 9.3 Not checked
 ---------------
 
-The ECO revision's views have not been built, because its database does not exist yet. The abstract
-has been read by OpenROAD but has not been placed and routed to in a chip, and the GDS has been opened
-but not run through DRC or LVS by these checks, which the block's sign-off covers. No shift-mode model
-is written.
+The views of both revisions were built and checked. The abstract has been read by OpenROAD but has not
+been placed and routed to in a chip, and the GDS has been opened but not run through DRC or LVS by these
+checks, which the block's sign-off covers. The failing cases of section 9.1 were run on the views of the
+earlier build and were not repeated on these. No shift-mode model is written.
