@@ -107,8 +107,9 @@ R3-3     low       read_pending in the memory wrappers has no  None: a capture l
                                                                                                            the model. The cycles were found by a
                                                                                                            probe of that run, which is not kept.
 R3-4     medium    The routed block of the frozen RTL came     make signoff is run in a fresh clone of     Runs record "Closure of the sign-off
-                   from a worktree build, and the last fresh   the commit that the README names, on a      misses by class", sections 8 and 10
-                   clone stopped at global route.              build folder of its own.                    (the second run uninterrupted).
+                   from a worktree build, and the last fresh   the commit that the README names, on a      misses by class", sections 8, 10 and 11
+                   clone stopped at global route.              build folder of its own.                    (the second and third runs
+                                                                                                           uninterrupted through the base).
 R3-5     low       Global route passed only at Metal3 0.10     None: the overflow at 0.20 lay over the     Runs record "Closure of the sign-off
                    and Metal5 0.05, and overflowed at 0.20 in  pin rows of both macros in the middle of    misses by class", section 6, with the
                    the upper calibration pair's channel.       the channel, not at its mouth, so the       detailed router's iterations and time.

@@ -308,5 +308,92 @@ The sign-off command (``signoff run signoff/ruidoso.toml -j 8 --record``, 66 min
 ``SIGNOFF PASS ruidoso: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``,
 with setup +0.1485 ns and hold +0.0617 ns, DRC, LVS, IR, power, equivalence, the rtl comparison,
 gate-level simulation, coverage, mutants and the die-area goal among the passes. Its figures renewed
-runs/signoff.csv. The make went on to the project's own checks and the ECO revision after these figures
-were taken, and those steps are not recorded here.
+runs/signoff.csv. The make went on to the project's own checks and was stopped, when the machine's
+session ended, inside the idle-power step. The steps that it had finished passed, and the five that it
+had not reached were run afterwards in the same clone on the same build, with the commands of its
+scripts/signoff.sh:
+
+=================  =======  =========================================================================
+Step               Result   Figures
+=================  =======  =========================================================================
+clock-leaf         pass     62 record flip-flops on 14 leaves, fewest sinks 2
+scan-shift         pass     8 chains, 0 errors
+compare-rtl        pass     103,024 core cycles, 64 of 64 records
+compare-gates      pass     final netlist, 103,024 core cycles, 64 of 64 records
+idle-power         pass     12.12% of full load (6.830 of 56.344 mW), run afterwards
+port-clock         pass     run afterwards
+topmetal2          pass     0 TopMetal2 shapes, run afterwards
+four-state         pass     1,770 samples of 8 control outputs, 0 unknown, run afterwards
+floorplan          pass     run afterwards
+=================  =======  =========================================================================
+
+The final netlist was also compared with the frozen RTL over the fringe-rule run, from the main
+checkout's comparison script (COMPARE PASS, 146,047 core cycles, 128 of 128 records).
+
+The release bars were later run on a copy of this build from a clone of e107fc9 (``signoff run
+signoff/ruidoso.toml -j 7 --release``). The record check compared the figures with those of the run
+above and passed, and the run ended ``SIGNOFF PASS ruidoso: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, faults``.
+
+11 Third fresh-clone build
+--------------------------
+
+``make signoff`` was started in a fresh clone of 21bfedb on an empty build folder of its own, eight
+threads. The base stages' scripts and settings are those of 64df450 (only ECO scripts and documents
+changed between them), so it repeats section 10's build. An ECO trial on seven threads shared the
+machine for its first hour, and a sign-off run on seven jobs for most of the rest, so the stages took
+longer than in section 10.
+
+=======================  =========  ========  ========  =========  ===========  =============================
+Stage                    Time (s)   WNS (ns)  TNS (ns)  Hold (ns)  Shift hold   Other
+=======================  =========  ========  ========  =========  ===========  =============================
+synthesis                114        n/a       n/a       n/a        n/a          netlist equal to section 10's
+placement                375        +0.162    0.000     -0.190     +0.162       area 1.038 mm2
+clock tree               960        +0.162    0.000     +0.042     +0.042       summary equal to section 10's
+global route             1,782      +0.063    0.000     +0.043     +0.050       overflow 0, 417 diodes
+detailed route           3,230      -0.223    -0.430    +0.021     n/a          0 violations, 584 diodes
+repair, first round      2,169      +0.119    0.000     +0.060     n/a          76 cells, 146 nets
+repair, second round     1,215      +0.119    0.000     +0.060     n/a          3 cells, 6 nets
+repair, third round      1,205      +0.119    0.000     +0.060     n/a          1 cell, 2 nets
+finish                   273        +0.120    0.000     +0.060     +0.060       52.3%, area 1.141 mm2
+=======================  =========  ========  ========  =========  ===========  =============================
+
+The stage summaries up to global routing equal those of section 10 line for line, global routing
+included (+0.063 ns in both). Detailed routing then diverged: 584 diodes against 570 and -0.223 ns
+against -0.295 ns at its extraction. Section 10's difference at global routing, against section 8, was
+not seen again here. The first repair round moved one clock leaf buffer, resized two clock drivers and
+24 drivers near their capacitance limit, and the finish's typical-corner report read the worst clock
+pin at 0.123 ns.
+
+The finish's electrical report lists one pin, ``fanout34082/X`` at a fanout of 9 against 8. The third
+round inserted that buffer for a fanout miss, and its antenna repair then added a diode to the buffer's
+net. The flow's report counts the diode as a load, and the sign-off command does not ("antenna diodes
+count as capacitance, and not as fanout"). The repair rounds' fanout repairs may answer diodes in the
+same way (7, 2 and 1 nets in the three rounds), which was not looked into.
+
+The sign-off command (``signoff run signoff/ruidoso.toml -j 8 --record``, 55 minutes) ended ``SIGNOFF
+PASS ruidoso: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``, with setup
++0.1199 ns (shift mode +1.098 ns) and hold +0.0601 ns in both modes, and clock slew 123.2 ps. The
+make then ran every own check of the base without interruption:
+
+=================  =======  =========================================================================
+Step               Result   Figures
+=================  =======  =========================================================================
+build              pass     11,519 s to GDS and layout picture
+signoff            pass     3,290 s
+clock-leaf         pass     62 record flip-flops on 14 leaves, fewest sinks 2
+scan-shift         pass     8 chains, 0 errors
+compare-rtl        pass     103,024 core cycles, 64 of 64 records
+compare-gates      pass     final netlist, 103,024 core cycles, 64 of 64 records
+idle-power         pass     12.10% of full load (6.817 mW idle)
+port-clock         pass
+topmetal2          pass
+four-state         pass
+floorplan          pass
+=================  =======  =========================================================================
+
+The make was then stopped by its process group in the ECO step, which at 21bfedb still ran the cone
+repair with buffers in series (the earlier ECO record gives the cause); the ECO revision of this build
+was not made. Its --record figures were not committed, since the ECO revision and the release bars were
+judged on the build of section 10. They differ from section 10's by 0.029 ns of setup, 0.0016 ns of hold
+and 0.01% of cell area.

@@ -418,3 +418,17 @@ Setup +0.1255 ns at the slow corner (functional mode; shift mode +1.010 ns), hol
 corner in both modes, clock slew 126.7 ps at the typical corner, 173 cells added (the 10 antenna diodes
 are not counted by the sign-off) and none moved. Lock is not applicable because the clone lies outside
 the folder that holds the locked files. Its figures are in runs/signoff.csv under ``ruidoso_eco``.
+
+The release bars were then run on the same build, from the clone brought to e107fc9, whose ECO scripts
+are those of 7c5e959 (``signoff run signoff/ruidoso_eco.toml -j 7 --release``, 31 minutes with less else
+on the machine). The record check, not applicable above, compared the figures with those of the first
+run:
+
+.. code-block:: none
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ruidoso_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+This revision was built by hand and not by a fresh-clone ``make signoff``, and its stage ran on seven
+threads where make signoff runs eight, so it does not stand for the release. Detailed routing at another
+thread count can route the changed nets differently.

@@ -16,7 +16,7 @@ worst hold of the shift paths (into the scan inputs and out at the scan ports) a
 the stage summaries since the flow times both modes.
 
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================
-Run                         Stage       WNS (ns)   TNS (ns)  Hold (ns)  Shift hold  Overflow  DRC    Area (mm2)  Record
+Run                         Stage       WNS (ns)   TNS (ns)  Hold (ns)  Shift hold  Overflow  DRC    Area, mm2  Record
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================
 trial synthesis             synthesis   n/a        n/a       n/a        n/a         n/a       n/a    n/a        trial_synthesis.rst
 placement, first outline    placement   0.000      0.000     -0.178     n/a         n/a       n/a    1.136      placement_te8.rst
@@ -71,4 +71,10 @@ same, sign-off run          sign-off    +0.149     0.000     +0.062     +0.062  
 ECO order logic, 64df450    finish      -0.287     -1.248    +0.060     +0.060      0         0      n/a        eco_trial.rst
 ECO, series buffers out     finish      +0.125     0.000     +0.059     +0.059      0         0      1.142      eco_trial.rst
 same, sign-off run          sign-off    +0.125     0.000     +0.059     +0.059      0         0      1.142      eco_trial.rst
+fresh clone, 21bfedb        placement   +0.162     0.000     -0.190     +0.162      n/a       n/a    1.038      closure.rst
+same                        cts         +0.162     0.000     +0.042     +0.042      n/a       n/a    1.129      closure.rst
+same                        global      +0.063     0.000     +0.043     +0.050      0         n/a    1.139      closure.rst
+same                        detailed    -0.223     -0.430    +0.021     n/a         0         0      n/a        closure.rst
+same, three repair rounds   finish      +0.120     0.000     +0.060     +0.060      0         0      1.141      closure.rst
+same, sign-off run          sign-off    +0.120     0.000     +0.060     +0.060      0         0      1.141      closure.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================

@@ -24,6 +24,9 @@ eco/README.rst.
 
 ## Status
 
+Both revisions are signed off by the sign-off command; release 1.0 is not declared, because no single
+`make signoff` in a fresh clone has yet built and judged both revisions with the present scripts.
+
 The base revision is signed off. `make signoff` in a fresh clone of 64df450, on an empty build folder
 of its own and without interruption, built the block to GDS in about 2 h 30 min on eight threads, and
 the sign-off command (`signoff run signoff/ruidoso.toml -j 8 --record`) ended `SIGNOFF PASS ruidoso: 28
@@ -35,57 +38,84 @@ hold +0.062 ns at the fast corner in both modes, which the sign-off run confirme
 capacitance limit, clock slew at one leaf) were fixed in the repair stage after routing (section 9 of
 that record).
 
-The same `make signoff` goes on to the project's own checks on the block and then to the functional
-ECO revision. Of the own checks, only the record register's clock-leaf check had finished on this build
-when these figures were taken (`CLOCK LEAF PASS: 62 record flip-flops on 14 leaves, fewest sinks 2`).
-The scan shift, cycle-for-cycle comparisons, idle power, port clocks, TopMetal2, four-state reset and
-floorplan checks are not recorded for this build; on the first fresh-clone build (ccc5d99) they all
-passed, idle power at 12.10% of full load. That clone also runs the ECO stage of 64df450, which is the earlier method
-with 429 cells.
+Every own check of `make signoff` passed on that build. The make passed the clock-leaf check, scan
+shift (8 chains), and the cycle-for-cycle comparisons of the RTL and the final netlist against the
+frozen RTL (103,024 core cycles, 64 of 64 records), and was stopped in the idle-power step when its
+machine session ended. The remaining steps (idle power, port clocks, TopMetal2, four-state reset,
+floorplan) were run afterwards in the same clone on the same build, with the commands of its
+scripts/signoff.sh, and passed: idle power 12.12% of full load (6.830 of 56.344 mW).
 
-The functional ECO revision (eco/) now patches the routed base with the planned order logic
-(eco/tracker_order.sv) instead of resynthesized cones. On the first fresh-clone base (ccc5d99) it added
-182 cells and moved none (limits 250 and 500), its finish read setup +0.057 ns and hold +0.060 ns,
-its final netlist equals the patched RTL cycle for cycle over the workload and fringe-rule runs, its
-scan shift passes, and the sign-off groups equiv and frozen pass; slack and electrical failed there
-only on that base's own misses (runs record "First trials of the ECO stage", last section). On the
-signed-off base of 64df450 its edit first stopped on four antenna diodes beside the filler (fixed in
-a709eed). The rerun (stage report of `make eco` in a clone of a709eed on a copy of that base) added
-221 cells and moved none, hold +0.060 ns, but its finish read setup -0.287 ns at the slow corner (TNS
--1.248 ns) on the tracker loop, so the revision is not closed there. Its sign-off run was not made, so
-it has no sign-off verdict, and release 1.0 is not declared.
+The functional ECO revision (eco/) patches the routed base with the planned order logic
+(eco/tracker_order.sv). `make eco` with the scripts of 7c5e959, on a copy of that signed-off base,
+added 183 cells (173 without antenna diodes, as the sign-off counts) and moved none, and its finish read
+setup +0.125 ns and hold +0.059 ns. `signoff run signoff/ruidoso_eco.toml -j 7 --record` on it ended
+`SIGNOFF PASS ruidoso_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record` (setup
++0.1255 ns, hold +0.0593 ns; runs record "First trials of the ECO stage", section "Buffers in series").
+The earlier miss on this base (setup -0.287 ns) came from runs of 13 and 16 buffers in series that the
+cone's timing repair had strung on the tracker loop; the repair now removes them and resizes instead.
+On the ECO revision the own checks of make signoff's ECO lane were run in the same clone: scan shift
+through all eight chains with the new flip-flop (`SCAN PASS chains=8`), the comparison of the patched RTL
+against the frozen RTL (equal over the workload run, different in `rec_data` over the fringe-rule run, as
+it must be), and its final netlist against the patched RTL over both runs (103,024 and 146,047 core
+cycles, 64 and 128 records, COMPARE PASS), and idle power, 12.12% of full load (6.831 of 56.342 mW).
+The base's final netlist also passed the comparison with the frozen RTL over the fringe-rule run
+(146,047 core cycles, 128 records), which make signoff now runs too. `make handoff handoff-check` in
+that clone built the views of both revisions and passed (doc/integration.rst, section 9).
+
+A third fresh clone, of 21bfedb, whose base scripts equal those of 64df450, ran `make signoff` on an
+empty build folder without interruption through the base: `SIGNOFF PASS ruidoso: 28 passed` (setup
++0.1199 ns, hold +0.0601 ns), and every own check of the base passed, idle power 12.10% of full load.
+Its stage summaries equal the second clone's up to global routing, and its detailed route differed (584
+antenna diodes against 570), hence 0.029 ns less setup slack. It was stopped in its ECO step, which at
+that commit still strung buffers in series (runs record "Closure of the sign-off misses by class",
+section 11).
 
 ## Targets against results
 
-Figures come from the fresh-clone build of 64df450 and its sign-off run (runs record "Closure of the
-sign-off misses by class", section 10), unless another run is named.
+Base figures come from the fresh-clone build of 64df450 and its sign-off run (runs record "Closure of
+the sign-off misses by class", section 10), idle power from the same build. ECO figures come from the ECO
+stage of 7c5e959 on a copy of that build and its sign-off run (runs record "First trials of the ECO
+stage", section "Buffers in series").
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Sustained line rate | at most 1,200 core cycles per line | 1,199.6 | signoff bench, workload run |
-| Record latency | fixed | 2,657 core cycles from the line's last pixel, every line | signoff bench, workload run |
-| Core clock, slow corner with OCV | 8.51 ns, setup met | WNS +0.149 ns, TNS 0 | signoff slack, both modes |
-| Hold, all corners, both modes | met | WNS +0.062 ns | signoff slack |
-| Recovery and removal | met | met in both modes | signoff slack |
-| Clock slew | at most 150 ps at the typical corner | met (flow's report 127 ps worst) | signoff clocks |
-| Electrical | within the kit's and macros' limits | met | signoff electrical |
-| Die area | at most 4,830,000 um2 | 4,827,900 um2 | signoff goals |
-| Utilization | 52% | 52.3% (cells without fill and macros over the core) | finish |
-| Routed standard-cell area | | 1.141 mm2 without fill | finish |
-| Logic cells | about 32,000 estimated, ceiling 64,000 | 56,468 | signoff size |
-| Coverage | 90% lines and branches | 99.3% lines, 98.0% branches | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 85% (17 of 20) | signoff mutants |
-| Routing | no violation | 0 router violations, 0 antenna nets, DRC and LVS pass | route, signoff drc and lvs |
-| Idle power | at most 15% of full load | not run on this build; 12.10% (6.812 of 56.319 mW) on the first fresh-clone build (ccc5d99) | scripts/idle_power.py on the final netlist |
-| Envelope estimator error | at most 0.2 fringe at 32 fringes per bin | 0.031 fringe | model test |
+| Target | Specification | Base | ECO revision | Run |
+|---|---|---|---|---|
+| Sustained line rate | at most 1,200 core cycles per line | 1,199.6 | 1,199.6 | signoff bench, workload run |
+| Record latency | fixed | 2,657 core cycles from the line's last pixel, every line | 2,657 | signoff bench, workload run |
+| Core clock, slow corner with OCV | 8.51 ns, setup met | WNS +0.149 ns, TNS 0 | WNS +0.125 ns, TNS 0 | signoff slack, both modes |
+| Hold, all corners, both modes | met | WNS +0.062 ns | WNS +0.059 ns | signoff slack |
+| Recovery and removal | met | met in both modes | met in both modes | signoff slack |
+| Clock slew | at most 150 ps at the typical corner | 126.8 ps | 126.7 ps | signoff clocks |
+| Electrical | within the kit's and macros' limits | met | met | signoff electrical |
+| Die area | at most 4,830,000 um2 | 4,827,922 um2 | 4,827,922 um2 | signoff goals |
+| Utilization | 52% | 52.3% (cells without fill and macros over the core) | 52.3% | finish |
+| Routed standard-cell area | | 1.141 mm2 without fill | 1.142 mm2 | finish |
+| Logic cells | about 32,000 estimated, ceiling 64,000 | 56,468 | 56,456 | signoff size |
+| ECO cells added and moved | at most 250 and 500 | | 173 (183 with antenna diodes) and 0 | signoff goals, frozen |
+| Coverage | 90% lines and branches | 99.3% lines, 98.0% branches | 99.3% lines, 98.0% branches | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 85% (17 of 20) | 93%, 85% | signoff mutants |
+| Routing | no violation | 0 router violations, 0 antenna nets, DRC and LVS pass | same | route, signoff drc and lvs |
+| Idle power | at most 15% of full load | 12.12% (6.830 of 56.344 mW) | 12.12% (6.831 of 56.342 mW) | scripts/idle_power.py on the final netlist |
+| Envelope estimator error | at most 0.2 fringe at 32 fringes per bin | 0.031 fringe | same model | model test |
 
 ## Open items
 
-- Release 1.0 is not declared, because the functional ECO revision has no sign-off verdict (see Status).
-- Global routing did not repeat its result at a fixed thread count of eight: the second fresh-clone
-  build read setup +0.063 ns after it against +0.105 ns in the first, from the same placed and clocked
-  database (runs record "Closure of the sign-off misses by class", section 10). The cause was not
-  looked into.
+- Release 1.0 is not declared. The base was signed off by a fresh-clone `make signoff` of 64df450, but the
+  ECO revision's verdict comes from its stage run by hand (`make eco`, scripts of 7c5e959, seven threads
+  rather than make signoff's eight) on a copy of that build. The release bars were run on those two
+  builds from a clone of e107fc9 and passed (`SIGNOFF PASS ruidoso: 29 passed` and `SIGNOFF PASS
+  ruidoso_eco: 30 passed`, lock, rebuilt, levels and faults not applicable). One fresh-clone `make
+  signoff` of the present scripts, which builds and judges both revisions, is still owed, and its
+  two-lane form (scripts/signoff.sh) has not been run end to end.
+- The ECO's timing repair still needs the buffer move, and the runs of buffers in series that it strings
+  are removed afterwards by name. Its margin on the signed-off base is +0.125 ns at the finish.
+- The flow does not repeat its result exactly at a fixed thread count of eight. Global routing gave
+  +0.105 ns in the first fresh-clone build and +0.063 ns in the second and third, from equal tree
+  summaries; detailed routing then differed between the second and third (570 and 584 antenna diodes),
+  and their sign-off setup slack by 0.029 ns (runs record "Closure of the sign-off misses by class",
+  sections 10 and 11). Other runs shared the machine each time. The cause was not looked into.
+- The flow's own electrical report counts antenna diodes as fanout and the sign-off command does not.
+  The third fresh-clone build's finish lists one pin at a fanout of 9 (a repair buffer whose net then got
+  a diode) that sign-off passes, and the repair rounds' fanout repairs may answer such diodes.
 - The last round of repair after routing is judged only by the finish and the sign-off run. A net that
   its detailed route brings near a limit gets no further round.
 - clk_core's arrivals spread over 2.2 ns at the slow corner, because the memory wrappers' read_pending
@@ -126,4 +156,8 @@ the final layout (record-register clock leaf, scan shift through all eight chain
 comparison against the frozen RTL for the RTL and the final netlist, idle power, port and macro clock
 arrival, TopMetal2, four-state reset, floorplan); then the functional ECO revision on the base's final
 database with its own sign-off run and checks, and `make handoff handoff-check` for the views of both
-revisions. The base takes about three hours on eight threads.
+revisions. Once the base is built, its sign-off run and checks go on beside the ECO revision's stage,
+sign-off run and checks (scripts/signoff.sh; each sign-off run takes seven jobs, the ECO stage eight flow
+threads). The base build took about two and a half hours on eight threads, each sign-off run about an
+hour and the ECO stage about 50 minutes, so the whole pass is planned at about five hours; it has not
+yet been run with the two lanes.
