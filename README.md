@@ -153,7 +153,8 @@ check and `signoff run --early` on the placed database.
 `make signoff` is the full pass: the flow from synthesis to GDS and the layout picture, `signoff run
 signoff/ruidoso.toml` (every check, modes func and shift, all corners) and the project's own checks on
 the final layout (record-register clock leaf, scan shift through all eight chains, cycle-for-cycle
-comparison against the frozen RTL for the RTL and the final netlist, idle power, port and macro clock
+comparison against the frozen RTL for the RTL and the final netlist, the netlist also over the
+fringe-rule run, idle power, port and macro clock
 arrival, TopMetal2, four-state reset, floorplan); then the functional ECO revision on the base's final
 database with its own sign-off run and checks, and `make handoff handoff-check` for the views of both
 revisions. Once the base is built, its sign-off run and checks go on beside the ECO revision's stage,
