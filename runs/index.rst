@@ -13,7 +13,9 @@ without fill. A run stopped inside a stage gives the figures at which it was sto
 those of its first global route, before repair. The sign-off rows give the worst slack over both modes and
 all corners: in the second one, shift-mode recovery and hold, with functional mode met. Shift hold is the
 worst hold of the shift paths (into the scan inputs and out at the scan ports) at the fast corner, from
-the stage summaries since the flow times both modes.
+the stage summaries since the flow times both modes. The ECO repair probe row is the repair session's own
+estimate before routing, run by hand on the routed edit, and the release-bar rows are sign-off runs with
+--release on builds listed above.
 
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================
 Run                         Stage       WNS (ns)   TNS (ns)  Hold (ns)  Shift hold  Overflow  DRC    Area, mm2  Record
@@ -69,6 +71,7 @@ same                        detailed    -0.295     -0.560    +0.004     n/a     
 same, three repair rounds   finish      +0.149     0.000     +0.062     +0.062      0         0      1.141      closure.rst
 same, sign-off run          sign-off    +0.149     0.000     +0.062     +0.062      0         0      1.141      closure.rst
 ECO order logic, 64df450    finish      -0.287     -1.248    +0.060     +0.060      0         0      n/a        eco_trial.rst
+ECO repair probe, estimate  repair      +0.099     0.000     +0.061     n/a         n/a       n/a    n/a        eco_trial.rst
 ECO, series buffers out     finish      +0.125     0.000     +0.059     +0.059      0         0      1.142      eco_trial.rst
 same, sign-off run          sign-off    +0.125     0.000     +0.059     +0.059      0         0      1.142      eco_trial.rst
 fresh clone, 21bfedb        placement   +0.162     0.000     -0.190     +0.162      n/a       n/a    1.038      closure.rst
@@ -77,4 +80,6 @@ same                        global      +0.063     0.000     +0.043     +0.050  
 same                        detailed    -0.223     -0.430    +0.021     n/a         0         0      n/a        closure.rst
 same, three repair rounds   finish      +0.120     0.000     +0.060     +0.060      0         0      1.141      closure.rst
 same, sign-off run          sign-off    +0.120     0.000     +0.060     +0.060      0         0      1.141      closure.rst
+release bars, base          sign-off    +0.149     0.000     +0.062     +0.062      0         0      1.141      closure.rst
+release bars, ECO           sign-off    +0.125     0.000     +0.059     +0.059      0         0      1.142      eco_trial.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================
