@@ -135,6 +135,19 @@ proc larger_master {master} {
     return $best
 }
 
+# A name in a report, such as u_a.b[3]$_DFF_P_, is found with its brackets
+# escaped as the database holds it.
+proc find_instance {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        fail "no instance $name"
+    }
+    return $inst
+}
+
 read_spef -corner slow $build/${input}_slow.spef
 sta::with_output_to_variable loads {
     report_check_types -max_capacitance -max_count 1000 -digits 4
@@ -152,13 +165,7 @@ foreach line [split $loads \n] {
     if {!$near} {
         continue
     }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$inst eq "NULL"} {
-        fail "no instance $name"
-    }
+    set inst [find_instance $name]
     if {[[$inst getMaster] isBlock]} {
         continue
     }
@@ -174,6 +181,72 @@ if {$listed == 0 || ($listed == 1000 && $near)} {
     fail "the capacitance report listed $listed pins, and the last was near its limit"
 }
 puts "drivers near their load limit: $loaded resized, [llength $loaded_left] left [join $loaded_left]"
+
+# Drivers near their slew limit
+# repair_design treats a slew miss as it does a capacitance miss: it finds
+# the net on the extraction and builds its fix on its own estimate of the
+# wire. In one build a 300 um net from an o21ai_1 to a flip-flop and two
+# antenna diodes stayed over its limit at the slow corner through all three
+# rounds (2.83 and 2.92 ns before the second and third, 3.03 ns at the
+# finish, against 2.51 ns). So the driver of each signal net that has a pin
+# within ECO_SLEW_MARGIN of its slew limit on the slow extraction gets the
+# next larger cell of its kind or, where its kind has none, a
+# SLEW_REPAIR_BUFFER at its own place, which then drives all of the net's
+# loads. A net driven by a port or a macro is listed as left. Clock nets are
+# the clock drivers' part above.
+sta::with_output_to_variable slews {
+    report_check_types -max_slew -max_count 1000 -digits 4
+}
+set slew_nets {}
+set slew_listed 0
+set slew_near 0
+foreach line [split $slews \n] {
+    if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name pin limit slew]} {
+        continue
+    }
+    incr slew_listed
+    set slew_near [expr {$slew > $limit * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+    if {!$slew_near} {
+        continue
+    }
+    set iterm [[find_instance $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        fail "no pin $name/$pin"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set slew_nets [$net getName] $net
+    }
+}
+if {$slew_listed == 0 || ($slew_listed == 1000 && $slew_near)} {
+    fail "the slew report listed $slew_listed pins, and the last was near its limit"
+}
+set slew_resized 0
+set slew_buffered 0
+set slew_left {}
+dict for {net_name net} $slew_nets {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+        lappend slew_left $net_name
+        continue
+    }
+    set larger [larger_master [$driver getMaster]]
+    if {$larger ne ""} {
+        $driver swapMaster $larger
+        incr slew_resized
+        continue
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $::env(SLEW_REPAIR_BUFFER) -net $net_name \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name slew_buffer
+    incr slew_buffered
+}
+puts "drivers near their slew limit: $slew_resized resized, $slew_buffered buffered, [llength $slew_left] left [join $slew_left]"
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics
@@ -297,6 +370,9 @@ foreach {name value} [list \
     "clock drivers left" [llength $left] \
     "loaded drivers resized" $loaded \
     "loaded drivers left" [llength $loaded_left] \
+    "slew drivers resized" $slew_resized \
+    "slew drivers buffered" $slew_buffered \
+    "slew drivers left" [llength $slew_left] \
     "cells added or changed" [dict size $changed] \
     "nets routed again" [dict size $rerouted] \
     "router violations" $violations \
