@@ -33,6 +33,10 @@ export ECO_CONE_HOLD_MARGIN  = 0.03
 export ECO_FANOUT_LIMIT      = 8
 export ECO_FANOUT_BUFFER     = sg13g2_buf_2
 
+# A net that the repair's route leaves without a wire gets guides over its
+# pins grown by this margin (um) before it is routed again (eco_common.tcl)
+export ECO_GUIDE_MARGIN      = 5.0
+
 # Limits of the revision
 export ECO_CELLS_ADDED  = 250
 export ECO_CELLS_MOVED  = 500
@@ -51,7 +55,7 @@ ifneq ($(BUILD),$(ECO_BUILD))
 # Content stamps
 # ----------------------------------------------------------------------------
 ECO_SETTINGS = ECO_BASE ECO_ORDER_DELAY_PS ECO_PORT_BUFFER ECO_FILL_WINDOW ECO_CONE_SETUP_MARGIN ECO_CONE_HOLD_MARGIN \
-               ECO_FANOUT_LIMIT ECO_FANOUT_BUFFER
+               ECO_FANOUT_LIMIT ECO_FANOUT_BUFFER ECO_GUIDE_MARGIN
 
 $(ECO_BUILD)/eco_patch.stamp: $(ECO_BUILD)/1_synth.v FORCE
 	$(call stamp,$(ECO_BASE)/6_final.v $(ECO_BUILD)/1_synth.v flow/eco_patch.py $(ECO_ORDER_MODULE),$(call values,$(ECO_SETTINGS)))

@@ -257,12 +257,12 @@ puts "repair: [dict size $changed] cells added or changed, [dict size $rerouted]
 # ----------------------------------------------------------------------------
 set violations 0
 set antennas 0
+set_routing_layers -signal $::env(MIN_ROUTING)-$::env(MAX_ROUTING) -clock $::env(MIN_ROUTING)-$::env(MAX_ROUTING)
+set route_options [list \
+    -output_drc      $reports/eco_repair_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose         1]
 if {[dict size $rerouted]} {
-    set_routing_layers -signal $::env(MIN_ROUTING)-$::env(MAX_ROUTING) -clock $::env(MIN_ROUTING)-$::env(MAX_ROUTING)
-    set route_options [list \
-        -output_drc      $reports/eco_repair_drc.rpt \
-        -droute_end_iter $::env(ROUTE_ITERATIONS) \
-        -verbose         1]
     detailed_route {*}$route_options
     set violations [drt::detailed_route_num_drvs]
     set antennas [check_antennas]
@@ -277,8 +277,13 @@ if {[dict size $rerouted]} {
         set violations [drt::detailed_route_num_drvs]
         set antennas [check_antennas]
     }
-    check_antennas -report_file $reports/eco_repair_antennas.txt
 }
+set unrouted [route_unrouted_nets $route_options]
+if {$unrouted} {
+    set violations [drt::detailed_route_num_drvs]
+    set antennas [check_antennas]
+}
+check_antennas -report_file $reports/eco_repair_antennas.txt
 global_connect
 check_supplies
 
@@ -303,6 +308,7 @@ foreach {name value} [list \
     "cells added or changed" [dict size $changed] \
     "filler cells removed" $fillers_removed \
     "nets routed again" [dict size $rerouted] \
+    "nets without wires, routed" $unrouted \
     "router violations" $violations \
     "antenna nets" $antennas] {
     puts $channel [format "%-32s %s" $name $value]
