@@ -81,8 +81,21 @@ VSS    36       5.0          75.6                         63.38 to 2,709.38     
 =====  =======  ===========  ===========================  =====================  ================
 
 The x figures are the left edges of the straps, and a ``VSS`` strap lies 37.8 um east of each ``VDD``
-strap. The block's limit of 3% static drop per rail is counted from these pins to every cell and macro
-pin, so the drop of the chip's grid down to the pins adds to it and must be budgeted by the chip.
+strap. The span in y is that of most straps in the LEF abstract: seven ``VDD`` straps reach 1,731.87 um
+at their north end and twelve ``VSS`` straps start at 10.71 um at their south end (read from the
+abstract; why those straps are longer was not looked into). The block's limit of 3% static drop per
+rail is counted from these pins to every cell and macro pin, so the drop of the chip's grid down to the
+pins adds to it and must be budgeted by the chip.
+
+2.4 Fill and density
+--------------------
+
+The block draws no metal or active fill; its rows hold filler cells only. The kit's density rules, run
+on the base's final GDS alone (runs record "Density rules on the final GDS"), put every layer from
+Activ to TopMetal2 under its global minimum (Activ 29%, Metal1 to Metal5 6 to 24%, TopMetal1 13%,
+TopMetal2 0%, against 35% and 25%), and the windowed fill rules of Metal1 to Metal5 fail in 15 to 24
+windows each. The chip's fill, drawn over the whole die including the block, must bring these to the
+kit's limits. The effect of that fill on the block's timing was not estimated.
 
 3 Clocks
 ========

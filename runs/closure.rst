@@ -397,3 +397,145 @@ repair with buffers in series (the earlier ECO record gives the cause); the ECO 
 was not made. Its --record figures were not committed, since the ECO revision and the release bars were
 judged on the build of section 10. They differ from section 10's by 0.029 ns of setup, 0.0016 ns of hold
 and 0.01% of cell area.
+
+12 Fourth fresh-clone build: a slew miss that the repair rounds left
+--------------------------------------------------------------------
+
+``make signoff`` was started in a fresh clone of 52be66c on an empty build folder of its own, eight
+threads, to build and judge both revisions in one pass with the two-lane scripts/signoff.sh. The base
+stages' scripts and settings are those of 64df450. Apart from a density-rule run on four threads in its
+first hour (record "Density rules on the final GDS"), the machine ran nothing else until the lanes.
+
+=======================  =========  ========  ========  =========  ===========  =============================
+Stage                    Time (s)   WNS (ns)  TNS (ns)  Hold (ns)  Shift hold   Other
+=======================  =========  ========  ========  =========  ===========  =============================
+synthesis                122        n/a       n/a       n/a        n/a          netlist equal to section 10's
+placement                403        +0.162    0.000     -0.190     +0.162       summary equal to section 10's
+clock tree               948        +0.162    0.000     +0.042     +0.042       summary equal to section 10's
+global route             1,789      +0.063    0.000     +0.043     +0.050       summary equal to section 10's
+detailed route           2,623      -0.182    -0.308    +0.019     n/a          0 violations, 532 diodes
+repair, first round      1,180      +0.089    0.000     +0.061     n/a          68 cells, 139 nets
+repair, second round     1,193      +0.199    0.000     +0.061     n/a          6 cells, 13 nets
+repair, third round      1,131      +0.199    0.000     +0.061     n/a          4 cells, 7 nets
+finish                   259        +0.199    0.000     +0.059     +0.059       52.3%, area 1.141 mm2
+=======================  =========  ========  ========  =========  ===========  =============================
+
+The detailed route's figures are those of its extraction at the start of the first round; each round's
+figures are those of the extraction that the next round (or the finish) read. The summaries up to global
+routing equal those of section 10 line for line; detailed routing diverged for the third time (532
+diodes, against 570 and 584). The build took 9,849 s to GDS and layout picture.
+
+The sign-off command (``signoff run signoff/ruidoso.toml -j 7 --record``, 56 minutes, beside the ECO
+lane) ended ``SIGNOFF FAIL ruidoso (not signed off): 27 passed; failed: electrical; not applicable:
+lock, frozen, rebuilt, levels, faults, record``:
+
+.. code-block:: none
+
+   FAIL  electrical   17 of 19 items passed, 275 s
+         fail slew/func/slow_1p08V_125C: 4 pins over; worst ANTENNA_540/A 3.034 ns (at most 2.507),
+              u_history.write_unwrap[27]$_SDFFCE_PN0P_/D 3.034 ns (at most 2.507)
+         fail slew/shift/slow_1p08V_125C: (the same four pins)
+
+Setup +0.1988 ns and hold +0.0586 ns passed; every other check passed. The four pins are one net,
+``_022160_``: an ``sg13g2_o21ai_1`` at (2,702, 1,474) um drives the D pin of
+``u_history.write_unwrap[27]`` and two antenna diodes at (2,688, 1,179) um, about 300 um south. The
+first round's report did not list it; the second and third rounds' reports read it at 2.83 and 2.92 ns
+against 2.51 ns. In both rounds repair_design counted two slew misses; it resized one cell in the
+second and inserted two buffers on three nets in the third, none of them on this net, whose driver
+(sg13g2_o21ai has no larger size) and wiring stayed as they were. The finish read 3.03 ns. So
+repair_design builds a slew fix on its own estimate of the wire, as the capacitance misses of section 9
+showed, and the net's estimate did not miss. The rounds' result is judged only by the finish and the
+sign-off run (README, open items); this is the case that the open item described.
+
+The make went on with both lanes. Every own check of the base passed:
+
+=================  =======  =========================================================================
+Step               Result   Figures
+=================  =======  =========================================================================
+build              pass     9,849 s to GDS and layout picture
+signoff            FAIL     3,347 s, electrical (above)
+clock-leaf         pass     62 record flip-flops on 14 leaves, fewest sinks 2
+scan-shift         pass     8 chains
+compare-rtl        pass     103,024 core cycles, 64 of 64 records
+compare-gates      pass     final netlist, 103,024 core cycles, 64 of 64 records
+base-fringes       pass     final netlist, fringe-rule run, 146,047 core cycles, 128 of 128 records
+idle-power         pass     12.12% of full load (6.828 mW idle)
+port-clock         pass
+topmetal2          pass
+four-state         pass     1,770 samples of 8 control outputs, 0 unknown
+floorplan          pass
+=================  =======  =========================================================================
+
+Repair of slew on the extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+flow/route_repair.tcl now treats a slew miss as it already treated a capacitance miss: before the
+parasitics are estimated, the driver of each signal net that has a pin within ECO_SLEW_MARGIN (10%) of
+its slew limit on the slow extraction gets the next larger cell of its kind or, where its kind has
+none, an ``sg13g2_buf_4`` (SLEW_REPAIR_BUFFER) at its own place, which takes over all of the net's loads.
+A net driven by a port or a macro is counted as left. The stage summary gives the three counts.
+
+It was tried by hand on a copy of this build: the third round alone, with the new script, on the second
+round's database, then the finish and the GDS (the make's stamps would have rerun all three rounds).
+The round resized one driver (of a history macro's data pin at 0.578 ns against 0.595 ns) and buffered
+one (``_022160_``), then routed 11 nets again with no violation. The finish read setup +0.199 ns, hold
++0.061 ns, and its electrical report lists no slew pin; its only entry is the flow's fanout count of
+``capturenet31205/X`` (4 loads and 16 antenna diodes, which sign-off does not count as fanout).
+
+The sign-off run of that trial (``signoff run signoff/ruidoso.toml -j 7`` with an output folder of
+its own and no --record, 49 minutes beside the make's ECO lane) passed every check, the record check
+against section 10's figures included:
+
+.. code-block:: none
+
+   PASS  electrical   19 of 19 items passed, 236 s
+   PASS  slack        39 of 39 items passed, 240 s
+   PASS  routing      6 of 6 items passed, 759 s
+   PASS  lvs          13 of 13 items passed, 1224 s
+   PASS  drc          3 of 3 items passed, 2905 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ruidoso: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup +0.1988 ns and hold +0.0606 ns. This build's last round was run by hand, so it stands for no
+release; it shows that the new section mends the miss on the failing build without a new one.
+
+The ECO lane of the same make
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beside the base lane, the make ran the ECO stage on the failing base (2,731 s on eight threads: edit
+1,062 s, repair 1,163 s, finish 288 s). The edit added 138 cells and removed 142 dead ones; the cone's
+setup repair brought the estimate from -1.387 to -0.024 ns, the removal of 38 buffers in series and
+the sizing after it to +0.077 ns. The finish read setup +0.088 ns and hold +0.059 ns; 179 cells added
+and none moved. The ECO's sign-off run (``signoff run signoff/ruidoso_eco.toml -j 7 --record``,
+54 minutes) ended ``SIGNOFF FAIL ruidoso_eco (not signed off): 25 passed; failed: routing, lvs,
+parasitics, electrical``:
+
+.. code-block:: none
+
+   FAIL  parasitics   0 of 3 items passed
+         fail slow_1p08V_125C: 1 of 77022 loaded nets have no or partial parasitics (unrouted or open?): net34118
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 4 pins over; worst ANTENNA_540/A 2.719 ns (at most 2.507)
+   FAIL  routing      5 of 6 items passed
+         fail opens: 1 of 77077 signal nets open: net34118 (rebuffer34127/X on Metal1 at 2667.855
+              1083.940 um does not reach _114094_/B)
+   FAIL  lvs          12 of 13 items passed
+
+The slew miss is the base's net (2.72 ns on the ECO's extraction). ``net34118`` is new: the cone's
+repair strung buffers in series after ``rebuffer34127``, their removal left that buffer driving the
+base gate ``_114094_`` 4 um away, and the net came out of the repair's route with no wire and no guide
+while the router counted no violation. An incremental global route of the reconnected net, tried on
+the ECO's repaired database, again gave it no guide; guides on Metal1 to Metal3 over its pins and a
+detailed route wired it with no violation. flow/eco_repair.tcl now does that for every signal net left
+without a wire and fails if one remains (flow/eco_common.tcl). The ECO lane's own checks passed: scan
+shift through eight chains, the patched RTL against the frozen RTL (equal over the workload run,
+different in ``rec_data`` over the fringe-rule run, as it must be), the ECO's final netlist against
+the patched RTL over both runs (103,024 and 146,047 core cycles), and idle power, 12.13% of full load.
+
+The make ended ``failed: signoff eco-signoff handoff``, ``18 passed, 3 failed``, after about 4 h 50 min.
+The hand-off views of both revisions were built; every check of the base's views passed, and the ECO's
+GDS, LEF and model checks passed while its six netlist checks failed on the same net
+(``1 loaded drivers have no parasitics in ruidoso_slow.spef: rebuffer34127/X``). Release 1.0 was not
+declared and the release bars were not run, since neither sign-off passed. The run's --record figures
+were not committed; runs/signoff.csv keeps those of section 10's signed-off build and the ECO stage on
+it.

@@ -432,3 +432,17 @@ run:
 This revision was built by hand and not by a fresh-clone ``make signoff``, and its stage ran on seven
 threads where make signoff runs eight, so it does not stand for the release. Detailed routing at another
 thread count can route the changed nets differently.
+
+In make signoff: a net without a wire
+-------------------------------------
+
+The first ``make signoff`` to build and judge both revisions, in a fresh clone of 52be66c, ran this stage
+on eight threads on its own base, whose sign-off had failed on one slew miss (record "Closure of the
+sign-off misses by class", section 12, which gives the whole run). The stage passed its own limits
+(179 cells added, none moved; finish setup +0.088 ns, hold +0.059 ns), and the removal of buffers in
+series took out 38 of them. The sign-off run failed routing, lvs and parasitics on one new two-pin net,
+``net34118``, from the kept buffer ``rebuffer34127`` to the base gate ``_114094_`` 4 um away, which the
+repair's route had left with no wire and no guide while counting no violation, and electrical on the
+base's slew miss. The repair now gives every signal net left without a wire guides over its pins and a
+detailed route, and fails if one remains; on that database it wired ``net34118`` with no violation. No
+ECO stage has yet run with that change.

@@ -82,4 +82,14 @@ same, three repair rounds   finish      +0.120     0.000     +0.060     +0.060  
 same, sign-off run          sign-off    +0.120     0.000     +0.060     +0.060      0         0      1.141      closure.rst
 release bars, base          sign-off    +0.149     0.000     +0.062     +0.062      0         0      1.141      closure.rst
 release bars, ECO           sign-off    +0.125     0.000     +0.059     +0.059      0         0      1.142      eco_trial.rst
+fresh clone, 52be66c        placement   +0.162     0.000     -0.190     +0.162      n/a       n/a    1.038      closure.rst
+same                        cts         +0.162     0.000     +0.042     +0.042      n/a       n/a    1.129      closure.rst
+same                        global      +0.063     0.000     +0.043     +0.050      0         n/a    1.139      closure.rst
+same                        detailed    -0.182     -0.308    +0.019     n/a         0         0      n/a        closure.rst
+same, three repair rounds   finish      +0.199     0.000     +0.059     +0.059      0         0      1.141      closure.rst
+same, sign-off (slew miss)  sign-off    +0.199     0.000     +0.059     +0.059      0         0      1.141      closure.rst
+ECO in that make            finish      +0.088     0.000     +0.059     +0.059      0         0      1.141      eco_trial.rst
+same, sign-off (open net)   sign-off    +0.088     0.000     +0.059     +0.059      0         0      1.141      eco_trial.rst
+slew repair, third round    finish      +0.199     0.000     +0.061     +0.061      0         0      1.141      closure.rst
+same, sign-off run          sign-off    +0.199     0.000     +0.061     +0.061      0         0      1.141      closure.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================

@@ -24,10 +24,32 @@ eco/README.rst.
 
 ## Status
 
-Both revisions are signed off by the sign-off command; release 1.0 is not declared, because no single
-`make signoff` in a fresh clone has yet built and judged both revisions with the present scripts.
+Both revisions have been signed off by the sign-off command, on the build of a fresh clone of 64df450
+and an ECO stage run by hand on a copy of it (below). Release 1.0 is not declared: the one `make signoff`
+of a single commit that built and judged both revisions, in a fresh clone of 52be66c, ended with both
+sign-off runs failing (runs record "Closure of the sign-off misses by class", section 12):
 
-The base revision is signed off. `make signoff` in a fresh clone of 64df450, on an empty build folder
+- Base: `SIGNOFF FAIL ruidoso (not signed off): 27 passed; failed: electrical`. One net, from an
+  `sg13g2_o21ai_1` to a flip-flop 300 um away, read 3.03 ns of slew against 2.51 ns at the slow corner.
+  Its detailed route differed from the earlier builds' (532 antenna diodes, against 570 and 584), and
+  the repair rounds after routing saw the miss but did not mend it. Setup +0.1988 ns and hold
+  +0.0586 ns passed, and every own check of the base passed.
+- ECO revision: `SIGNOFF FAIL ruidoso_eco (not signed off): 25 passed; failed: routing, lvs, parasitics,
+  electrical`. The ECO's repair left one new two-pin net without any wire (routing, lvs and parasitics
+  all name it), and the base's slew miss stayed (2.72 ns). Setup +0.0882 ns and hold +0.0590 ns passed,
+  179 cells were added (limit 250) and none moved, and the ECO lane's own checks passed.
+
+Two changes since that run answer the two misses, neither yet judged by a `make signoff` of its own:
+the repair rounds now give the driver of a net near its slew limit on the extraction a larger cell or a
+buffer (flow/route_repair.tcl), and the ECO's repair routes again any net left without a wire and fails
+if one remains (flow/eco_common.tcl, flow/eco_repair.tcl). The first was tried on a copy of the failing
+build, its last repair round and finish run by hand: one driver was buffered and one resized, and the
+sign-off run of that build ended `SIGNOFF PASS ruidoso: 29 passed` (setup +0.1988 ns, hold +0.0606 ns,
+the record check against the signed-off build's figures included). The second was tried on the failing
+ECO database: the open net got its wire with no router violation. No ECO stage has run with it yet, and a
+fresh-clone `make signoff` of the commit that carries both is owed before release 1.0.
+
+The signed-off base build: `make signoff` in a fresh clone of 64df450, on an empty build folder
 of its own and without interruption, built the block to GDS in about 2 h 30 min on eight threads, and
 the sign-off command (`signoff run signoff/ruidoso.toml -j 8 --record`) ended `SIGNOFF PASS ruidoso: 28
 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (runs record "Closure of the
@@ -75,7 +97,8 @@ section 11).
 Base figures come from the fresh-clone build of 64df450 and its sign-off run (runs record "Closure of
 the sign-off misses by class", section 10), idle power from the same build. ECO figures come from the ECO
 stage of 7c5e959 on a copy of that build and its sign-off run (runs record "First trials of the ECO
-stage", section "Buffers in series").
+stage", section "Buffers in series"). The build of 52be66c, whose sign-off runs failed, is not in the
+table; its figures are under Status.
 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
@@ -99,25 +122,30 @@ stage", section "Buffers in series").
 
 ## Open items
 
-- Release 1.0 is not declared. The base was signed off by a fresh-clone `make signoff` of 64df450, but the
-  ECO revision's verdict comes from its stage run by hand (`make eco`, scripts of 7c5e959, seven threads
-  rather than make signoff's eight) on a copy of that build. The release bars were run on those two
-  builds from a clone of e107fc9 and passed (`SIGNOFF PASS ruidoso: 29 passed` and `SIGNOFF PASS
-  ruidoso_eco: 30 passed`, lock, rebuilt, levels and faults not applicable). One fresh-clone `make
-  signoff` of the present scripts, which builds and judges both revisions, is still owed, and its
-  two-lane form (scripts/signoff.sh) has not been run end to end.
+- Release 1.0 is not declared. The only `make signoff` that built and judged both revisions in one
+  pass (fresh clone of 52be66c) failed both sign-off runs and the hand-off check (Status). The signed-off
+  pair is the fresh-clone base of 64df450 with its ECO stage run by hand (`make eco`, scripts of
+  7c5e959, seven threads rather than make signoff's eight) on a copy of it; the release bars passed on
+  those two builds (`SIGNOFF PASS ruidoso: 29 passed` and `SIGNOFF PASS ruidoso_eco: 30 passed`, lock,
+  rebuilt, levels and faults not applicable). A fresh-clone `make signoff` of the present scripts is
+  owed.
+- The repair rounds' new slew section and the ECO repair's routing of nets left without a wire were each
+  tried once, by hand, on the failing build of 52be66c; neither has run inside a make from the start.
+- A round's own route can still bring a net over a limit that no later round sees: the slew miss of
+  52be66c's build first appeared after the first round and grew in each later round (2.83, 2.92, then
+  3.03 ns at the finish). The slew and capacitance sections act on the extraction at the start of each
+  round only.
 - The ECO's timing repair still needs the buffer move, and the runs of buffers in series that it strings
   are removed afterwards by name. Its margin on the signed-off base is +0.125 ns at the finish.
 - The flow does not repeat its result exactly at a fixed thread count of eight. Global routing gave
   +0.105 ns in the first fresh-clone build and +0.063 ns in the second and third, from equal tree
-  summaries; detailed routing then differed between the second and third (570 and 584 antenna diodes),
-  and their sign-off setup slack by 0.029 ns (runs record "Closure of the sign-off misses by class",
-  sections 10 and 11). Other runs shared the machine each time. The cause was not looked into.
+  summaries; detailed routing then differed in each of the second, third and fourth (570, 584 and 532
+  antenna diodes), and so did their sign-off results: setup +0.1485, +0.1199 and +0.1988 ns, and the
+  fourth's one slew miss (runs record "Closure of the sign-off misses by class", sections 10 to 12).
+  Other runs shared the machine each time, least in the fourth. The cause was not looked into.
 - The flow's own electrical report counts antenna diodes as fanout and the sign-off command does not.
   The third fresh-clone build's finish lists one pin at a fanout of 9 (a repair buffer whose net then got
   a diode) that sign-off passes, and the repair rounds' fanout repairs may answer such diodes.
-- The last round of repair after routing is judged only by the finish and the sign-off run. A net that
-  its detailed route brings near a limit gets no further round.
 - clk_core's arrivals spread over 2.2 ns at the slow corner, because the memory wrappers' read_pending
   registers sit on the early memory tree; the sign-off's port skew check passes. A tree cell's input
   (not a clock pin) reads 0.53 ns of slew at the typical corner.
@@ -130,8 +158,11 @@ stage", section "Buffers in series").
   by class", section 2).
 - The hand-off Liberty models hold no on-chip variation, and the chip-readable SDC counts port budgets
   from mean arrivals (doc/integration.rst).
-- TopMetal1's strap density (about 13%) lies under the technology LEF's minimum density of 25%, which no
-  deck run here checks.
+- The block draws no metal or active fill. The kit's density rules, run once on the base's final GDS
+  outside the sign-off command (whose drc leaves them out), put Activ, Metal1 to Metal5, TopMetal1 and
+  TopMetal2 under their global minima (29%, 6 to 24%, 13% and 0%, against 35% and 25%), and the windowed
+  fill rules of Metal1 to Metal5 fail (runs record "Density rules on the final GDS"). The chip's fill
+  must meet them (doc/integration.rst, section 2.4); its effect on the block's timing was not estimated.
 - The cell count is about 76% over the specification's estimate; the FFT engine alone is about 23,000 cells.
 
 The design is flat, so no timing across levels is needed.
@@ -159,6 +190,6 @@ arrival, TopMetal2, four-state reset, floorplan); then the functional ECO revisi
 database with its own sign-off run and checks, and `make handoff handoff-check` for the views of both
 revisions. Once the base is built, its sign-off run and checks go on beside the ECO revision's stage,
 sign-off run and checks (scripts/signoff.sh; each sign-off run takes seven jobs, the ECO stage eight flow
-threads). The base build took about two and a half hours on eight threads, each sign-off run about an
-hour and the ECO stage about 50 minutes, so the whole pass is planned at about five hours; it has not
-yet been run with the two lanes.
+threads). In the one pass run so far with the two lanes (fresh clone of 52be66c) the base build took
+2 h 44 min on eight threads, the ECO stage 46 minutes, each sign-off run about 55 minutes and the
+hand-off 6 minutes, about 4 h 50 min in all.
