@@ -148,23 +148,37 @@ proc find_instance {name} {
     return $inst
 }
 
-read_spef -corner slow $build/${input}_slow.spef
-sta::with_output_to_variable loads {
-    report_check_types -max_capacitance -max_count 1000 -digits 4
+# The pins of one report_check_types check within margin percent of their
+# limit, as {instance pin} pairs. The report lists met pins too, worst
+# first, so one that lists none, or whose last pin is still near its limit,
+# fails. The command is built first, since with_output_to_variable runs its
+# body in its own scope, where $check is unknown.
+proc pins_near_limit {check margin what} {
+    sta::with_output_to_variable report [list report_check_types -$check -max_count 1000 -digits 4]
+    set pins {}
+    set listed 0
+    set near 0
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name pin limit value]} {
+            continue
+        }
+        incr listed
+        set near [expr {$value > $limit * (1 - $margin / 100.0)}]
+        if {$near} {
+            lappend pins [list $name $pin]
+        }
+    }
+    if {$listed == 0 || ($listed == 1000 && $near)} {
+        fail "the $what report listed $listed pins, and the last was near its limit"
+    }
+    return $pins
 }
+
+read_spef -corner slow $build/${input}_slow.spef
 set loaded 0
 set loaded_left {}
-set listed 0
-set near 0
-foreach line [split $loads \n] {
-    if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name pin limit load]} {
-        continue
-    }
-    incr listed
-    set near [expr {$load > $limit * (1 - $::env(ECO_CAP_MARGIN) / 100.0)}]
-    if {!$near} {
-        continue
-    }
+foreach entry [pins_near_limit max_capacitance $::env(ECO_CAP_MARGIN) capacitance] {
+    set name [lindex $entry 0]
     set inst [find_instance $name]
     if {[[$inst getMaster] isBlock]} {
         continue
@@ -176,9 +190,6 @@ foreach line [split $loads \n] {
     }
     $inst swapMaster $larger
     incr loaded
-}
-if {$listed == 0 || ($listed == 1000 && $near)} {
-    fail "the capacitance report listed $listed pins, and the last was near its limit"
 }
 puts "drivers near their load limit: $loaded resized, [llength $loaded_left] left [join $loaded_left]"
 
@@ -194,21 +205,9 @@ puts "drivers near their load limit: $loaded resized, [llength $loaded_left] lef
 # SLEW_REPAIR_BUFFER at its own place, which then drives all of the net's
 # loads. A net driven by a port or a macro is listed as left. Clock nets are
 # the clock drivers' part above.
-sta::with_output_to_variable slews {
-    report_check_types -max_slew -max_count 1000 -digits 4
-}
 set slew_nets {}
-set slew_listed 0
-set slew_near 0
-foreach line [split $slews \n] {
-    if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name pin limit slew]} {
-        continue
-    }
-    incr slew_listed
-    set slew_near [expr {$slew > $limit * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
-    if {!$slew_near} {
-        continue
-    }
+foreach entry [pins_near_limit max_slew $::env(ECO_SLEW_MARGIN) slew] {
+    lassign $entry name pin
     set iterm [[find_instance $name] findITerm $pin]
     if {$iterm eq "NULL"} {
         fail "no pin $name/$pin"
@@ -217,9 +216,6 @@ foreach line [split $slews \n] {
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
         dict set slew_nets [$net getName] $net
     }
-}
-if {$slew_listed == 0 || ($slew_listed == 1000 && $slew_near)} {
-    fail "the slew report listed $slew_listed pins, and the last was near its limit"
 }
 set slew_resized 0
 set slew_buffered 0
@@ -243,7 +239,7 @@ dict for {net_name net} $slew_nets {
     }
     lassign [$driver getLocation] x y
     insert_buffer -buffer_cell $::env(SLEW_REPAIR_BUFFER) -net $net_name \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name slew_buffer
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name slew_buffer
     incr slew_buffered
 }
 puts "drivers near their slew limit: $slew_resized resized, $slew_buffered buffered, [llength $slew_left] left [join $slew_left]"
