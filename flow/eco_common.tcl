@@ -137,13 +137,8 @@ proc route_unrouted_nets {route_options} {
     foreach net $unrouted {
         set xs {}
         set ys {}
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            lappend xs [$box xMin] [$box xMax]
-            lappend ys [$box yMin] [$box yMax]
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            set box [$term getBBox]
             lappend xs [$box xMin] [$box xMax]
             lappend ys [$box yMin] [$box yMax]
         }
