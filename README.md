@@ -128,7 +128,7 @@ table; its figures are under Status.
   7c5e959, seven threads rather than make signoff's eight) on a copy of it; the release bars passed on
   those two builds (`SIGNOFF PASS ruidoso: 29 passed` and `SIGNOFF PASS ruidoso_eco: 30 passed`, lock,
   rebuilt, levels and faults not applicable). A fresh-clone `make signoff` of the present scripts is
-  owed.
+  owed. signoff/pending lists the two misses of 52be66c's run with their figures.
 - The repair rounds' new slew section and the ECO repair's routing of nets left without a wire were each
   tried once, by hand, on the failing build of 52be66c; neither has run inside a make from the start.
 - A round's own route can still bring a net over a limit that no later round sees: the slew miss of
