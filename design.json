@@ -81,6 +81,7 @@
       "+test=resets",
       "+test=tableload",
       "+test=onechannel",
+      "+test=lookahead",
       "+test=drift",
       "+test=falling",
       "+test=jumps",

@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -86,7 +86,8 @@
+@@ -87,7 +87,8 @@
        "+test=jumps",
        "+test=framing",
        "+test=fullscale",
@@ -16,14 +16,14 @@
  
  cd "$(dirname "$0")/.."
  
--RUNS="workload resets tableload onechannel drift falling jumps framing fullscale history"
-+RUNS="workload resets tableload onechannel drift falling jumps framing fullscale history fringes"
+-RUNS="workload resets tableload onechannel lookahead drift falling jumps framing fullscale history"
++RUNS="workload resets tableload onechannel lookahead drift falling jumps framing fullscale history fringes"
  BUILD=build/bench
  SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
  CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 --- a/tb/README
 +++ b/tb/README
-@@ -76,6 +76,10 @@
+@@ -84,6 +84,10 @@
              checkpoints, which read HIST_PTR of every channel, STATUS.WRAP, its clear and irq, and the
              first, last and pointer groups of every history area; absent peaks in the last group
              before one channel wraps

@@ -187,6 +187,12 @@ class Chain:
         elif code == sc.TABLE_CHECK:
             channel = arg & 3
             self.tables[channel] = self.table_sets[arg >> 2][channel]
+        elif code == sc.TABLE_WORD:
+            # the scene places the commit where the next line of the channel reads the new word
+            channel = (arg >> 9) & 3
+            word = arg & 511
+            self.tables[channel] = list(self.tables[channel])
+            self.tables[channel][word] = self.table_sets[1][channel][word]
         return None
 
     def checkpoint(self, index, history_word=False, clear=True):

@@ -28,6 +28,7 @@ AXI_TRAFFIC = 0x14     # arg channel, table reads and rewrites beside the lines 
 REGISTER_CHECK = 0x15  # every configuration register written alone, all read back after each write
 HIST_SAMPLE = 0x16     # read back the next arg words of the history sample list
 TABLE_RESET = 0x17     # arg {last[11], low half[10], channel[9:8], offset[7:0]}, rst_axi_n during a table write
+TABLE_WORD = 0x18      # arg {delay[19:11], channel[10:9], word[8:0]}, spare word committed during the next line
 
 RESET_PIX = 1
 RESET_CORE = 2
@@ -482,6 +483,59 @@ def onechannel(entries=4):
     return end(s)
 
 
+# words of the lookahead run that the spare table steps back, in the order of their commits
+LOOKAHEAD_WORDS = (96, 92, 100, 94)
+
+
+def lookahead(entries=4):
+    from model import chain
+
+    s = Scene("lookahead", entries, seed=131)
+    s.table_mask = 0x1
+    count = 2 * len(LOOKAHEAD_WORDS) + 1
+
+    # Every source position at 511.0 runs ahead of the window, which moves two pixels for each output up
+    # to pixel 510, so output k takes pixel 2k + 3 and the reflectors are laid out on that grid.
+    setup = s.channel(0, kappa=[(p - 3) / 2.0 for p in range(PIXELS)], positions=[511 * 128] * PIXELS,
+                      scale=4.0)
+    bins = spread_bins(entries, 40.0, 200.0)
+    mover = Mover([b * 4.0 for b in bins], [0.1, -0.15, 0.2, 0.05][:entries] + [0.1] * (entries - 4),
+                  [0.3] * entries)
+    mover.window_all(setup, count, margin=8)
+
+    # A spare word at 0.0 steps back below the window, which then lags two more pixels from that output on.
+    table = setup.table()
+    spare = list(table)
+    for w in LOOKAHEAD_WORDS:
+        spare[w] &= (1 << 48) - 1
+    s.spare_tables[0] = spare
+
+    def line():
+        reflectors = mover.step()
+        pixels = setup.pixels(reflectors, noise=1.0, rng=s.rng)
+        s.line(0, reflectors, pixels=pixels)
+        return pixels
+
+    # Lines follow each other on channel 0, so the input stage takes its share of the macro while the
+    # resampler reads. Each commit is issued 40 clk_axi cycles after the next line's last pixel and reaches
+    # the port while the resampler reads that line. It waits until the reads are 16 words ahead of the
+    # interpolation, which at two pixels per output is then near output 73, so words 0 to 88 have been
+    # read and the line uses the new word. The words lie between 89 and 103, so reads that ran 18 words
+    # ahead would take them before the commit.
+    line()
+    for w in LOOKAHEAD_WORDS:
+        s.action(TABLE_WORD, 40 << 11 | w)
+        pixels = line()
+        changed = list(table)
+        changed[w] = spare[w]
+        config = chain.channel_config(setup)
+        if chain.line_peaks(pixels, changed, config)[0] == chain.line_peaks(pixels, table, config)[0]:
+            raise ValueError("lookahead: the commit of word %d leaves its line's peaks as they were" % w)
+        table = changed
+        line()
+    return end(s)
+
+
 def drift(entries=4):
     s = Scene("drift", entries, seed=53)
     count = 14
@@ -888,6 +942,7 @@ RUNS = {
     "resets": resets,
     "tableload": tableload,
     "onechannel": onechannel,
+    "lookahead": lookahead,
     "drift": drift,
     "falling": falling,
     "jumps": jumps,

@@ -25,6 +25,7 @@ module ruidoso_tb;
     localparam int REGISTER_CHECK = 8'h15;
     localparam int HIST_SAMPLE    = 8'h16;
     localparam int TABLE_RESET    = 8'h17;
+    localparam int TABLE_WORD     = 8'h18;
 
     localparam int RESET_PIX  = 1;
     localparam int RESET_CORE = 2;
@@ -1016,6 +1017,47 @@ module ruidoso_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Table word committed while its line is resampled
+    // ------------------------------------------------------------------------
+    // The commit of a spare word starts a set number of clk_axi cycles after
+    // the next line's last pixel, and the case files expect that line to use
+    // the new word. A commit to a free port is answered in about 10 clk_axi
+    // cycles, so one answered sooner than COMMIT_HELD did not wait for the
+    // resampler's reads and the run fails.
+    localparam int COMMIT_HELD = 24;
+
+    task automatic table_word(input int arg);
+        int          w;
+        int          c;
+        int          delay;
+        int          cycles;
+        bit          done;
+        logic [1:0]  resp;
+        logic [15:0] addr;
+        logic [63:0] word;
+        w     = arg & 511;
+        c     = (arg >> 9) & 3;
+        delay = (arg >> 11) & 511;
+        addr  = A_CAL + 16'h1000 * c + 8 * w;
+        word  = table_words[2048 + 512 * c + w];
+
+        do @(posedge clk_pix); while (!(pix_valid && pix_commit));
+        repeat (delay) @(posedge clk_axi);
+        reg_write(addr, word[31:0]);
+        u_axi.write(addr + 4, word[63:32], resp, cycles, done);
+        if (!done) begin
+            fail($sformatf("commit of table %0d word %0d not answered", c, w));
+            return;
+        end
+        note_answer(addr + 4, cycles);
+        if (resp !== OKAY) fail($sformatf("commit of table %0d word %0d answered %0d", c, w, resp));
+        if (cycles < COMMIT_HELD)
+            fail($sformatf("commit of table %0d word %0d answered after %0d clk_axi cycles, with the port free",
+                           c, w, cycles));
+        $display("table %0d word %0d committed during its line, answered after %0d clk_axi cycles", c, w, cycles);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Pixel stream
     // ------------------------------------------------------------------------
     int unsigned garbage = 32'h1234_5678;
@@ -1086,6 +1128,7 @@ module ruidoso_tb;
             REGISTER_CHECK: register_check();
             HIST_SAMPLE: sample_history(arg);
             TABLE_RESET: table_write_reset(arg);
+            TABLE_WORD:  fork table_word(arg); join_none
             default:     fail($sformatf("unknown action %02h", code));
         endcase
     endtask

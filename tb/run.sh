@@ -6,7 +6,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
-RUNS="workload resets tableload onechannel drift falling jumps framing fullscale history"
+RUNS="workload resets tableload onechannel lookahead drift falling jumps framing fullscale history"
 BUILD=build/bench
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
