@@ -67,11 +67,19 @@ R2-4     medium    Threshold and magnitude have no defined     Magnitude is log2
                                                                threshold uses the same scale.              the line exponent.
 R2-5     medium    History entries cannot be attributed to a   Four 128-word channel areas, aligned        History model and unit tests; bench run
                    channel or reflector.                       groups of R words, an absent marker.        workload reads history.
-R3-1a    low       Bit 1 of the resampler's look-ahead limit   None. Every bench run passes with it. It    Listed survivor, with no test or proof.
-                   inverted, so table reads run 18 words       moves the resampler's table requests,       A step-queue overflow at 18 words was
-                   ahead instead of 16.                        which shows in the answer time of a         not seen in any run and was not proved
-                                                               waiting AXI table access, bounded but not   impossible.
-                                                               fixed in Ruidoso-LCI interface, section 8.
+R3-1a    low       Bit 1 of the resampler's look-ahead limit   None. It moves the resampler's table        Bench run lookahead: four commits, each
+                   inverted, so table reads run 18 words       requests, which shows in the answer time    issued 40 clk_axi cycles after a line's
+                   ahead instead of 16.                        of a waiting AXI table access, bounded but  last pixel, wait behind the resampler's
+                                                               not fixed in Ruidoso-LCI interface,         reads of that line (42 or 43 clk_axi
+                                                               section 8, and in which words of a line     cycles), and the line must use the new
+                                                               are read before a waiting table commit.     word, which holds while the reads run at
+                                                                                                           most 16 words ahead, with 3 words of
+                                                                                                           margin each way. With the limit at 18 in a
+                                                                                                           copy of the RTL the run failed on its
+                                                                                                           first commit line; the sign-off mutant
+                                                                                                           check has not been run again. The step
+                                                                                                           queue held at most 16 words with the
+                                                                                                           mutant in every run.
 R3-1b    low       ``u_fft_bank_1_3.read_pending`` stuck at    None needed. The macro output holds         Formal proofs bank_capture and
                    1, so the capture register loads at every   between reads, and the set's capture edge   capture_enable. Not covered: a core reset
                    capture edge of its set.                    follows every read.                         between a read and its capture edge.
