@@ -76,10 +76,11 @@ R3-1a    low       Bit 1 of the resampler's look-ahead limit   None. It moves th
                                                                                                            most 16 words ahead, with 3 words of
                                                                                                            margin each way. With the limit at 18 in a
                                                                                                            copy of the RTL the run failed on its
-                                                                                                           first commit line; the sign-off mutant
-                                                                                                           check has not been run again. The step
-                                                                                                           queue held at most 16 words with the
-                                                                                                           mutant in every run.
+                                                                                                           first commit line, and the sign-off
+                                                                                                           mutant check on the sources of af7b4ec
+                                                                                                           caught it with that run. The step queue
+                                                                                                           held at most 16 words with the mutant
+                                                                                                           in every run.
 R3-1b    low       ``u_fft_bank_1_3.read_pending`` stuck at    None needed. The macro output holds         Formal proofs bank_capture and
                    1, so the capture register loads at every   between reads, and the set's capture edge   capture_enable. Not covered: a core reset
                    capture edge of its set.                    follows every read.                         between a read and its capture edge.

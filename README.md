@@ -151,12 +151,14 @@ table; its figures are under Status.
   (not a clock pin) reads 0.53 ns of slew at the typical corner.
 - An rst_axi_n assertion that reaches a calibration port inside the macro's setup and hold window of the
   write edge is not simulated (review row R3-2); the reset pins' paths are bounded, not timed.
-- The resampler look-ahead constant (review row R3-1a), a survivor of the last sign-off mutant check, is
-  caught by the bench run lookahead: with the constant set to 18 by hand in a copy of the RTL, that run
-  fails on the records of its first commit line, and every run passes on the frozen RTL. The sign-off
-  mutant check has not been run again, so the mutant figures above still come from before the run, and
-  the run has not been simulated on the netlists. Four other survivors are proved equivalent at the
-  ports (tests/formal).
+- The resampler look-ahead constant (review row R3-1a) was a survivor of the sign-off mutant check until
+  the bench run lookahead was added at 3973c87. The sign-off command's function checks on the sources of
+  af7b4ec (`signoff run signoff/ruidoso.toml --only design,bench,coverage,mutants -j 7`) passed, and the
+  mutant check then caught it: 97% (29 of 30) and 85% (17 of 20 control). The run's expected records rest
+  on the frozen RTL's choice where the interface allows either: a table word committed during a line is
+  seen by that line because the reads run at most 16 words ahead. It has not been simulated on the
+  netlists, and the mutant check has not been run on the ECO revision's bench, which carries the same
+  run. Four other survivors are proved equivalent at the ports (tests/formal).
 - The reset pins keep the 8 ns bound in shift mode rather than the 20 ns port budget, because their paths
   into an unrelated clock can only be bounded from the pin (runs record "Closure of the sign-off misses
   by class", section 2).
