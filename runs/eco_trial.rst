@@ -446,3 +446,31 @@ repair's route had left with no wire and no guide while counting no violation, a
 base's slew miss. The repair now gives every signal net left without a wire guides over its pins and a
 detailed route, and fails if one remains; on that database it wired ``net34118`` with no violation. No
 ECO stage has yet run with that change.
+
+With the guard, on the repaired base
+------------------------------------
+
+The stage was run once with the guard before any ``make signoff`` carried it: ``make eco`` on seven
+threads, from a clone of a903e83, with ECO_BASE pointing at a copy of the final files (and the scan-chain
+and summary reports) of the 52be66c base whose third repair round and finish had been run again by hand
+with the slew section (record "Closure of the sign-off misses by class", section 12). The removal of
+buffers in series again left one net without a wire, and the guard routed it:
+
+.. code-block:: none
+
+   buffers in series removed        47
+   after their removal, estimated   setup WNS slow 0.110 TNS 0.000, hold WNS fast 0.060 TNS 0.000, hold WNS slow 0.096
+   nets without wires, routed       1
+   router violations                0
+   cells added                     181 (limit 250)
+   cells moved                       1 (limit 500)
+
+The finish read setup +0.020 ns at the slow corner, 0.09 ns under the repair's estimate. Its worst path
+runs from the base's ``loop_offset`` adder through the patched compare (``eco_49`` to ``eco_88``), where an
+``sg13g2_xnor2_1`` drives 0.036 pF at 0.50 ns of slew and two ``sg13g2_buf_1`` repair buffers stand in
+series. ``signoff run signoff/ruidoso_eco.toml -j 7`` on this build ended ``SIGNOFF PASS ruidoso_eco: 30
+passed; not applicable: lock, rebuilt, levels, faults`` (setup +0.0196 ns, hold +0.0599 ns, clock slew
+121.8 ps), with its record check against the clone's runs/signoff.csv passing 21 of 21 items. The
+margin of 20 ps was not improved here, since the build is a by-hand trial and its ECO does not stand for
+the release. The mutant check of this run read the bench of a903e83, which lacks the look-ahead run, so
+the look-ahead survivor is listed in it.

@@ -92,4 +92,6 @@ ECO in that make            finish      +0.088     0.000     +0.059     +0.059  
 same, sign-off (open net)   sign-off    +0.088     0.000     +0.059     +0.059      0         0      1.141      eco_trial.rst
 slew repair, third round    finish      +0.199     0.000     +0.061     +0.061      0         0      1.141      closure.rst
 same, sign-off run          sign-off    +0.199     0.000     +0.061     +0.061      0         0      1.141      closure.rst
+ECO with guard, by hand     finish      +0.020     0.000     +0.060     +0.060      0         0      1.142      eco_trial.rst
+same, sign-off run          sign-off    +0.020     0.000     +0.060     +0.060      0         0      1.142      eco_trial.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================
