@@ -65,6 +65,7 @@ export ECO_MOVES                = sizeup,swap,buffer
 export ECO_SLEW_MARGIN          = 10
 export ECO_CAP_MARGIN           = 10
 export SLEW_REPAIR_BUFFER       = sg13g2_buf_4
+export ROUTE_GUIDE_MARGIN       = 5.0
 export ROUTE_REPAIR_ROUNDS      = 3
 
 # Final views
@@ -110,7 +111,7 @@ $(BUILD)/5_2_route.stamp: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS)))
 
 $(BUILD)/5_3_repair.stamp: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb flow/extract.tcl flow/clock_slew.tcl flow/route_repair.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MOVES ECO_SLEW_MARGIN ECO_CAP_MARGIN SLEW_REPAIR_BUFFER CLOCK_SLEW_LIMIT CLOCK_SLEW_MARGIN CLOCK_LEAF_OFFSET CLOCK_LEAF_BUFFER))
+	$(call stamp,$(BUILD)/5_2_route.odb flow/extract.tcl flow/clock_slew.tcl flow/route_repair.tcl flow/route_guard.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MOVES ECO_SLEW_MARGIN ECO_CAP_MARGIN SLEW_REPAIR_BUFFER ROUTE_GUIDE_MARGIN CLOCK_SLEW_LIMIT CLOCK_SLEW_MARGIN CLOCK_LEAF_OFFSET CLOCK_LEAF_BUFFER))
 
 $(BUILD)/6_final.stamp: $(BUILD)/5_3_repair.odb FORCE
 	$(call stamp,$(BUILD)/5_3_repair.odb flow/finish.tcl flow/clock_slew.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS)))

@@ -33,10 +33,6 @@ export ECO_CONE_HOLD_MARGIN  = 0.03
 export ECO_FANOUT_LIMIT      = 8
 export ECO_FANOUT_BUFFER     = sg13g2_buf_2
 
-# A net that the repair's route leaves without a wire gets guides over its
-# pins grown by this margin (um) before it is routed again (eco_common.tcl)
-export ECO_GUIDE_MARGIN      = 5.0
-
 # Limits of the revision
 export ECO_CELLS_ADDED  = 250
 export ECO_CELLS_MOVED  = 500
@@ -55,16 +51,16 @@ ifneq ($(BUILD),$(ECO_BUILD))
 # Content stamps
 # ----------------------------------------------------------------------------
 ECO_SETTINGS = ECO_BASE ECO_ORDER_DELAY_PS ECO_PORT_BUFFER ECO_FILL_WINDOW ECO_CONE_SETUP_MARGIN ECO_CONE_HOLD_MARGIN \
-               ECO_FANOUT_LIMIT ECO_FANOUT_BUFFER ECO_GUIDE_MARGIN
+               ECO_FANOUT_LIMIT ECO_FANOUT_BUFFER ROUTE_GUIDE_MARGIN
 
 $(ECO_BUILD)/eco_patch.stamp: $(ECO_BUILD)/1_synth.v FORCE
 	$(call stamp,$(ECO_BASE)/6_final.v $(ECO_BUILD)/1_synth.v flow/eco_patch.py $(ECO_ORDER_MODULE),$(call values,$(ECO_SETTINGS)))
 
 $(ECO_BUILD)/eco_edit.stamp: $(ECO_BUILD)/eco_patch.tcl $(ECO_BASE)/6_final.odb FORCE
-	$(call stamp,$(ECO_BUILD)/eco_patch.tcl $(ECO_BASE)/6_final.odb flow/eco_edit.tcl flow/eco_common.tcl $(BACKEND_COMMON),$(call values,$(ECO_SETTINGS) $(BACKEND_SETTINGS)))
+	$(call stamp,$(ECO_BUILD)/eco_patch.tcl $(ECO_BASE)/6_final.odb flow/eco_edit.tcl flow/eco_common.tcl flow/route_guard.tcl $(BACKEND_COMMON),$(call values,$(ECO_SETTINGS) $(BACKEND_SETTINGS)))
 
 $(ECO_BUILD)/eco_repair.stamp: $(ECO_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(ECO_BUILD)/5_2_route.odb flow/extract.tcl flow/eco_repair.tcl flow/eco_common.tcl $(BACKEND_COMMON),$(call values,$(ECO_SETTINGS) $(BACKEND_SETTINGS)))
+	$(call stamp,$(ECO_BUILD)/5_2_route.odb flow/extract.tcl flow/eco_repair.tcl flow/eco_common.tcl flow/route_guard.tcl $(BACKEND_COMMON),$(call values,$(ECO_SETTINGS) $(BACKEND_SETTINGS)))
 
 # ----------------------------------------------------------------------------
 # Stages

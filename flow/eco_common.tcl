@@ -2,6 +2,8 @@
 # eco_common.tcl : names and filler handling of the ECO stages
 # ============================================================================
 
+source flow/route_guard.tcl
+
 proc db_name {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
@@ -101,59 +103,4 @@ proc legalize_only {insts} {
     dict for {inst status} $statuses {
         $inst setPlacementStatus $status
     }
-}
-
-# Nets left without wires
-# On one base the repair left a new two-pin net, between a repair buffer and
-# a base gate 4 um apart, with no wire, while the router counted no
-# violation; sign-off found it open. Its pins lie in one routing cell, and
-# the incremental global route gave it no guide, even when its pins were
-# connected again. So every signal net with two or more pins and no wire
-# gets guides on Metal1 to Metal3 over its pins' bounding box grown by
-# ECO_GUIDE_MARGIN, and a detailed route; the stage fails if one is still
-# left. Returns the number found.
-proc unrouted_nets {} {
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
-proc route_unrouted_nets {route_options} {
-    set unrouted [unrouted_nets]
-    set found [llength $unrouted]
-    if {!$found} {
-        return 0
-    }
-    puts "nets without wires: [join [lmap net $unrouted {$net getName}]]"
-    set tech [[ord::get_db] getTech]
-    set grow [expr {int([ord::microns_to_dbu $::env(ECO_GUIDE_MARGIN)])}]
-    foreach net $unrouted {
-        set xs {}
-        set ys {}
-        foreach term [concat [$net getITerms] [$net getBTerms]] {
-            set box [$term getBBox]
-            lappend xs [$box xMin] [$box xMax]
-            lappend ys [$box yMin] [$box yMax]
-        }
-        set guide [odb::Rect]
-        $guide init [expr {[tcl::mathfunc::min {*}$xs] - $grow}] [expr {[tcl::mathfunc::min {*}$ys] - $grow}] \
-            [expr {[tcl::mathfunc::max {*}$xs] + $grow}] [expr {[tcl::mathfunc::max {*}$ys] + $grow}]
-        foreach name {Metal1 Metal2 Metal3} {
-            set layer [$tech findLayer $name]
-            odb::dbGuide_create $net $layer $layer $guide 0
-        }
-    }
-    detailed_route {*}$route_options
-    set left [unrouted_nets]
-    if {[llength $left]} {
-        fail "[llength $left] nets still have no wire after routing them again: [join [lmap net $left {$net getName}]]"
-    }
-    return $found
 }

@@ -12,6 +12,7 @@
 
 source flow/common.tcl
 source flow/backend.tcl
+source flow/route_guard.tcl
 
 set input $::env(REPAIR_INPUT)
 set output $::env(REPAIR_OUTPUT)
@@ -331,12 +332,12 @@ puts "repair: [dict size $changed] cells added or changed, [dict size $rerouted]
 # Every detailed route reruns the router's first passes over the whole block,
 # so a round that changed nothing leaves the routing as it is.
 set violations 0
+set_routing_layers -signal $::env(MIN_ROUTING)-$::env(MAX_ROUTING) -clock $::env(MIN_ROUTING)-$::env(MAX_ROUTING)
+set route_options [list \
+    -output_drc      $reports/${output}_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose         1]
 if {[dict size $changed]} {
-    set_routing_layers -signal $::env(MIN_ROUTING)-$::env(MAX_ROUTING) -clock $::env(MIN_ROUTING)-$::env(MAX_ROUTING)
-    set route_options [list \
-        -output_drc      $reports/${output}_drc.rpt \
-        -droute_end_iter $::env(ROUTE_ITERATIONS) \
-        -verbose         1]
     detailed_route {*}$route_options
     set violations [drt::detailed_route_num_drvs]
     set antennas [check_antennas]
@@ -346,6 +347,12 @@ if {[dict size $changed]} {
         set violations [drt::detailed_route_num_drvs]
         set antennas [check_antennas]
     }
+}
+
+# A net left without a wire by this round or an earlier one
+set unrouted [route_unrouted_nets $route_options]
+if {$unrouted} {
+    set violations [drt::detailed_route_num_drvs]
 }
 set antennas [check_antennas]
 check_antennas -report_file $reports/${output}_antennas.txt
@@ -371,6 +378,7 @@ foreach {name value} [list \
     "slew drivers left" [llength $slew_left] \
     "cells added or changed" [dict size $changed] \
     "nets routed again" [dict size $rerouted] \
+    "nets without wires, routed" $unrouted \
     "router violations" $violations \
     "antenna nets" $antennas] {
     puts $channel [format "%-28s %s" $name $value]
