@@ -539,3 +539,127 @@ GDS, LEF and model checks passed while its six netlist checks failed on the same
 declared and the release bars were not run, since neither sign-off passed. The run's --record figures
 were not committed; runs/signoff.csv keeps those of section 10's signed-off build and the ECO stage on
 it.
+
+13 Fifth fresh-clone build: release
+-----------------------------------
+
+``make signoff`` was started in a fresh clone of a903e83 on an empty build folder of its own, eight
+threads. It carries both fixes of section 12: the repair rounds' slew section and the ECO repair's routing
+of nets left without a wire. For the build's first two hours the machine also ran, on seven threads, an ECO
+stage and its sign-off run on the by-hand base of section 12 (record "First trials of the ECO stage",
+section "With the guard, on the repaired base"), and a sign-off function run on four to seven.
+
+=======================  =========  ========  ========  =========  ===========  =============================
+Stage                    Time (s)   WNS (ns)  TNS (ns)  Hold (ns)  Shift hold   Other
+=======================  =========  ========  ========  =========  ===========  =============================
+synthesis                87         n/a       n/a       n/a        n/a          netlist equal to section 12's
+placement                303        +0.162    0.000     -0.190     +0.162       summary equal to section 12's
+clock tree               725        +0.162    0.000     +0.042     +0.042       summary equal to section 12's
+global route             1,231      +0.063    0.000     +0.043     +0.050       summary equal to section 12's
+detailed route           1,863      -0.170    -0.342    +0.023     n/a          0 violations, 535 diodes
+repair, first round      1,183      +0.093    0.000     +0.060     n/a          64 cells, 132 nets, 2 slew
+repair, second round     698        +0.214    0.000     +0.059     n/a          10 cells, 17 nets, 3 slew
+repair, third round      845        +0.234    0.000     +0.061     n/a          4 cells, 9 nets, 1 slew
+finish                   192        +0.234    0.000     +0.061     +0.063       52.3%, area 1.141 mm2
+=======================  =========  ========  ========  =========  ===========  =============================
+
+The detailed route's figures are those of its extraction at the start of the first round; each round's
+figures are those of the extraction that the next round (or the finish) read, and "slew" counts the
+drivers that the slew section resized or buffered. The summaries up to global routing equal those of
+sections 10 and 12 line for line; detailed routing diverged once more (535 diodes, against 532 in
+section 12). The build took 7,265 s to GDS and layout picture.
+
+The sign-off command (``signoff run signoff/ruidoso.toml -j 7 --record``, 37 minutes, beside the ECO
+lane) ended ``SIGNOFF FAIL ruidoso (not signed off): 25 passed; failed: routing, lvs, parasitics; not
+applicable: lock, frozen, rebuilt, levels, faults, record``:
+
+.. code-block:: none
+
+   FAIL  parasitics   0 of 3 items passed, 157 s
+         fail slow_1p08V_125C: 1 of 76981 loaded nets have no or partial parasitics (unrouted or open?): net34059
+   FAIL  routing      5 of 6 items passed, 595 s
+         fail opens: 1 of 77052 signal nets open: net34059 (u_history.write_unwrap[30]$_SDFFCE_PN0P_/Q on Metal1
+              at 2749.540 1158.170 um does not reach slew_buffer34068/A)
+   FAIL  lvs          12 of 13 items passed, 1132 s
+         fail opens: 1 opens: net34059 is in 2 pieces, the smallest with slew_buffer34068/A (2736.96, 1154.79)
+
+Setup +0.2341 ns, hold +0.0610 ns and electrical passed, and so did every other check. ``net34059`` is
+new in the second repair round: the slew section put ``slew_buffer34068`` (``sg13g2_buf_4``) at the place
+of the flip-flop ``u_history.write_unwrap[30]``, whose kind has no larger size, to drive its loads, and
+legalization set it one row below. The databases of the second and third rounds and the finish hold the
+net with no wire and no guide; the round's router counted no violation. It is the failure that section
+12's ECO met on ``net34118``, now in the base: a new net whose pins lie in one routing cell gets no guide
+from the incremental global route. The guard that routes such nets stood only in the ECO's repair. The
+ECO stage of this same make found ``net34059`` among the base's nets without wires and routed it.
+
+The make went on with both lanes, and every own check passed:
+
+=================  =======  =========================================================================
+Step               Result   Figures
+=================  =======  =========================================================================
+build              pass     7,265 s to GDS and layout picture
+signoff            FAIL     2,234 s, routing, lvs, parasitics (above)
+clock-leaf         pass     62 record flip-flops on 14 leaves, fewest sinks 2
+scan-shift         pass     8 chains
+compare-rtl        pass     103,024 core cycles, 64 of 64 records
+compare-gates      pass     final netlist, 103,024 core cycles, 64 of 64 records
+base-fringes       pass     final netlist, fringe-rule run, 146,047 core cycles, 128 of 128 records
+idle-power         pass     12.11% of full load (6.817 mW idle)
+port-clock         pass
+topmetal2          pass
+four-state         pass     1,770 samples of 8 control outputs, 0 unknown
+floorplan          pass
+eco-build          pass     2,107 s (record "First trials of the ECO stage", section "In make signoff,
+                            signed off")
+eco-signoff        pass     2,085 s, ``SIGNOFF PASS ruidoso_eco: 29 passed``, setup +0.0521 ns, hold
+                            +0.0610 ns
+eco-scan-shift     pass     8 chains
+eco-compare        pass     patched RTL against the frozen RTL
+eco-gates          pass     ECO netlist against the patched RTL, 103,024 core cycles, 64 of 64 records
+eco-fringes        pass     same, fringe-rule run, 146,047 core cycles, 128 of 128 records
+eco-idle-power     pass     12.10% of full load (6.815 mW idle)
+handoff            FAIL     257 s; base netlist checks (below)
+=================  =======  =========================================================================
+
+The hand-off built the views of both revisions. The ECO revision's views passed every check (GDS,
+TopMetal2, three models, six netlist checks). The base's GDS and model checks passed, and its six
+netlist checks failed on the same net: ``1 loaded drivers have no parasitics in ruidoso_slow.spef:
+{u_history.write_unwrap\[30\]$_SDFFCE_PN0P_/Q}``. The make ended ``failed: signoff handoff``, 19 passed,
+2 failed, about 3 h 40 min after its start.
+
+The release bars were run on the ECO revision as soon as its sign-off run had passed (``signoff run
+signoff/ruidoso_eco.toml -j 7 --release``, 22 minutes beside the ECO lane's checks): ``SIGNOFF PASS
+ruidoso_eco: 30 passed; not applicable: lock, rebuilt, levels, faults``, with the record check against
+the figures that the make's run had just written. They were not run on the base, whose sign-off failed.
+Release 1.0 is not declared, since the base of this make is not signed off. The --record figures were not
+committed; runs/signoff.csv keeps those of the signed-off pair of section 10.
+
+Routing of nets left without wires in every repair round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's guard moved to flow/route_guard.tcl, which both the repair rounds and the ECO's repair now
+source (ccab8c3). At the end of each round, after the detailed route and its antenna rounds, every signal
+net with two or more pins and no wire gets guides on Metal1 to Metal3 over its pins grown by
+ROUTE_GUIDE_MARGIN (5 um) and a detailed route, and the round fails if one is left. It runs in every
+round, including one that changed nothing, so a net left by an earlier round is caught too.
+
+It was tried by hand on a copy of this build: the second and third rounds and the finish run again from
+the first round's database with the changed scripts, eight threads. The second round made the same
+changes as in the make (3 slew buffers, 10 cells, 17 nets) and its guard routed ``net34059`` with no
+router violation; the third round found no net without a wire. The finish read setup +0.220 ns and hold
++0.061 ns. ``signoff run signoff/ruidoso.toml -j 7`` on that build, with the sources of ccab8c3 (whose
+bench has the look-ahead run), ended ``SIGNOFF FAIL ruidoso (not signed off): 28 passed; failed:
+record``. Routing, lvs and parasitics passed; setup +0.2203 ns, hold +0.0610 ns and every other check
+passed, gatesim included. The one miss is the record check against the committed figures of section 10's
+build:
+
+.. code-block:: none
+
+   fail excepted_endpoints: 5806, recorded as 5798 (within 0.02)
+
+The command holds this count exactly. The timing audit of the functional mode at the slow corner shows
+the cause: the reset inputs' exception covers 18 endpoints in this build and 16 in section 10's, and the
+two more are the input pins of two antenna diodes on reset nets (``ANTENNA_418/A``, ``ANTENNA_419/A``).
+The count follows the router's diodes, which differ from build to build, and no path changed its
+exception. A make signoff records its own figures (``--record``) and is not held to this one. This is a
+by-hand build, not a release.

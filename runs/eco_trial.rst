@@ -474,3 +474,31 @@ passed; not applicable: lock, rebuilt, levels, faults`` (setup +0.0196 ns, hold 
 margin of 20 ps was not improved here, since the build is a by-hand trial and its ECO does not stand for
 the release. The mutant check of this run read the bench of a903e83, which lacks the look-ahead run, so
 the look-ahead survivor is listed in it.
+
+In make signoff, signed off
+---------------------------
+
+The fresh-clone ``make signoff`` of a903e83 ran this stage on eight threads on its own base (record
+"Closure of the sign-off misses by class", section 13), whose sign-off run had failed on one open net,
+``net34059``, that a slew buffer of the base's second repair round had left without a wire. The stage
+took 2,107 s. The edit added 138 cells and removed 142 and routed 224 nets again with no violation; the
+repair took the setup miss of the patched cone from -1.498 ns to an estimated +0.090 ns, removed 37
+buffers in series (+0.117 ns), and its guard found and routed one net without a wire, which was the base's
+``net34059``:
+
+.. code-block:: none
+
+   nets without wires: net34059
+   nets without wires, routed       1
+   router violations                0
+   cells added                     183 (limit 250)
+   cells moved                       0 (limit 500)
+   setup WNS slow                   0.234 ns     0.052 ns      (base, revision; finish)
+
+``signoff run signoff/ruidoso_eco.toml -j 7 --record`` ended ``SIGNOFF PASS ruidoso_eco: 29 passed; not
+applicable: lock, rebuilt, levels, faults, record`` in 2,085 s: setup +0.0521 ns at the slow corner
+(functional mode; shift mode +0.950 ns), hold +0.0610 ns at the fast corner, clock slew 116.0 ps at the
+typical corner, 176 cells added as the sign-off counts them (without the antenna diodes) and none moved.
+So the ECO revision of this make is signed off on a base that is not: its frozen check accepts the route
+of the base's open net. The finish's setup margin, 52 ps, is again set by the patched compare on the
+tracker loop (section "With the guard, on the repaired base" read 20 ps).

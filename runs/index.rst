@@ -94,4 +94,15 @@ slew repair, third round    finish      +0.199     0.000     +0.061     +0.061  
 same, sign-off run          sign-off    +0.199     0.000     +0.061     +0.061      0         0      1.141      closure.rst
 ECO with guard, by hand     finish      +0.020     0.000     +0.060     +0.060      0         0      1.142      eco_trial.rst
 same, sign-off run          sign-off    +0.020     0.000     +0.060     +0.060      0         0      1.142      eco_trial.rst
+fresh clone, a903e83        placement   +0.162     0.000     -0.190     +0.162      n/a       n/a    1.038      closure.rst
+same                        cts         +0.162     0.000     +0.042     +0.042      n/a       n/a    1.129      closure.rst
+same                        global      +0.063     0.000     +0.043     +0.050      0         n/a    1.139      closure.rst
+same                        detailed    -0.170     -0.342    +0.023     n/a         0         0      n/a        closure.rst
+same, three repair rounds   finish      +0.234     0.000     +0.061     +0.063      0         0      1.141      closure.rst
+same, sign-off (open net)   sign-off    +0.234     0.000     +0.061     +0.061      0         0      1.141      closure.rst
+ECO in that make            finish      +0.052     0.000     +0.061     +0.063      0         0      1.142      eco_trial.rst
+same, sign-off run          sign-off    +0.052     0.000     +0.061     +0.061      0         0      1.142      eco_trial.rst
+release bars, ECO           sign-off    +0.052     0.000     +0.061     +0.061      0         0      1.142      closure.rst
+guard, rounds 2-3 by hand   finish      +0.220     0.000     +0.061     +0.065      0         0      1.141      closure.rst
+same, sign-off (record)     sign-off    +0.220     0.000     +0.061     +0.061      0         0      1.141      closure.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================
