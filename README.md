@@ -25,29 +25,30 @@ eco/README.rst.
 ## Status
 
 Both revisions have been signed off by the sign-off command, on the build of a fresh clone of 64df450
-and an ECO stage run by hand on a copy of it (below). Release 1.0 is not declared: the one `make signoff`
-of a single commit that built and judged both revisions, in a fresh clone of 52be66c, ended with both
-sign-off runs failing (runs record "Closure of the sign-off misses by class", section 12):
+and an ECO stage run by hand on a copy of it (below). Release 1.0 is not declared. The latest `make
+signoff`, in a fresh clone of a903e83 on an empty build folder (about 3 h 40 min on eight threads), signed
+off the ECO revision and not the base (runs record "Closure of the sign-off misses by class", section
+13):
 
-- Base: `SIGNOFF FAIL ruidoso (not signed off): 27 passed; failed: electrical`. One net, from an
-  `sg13g2_o21ai_1` to a flip-flop 300 um away, read 3.03 ns of slew against 2.51 ns at the slow corner.
-  Its detailed route differed from the earlier builds' (532 antenna diodes, against 570 and 584), and
-  the repair rounds after routing saw the miss but did not mend it. Setup +0.1988 ns and hold
-  +0.0586 ns passed, and every own check of the base passed.
-- ECO revision: `SIGNOFF FAIL ruidoso_eco (not signed off): 25 passed; failed: routing, lvs, parasitics,
-  electrical`. The ECO's repair left one new two-pin net without any wire (routing, lvs and parasitics
-  all name it), and the base's slew miss stayed (2.72 ns). Setup +0.0882 ns and hold +0.0590 ns passed,
-  179 cells were added (limit 250) and none moved, and the ECO lane's own checks passed.
+- Base: `SIGNOFF FAIL ruidoso (not signed off): 25 passed; failed: routing, lvs, parasitics`. One new
+  net, from the flip-flop `u_history.write_unwrap[30]` to the buffer that the second repair round's slew
+  section had put beside it, was left with no wire and no guide while the router counted no violation.
+  Setup +0.2341 ns, hold +0.0610 ns and electrical passed (the slew miss of 52be66c's make did not come
+  back), and every own check of the base passed. The hand-off's six netlist checks of the base failed on
+  the same net.
+- ECO revision: `SIGNOFF PASS ruidoso_eco: 29 passed` (setup +0.0521 ns, hold +0.0610 ns, 176 cells
+  added, none moved), and the release bars on the same build (`--release`) passed with 30. The ECO
+  repair's own guard had found the base's open net and routed it. Every own check of the ECO lane and
+  the hand-off checks of the ECO revision's views passed.
 
-Two changes since that run answer the two misses, neither yet judged by a `make signoff` of its own:
-the repair rounds now give the driver of a net near its slew limit on the extraction a larger cell or a
-buffer (flow/route_repair.tcl), and the ECO's repair routes again any net left without a wire and fails
-if one remains (flow/eco_common.tcl, flow/eco_repair.tcl). The first was tried on a copy of the failing
-build, its last repair round and finish run by hand: one driver was buffered and one resized, and the
-sign-off run of that build ended `SIGNOFF PASS ruidoso: 29 passed` (setup +0.1988 ns, hold +0.0606 ns,
-the record check against the signed-off build's figures included). The second was tried on the failing
-ECO database: the open net got its wire with no router violation. No ECO stage has run with it yet, and a
-fresh-clone `make signoff` of the commit that carries both is owed before release 1.0.
+Since that run, the guard that routes nets left without wires runs in every repair round of the base too
+(flow/route_guard.tcl, ccab8c3). Rerun by hand from the failing build's first-round database, the second
+round routed the open net with no violation, and the sign-off run of that build passed every check but
+the record check (`SIGNOFF FAIL ruidoso: 28 passed; failed: record`): the count of endpoints under
+exceptions read 5,806 against the 5,798 of the signed-off build, which the command holds exactly. The two
+more are input pins of antenna diodes on reset nets, so the count follows the router's diodes; a make
+signoff records its own figures and is not held to it. A fresh-clone `make signoff` of the commit that
+carries the guard is owed before release 1.0; signoff/pending lists the base's miss.
 
 The signed-off base build: `make signoff` in a fresh clone of 64df450, on an empty build folder
 of its own and without interruption, built the block to GDS in about 2 h 30 min on eight threads, and
@@ -97,8 +98,8 @@ section 11).
 Base figures come from the fresh-clone build of 64df450 and its sign-off run (runs record "Closure of
 the sign-off misses by class", section 10), idle power from the same build. ECO figures come from the ECO
 stage of 7c5e959 on a copy of that build and its sign-off run (runs record "First trials of the ECO
-stage", section "Buffers in series"). The build of 52be66c, whose sign-off runs failed, is not in the
-table; its figures are under Status.
+stage", section "Buffers in series"). The builds of 52be66c and a903e83, whose base sign-off runs
+failed, are not in the table; their figures are under Status and in the runs records.
 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
@@ -122,27 +123,35 @@ table; its figures are under Status.
 
 ## Open items
 
-- Release 1.0 is not declared. The only `make signoff` that built and judged both revisions in one
-  pass (fresh clone of 52be66c) failed both sign-off runs and the hand-off check (Status). The signed-off
+- Release 1.0 is not declared. Of the two `make signoff` runs that built and judged both revisions in
+  one pass, 52be66c's failed both sign-off runs and a903e83's failed the base's (Status). The signed-off
   pair is the fresh-clone base of 64df450 with its ECO stage run by hand (`make eco`, scripts of
   7c5e959, seven threads rather than make signoff's eight) on a copy of it; the release bars passed on
   those two builds (`SIGNOFF PASS ruidoso: 29 passed` and `SIGNOFF PASS ruidoso_eco: 30 passed`, lock,
-  rebuilt, levels and faults not applicable). A fresh-clone `make signoff` of the present scripts is
-  owed. signoff/pending lists the two misses of 52be66c's run with their figures.
-- The repair rounds' new slew section and the ECO repair's routing of nets left without a wire were each
-  tried once, by hand, on the failing build of 52be66c; neither has run inside a make from the start.
+  rebuilt, levels and faults not applicable). A fresh-clone `make signoff` of ccab8c3 or later is owed.
+  signoff/pending lists the base's miss of a903e83's run with its figures.
+- The repair rounds' guard for nets without wires has run once in the base flow, by hand on a copy, and
+  routed one net; the ECO's copy of it ran in two ECO stages (one net each). Its failure branch, a net
+  still without a wire after its route, has not been seen to fire. It finds only nets with no wire at
+  all: a net with a wire that misses one of its pins is left to the sign-off command's routing and lvs
+  checks. Its own detailed route gets no antenna round after it.
+- New nets from a repair (the slew section's buffers, the ECO's kept buffers) get no guide from the
+  incremental global route when their pins lie close together. The cause in the router was not looked
+  into; the guard answers the effect.
 - A round's own route can still bring a net over a limit that no later round sees: the slew miss of
   52be66c's build first appeared after the first round and grew in each later round (2.83, 2.92, then
   3.03 ns at the finish). The slew and capacitance sections act on the extraction at the start of each
   round only.
 - The ECO's timing repair still needs the buffer move, and the runs of buffers in series that it strings
-  are removed afterwards by name. Its margin on the signed-off base is +0.125 ns at the finish.
+  are removed afterwards by name. Its setup margin at the finish was +0.125 ns on the signed-off base,
+  +0.052 ns in a903e83's make and +0.020 ns in a by-hand trial (runs record "First trials of the ECO
+  stage"), each time on the patched compare of the tracker loop.
 - The flow does not repeat its result exactly at a fixed thread count of eight. Global routing gave
   +0.105 ns in the first fresh-clone build and +0.063 ns in the second and third, from equal tree
-  summaries; detailed routing then differed in each of the second, third and fourth (570, 584 and 532
-  antenna diodes), and so did their sign-off results: setup +0.1485, +0.1199 and +0.1988 ns, and the
-  fourth's one slew miss (runs record "Closure of the sign-off misses by class", sections 10 to 12).
-  Other runs shared the machine each time, least in the fourth. The cause was not looked into.
+  summaries; detailed routing then differed in each of the second to fifth (570, 584, 532 and 535
+  antenna diodes), and so did their sign-off results: setup +0.1485, +0.1199, +0.1988 and +0.2341 ns, the
+  fourth's one slew miss and the fifth's open net (runs record "Closure of the sign-off misses by class",
+  sections 10 to 13). Other runs shared the machine each time. The cause was not looked into.
 - The flow's own electrical report counts antenna diodes as fanout and the sign-off command does not.
   The third fresh-clone build's finish lists one pin at a fanout of 9 (a repair buffer whose net then got
   a diode) that sign-off passes, and the repair rounds' fanout repairs may answer such diodes.
@@ -154,11 +163,13 @@ table; its figures are under Status.
 - The resampler look-ahead constant (review row R3-1a) was a survivor of the sign-off mutant check until
   the bench run lookahead was added at 3973c87. The sign-off command's function checks on the sources of
   af7b4ec (`signoff run signoff/ruidoso.toml --only design,bench,coverage,mutants -j 7`) passed, and the
-  mutant check then caught it: 97% (29 of 30) and 85% (17 of 20 control). The run's expected records rest
-  on the frozen RTL's choice where the interface allows either: a table word committed during a line is
-  seen by that line because the reads run at most 16 words ahead. It has not been simulated on the
-  netlists, and the mutant check has not been run on the ECO revision's bench, which carries the same
-  run. Four other survivors are proved equivalent at the ports (tests/formal).
+  mutant check then caught it: 97% (29 of 30) and 85% (17 of 20 control). The sign-off run of the by-hand
+  guard build (Status), with the sources of ccab8c3, read the same mutant figures and passed the run on
+  the synthesized and final netlists (gatesim). The run's expected records rest on the frozen RTL's
+  choice where the interface allows either: a table word committed during a line is seen by that line
+  because the reads run at most 16 words ahead. The mutant check has not been run on the ECO revision's
+  bench, which carries the same run. Four other survivors are proved equivalent at the ports
+  (tests/formal).
 - The reset pins keep the 8 ns bound in shift mode rather than the 20 ns port budget, because their paths
   into an unrelated clock can only be bounded from the pin (runs record "Closure of the sign-off misses
   by class", section 2).
@@ -196,6 +207,7 @@ arrival, TopMetal2, four-state reset, floorplan); then the functional ECO revisi
 database with its own sign-off run and checks, and `make handoff handoff-check` for the views of both
 revisions. Once the base is built, its sign-off run and checks go on beside the ECO revision's stage,
 sign-off run and checks (scripts/signoff.sh; each sign-off run takes seven jobs, the ECO stage eight flow
-threads). In the one pass run so far with the two lanes (fresh clone of 52be66c) the base build took
-2 h 44 min on eight threads, the ECO stage 46 minutes, each sign-off run about 55 minutes and the
-hand-off 6 minutes, about 4 h 50 min in all.
+threads). In the two passes run so far with the two lanes (fresh clones of 52be66c and a903e83) the
+base build took 2 h 44 min and 2 h 1 min on eight threads, the ECO stage 46 and 35 minutes, each
+sign-off run 35 to 56 minutes and the hand-off 4 to 6 minutes, about 4 h 50 min and 3 h 40 min in all.
+The reason for the difference in build time was not looked into.
