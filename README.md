@@ -167,9 +167,10 @@ failed, are not in the table; their figures are under Status and in the runs rec
   guard build (Status), with the sources of ccab8c3, read the same mutant figures and passed the run on
   the synthesized and final netlists (gatesim). The run's expected records rest on the frozen RTL's
   choice where the interface allows either: a table word committed during a line is seen by that line
-  because the reads run at most 16 words ahead. The mutant check has not been run on the ECO revision's
-  bench, which carries the same run. Four other survivors are proved equivalent at the ports
-  (tests/formal).
+  because the reads run at most 16 words ahead. On the ECO revision's bench, which carries the same
+  run, the function checks of ccab8c3's sources (`signoff run signoff/ruidoso_eco.toml --only
+  design,bench,coverage,mutants -j 6`) passed with the same mutant figures. Four other survivors are
+  proved equivalent at the ports (tests/formal).
 - The reset pins keep the 8 ns bound in shift mode rather than the 20 ns port budget, because their paths
   into an unrelated clock can only be bounded from the pin (runs record "Closure of the sign-off misses
   by class", section 2).
