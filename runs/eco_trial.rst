@@ -502,3 +502,37 @@ typical corner, 176 cells added as the sign-off counts them (without the antenna
 So the ECO revision of this make is signed off on a base that is not: its frozen check accepts the route
 of the base's open net. The finish's setup margin, 52 ps, is again set by the patched compare on the
 tracker loop (section "With the guard, on the repaired base" read 20 ps).
+
+On the guard's by-hand base
+---------------------------
+
+The stage was run once more with the scripts of 4a03479, whose ECO repair sources the guard from
+flow/route_guard.tcl, on eight threads, with ECO_BASE pointing at a copy of the final files of the base
+whose second and third repair rounds had been run again by hand with the guard (record "Closure of the
+sign-off misses by class", section 13). The stage passed its own limits, and its guard found no net
+without a wire:
+
+.. code-block:: none
+
+   after their removal, estimated   setup WNS slow 0.114 TNS 0.000, hold WNS fast 0.061 TNS 0.000, hold WNS slow 0.104
+   nets without wires, routed       0
+   router violations                0
+   cells added                     185 (limit 250)
+   cells moved                       0 (limit 500)
+   setup WNS slow                   0.220 ns     0.001 ns      (base, revision; finish)
+
+``signoff run signoff/ruidoso_eco.toml -j 7`` on it ended ``SIGNOFF FAIL ruidoso_eco (not signed off): 29
+passed; failed: record`` (setup +0.0006 ns, hold +0.0610 ns, 178 cells added, none moved). The record
+check failed on ``excepted_endpoints: 5808, recorded as 5800``, the diode count of section 13 of the
+closure record; every other check passed, slack included, by 0.6 ps.
+
+The finish's worst path ends at ``u_tracker.write_correction`` through the patched cone. The cone's cells
+stand together near (2,636, 1,017) um, and the flip-flop at (2,283, 1,270) um. ``eco_133``, an
+``sg13g2_o21ai_1``, drives 0.130 pF at 1.26 ns of slew (0.99 ns of delay), and the repair's
+``sg13g2_buf_8`` 8 um from it carries the long wire to the flip-flop. The repair's estimate before
+routing was +0.114 ns; the routed finish read 0.113 ns less.
+
+Over the four ECO stages with the present repair, the loss from the repair's estimate to the routed
+finish was 0.011, 0.090, 0.065 and 0.113 ns, against a cone margin (ECO_CONE_SETUP_MARGIN) of 0.10 ns
+that the setup repair itself did not reach (+0.087 to +0.090 ns before the buffers in series were
+removed). No change was made here.

@@ -105,4 +105,6 @@ same, sign-off run          sign-off    +0.052     0.000     +0.061     +0.061  
 release bars, ECO           sign-off    +0.052     0.000     +0.061     +0.061      0         0      1.142      closure.rst
 guard, rounds 2-3 by hand   finish      +0.220     0.000     +0.061     +0.065      0         0      1.141      closure.rst
 same, sign-off (record)     sign-off    +0.220     0.000     +0.061     +0.061      0         0      1.141      closure.rst
+ECO on the guard base       finish      +0.001     0.000     +0.061     +0.063      0         0      1.142      eco_trial.rst
+same, sign-off (record)     sign-off    +0.001     0.000     +0.061     +0.061      0         0      1.142      eco_trial.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================

@@ -144,8 +144,11 @@ failed, are not in the table; their figures are under Status and in the runs rec
   round only.
 - The ECO's timing repair still needs the buffer move, and the runs of buffers in series that it strings
   are removed afterwards by name. Its setup margin at the finish was +0.125 ns on the signed-off base,
-  +0.052 ns in a903e83's make and +0.020 ns in a by-hand trial (runs record "First trials of the ECO
-  stage"), each time on the patched compare of the tracker loop.
+  +0.052 ns in a903e83's make, and +0.020 and +0.001 ns in two by-hand trials, the second on the
+  guard's by-hand base, where sign-off read +0.0006 ns (runs record "First trials of the ECO stage").
+  Routing took 0.011 to 0.113 ns from the repair's estimate, more than the cone's 0.10 ns margin, which
+  the repair itself did not reach; in the last trial an `sg13g2_o21ai_1` of the cone drives 0.13 pF
+  toward a flip-flop 600 um away. The next make's ECO revision may miss setup.
 - The flow does not repeat its result exactly at a fixed thread count of eight. Global routing gave
   +0.105 ns in the first fresh-clone build and +0.063 ns in the second and third, from equal tree
   summaries; detailed routing then differed in each of the second to fifth (570, 584, 532 and 535
