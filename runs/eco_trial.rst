@@ -528,11 +528,15 @@ closure record; every other check passed, slack included, by 0.6 ps.
 
 The finish's worst path ends at ``u_tracker.write_correction`` through the patched cone. The cone's cells
 stand together near (2,636, 1,017) um, and the flip-flop at (2,283, 1,270) um. ``eco_133``, an
-``sg13g2_o21ai_1``, drives 0.130 pF at 1.26 ns of slew (0.99 ns of delay), and the repair's
-``sg13g2_buf_8`` 8 um from it carries the long wire to the flip-flop. The repair's estimate before
-routing was +0.114 ns; the routed finish read 0.113 ns less.
+``sg13g2_o21ai_1``, drives 0.130 pF at 1.26 ns of slew (0.99 ns of delay). Its net has two loads: the
+repair's ``sg13g2_buf_8`` 8 um away, which drives the flip-flop, and the antenna diode ``ANTENNA_569`` at
+(2,283, 1,221) um, about 550 um away beside the flip-flop. So the diode, placed for the net's long wire
+before the repair moved the flip-flop's input onto the buffer, stayed on the driver's net and keeps
+that wire. The repair's estimate before routing was +0.114 ns; the routed finish read 0.113 ns less.
 
 Over the four ECO stages with the present repair, the loss from the repair's estimate to the routed
 finish was 0.011, 0.090, 0.065 and 0.113 ns, against a cone margin (ECO_CONE_SETUP_MARGIN) of 0.10 ns
 that the setup repair itself did not reach (+0.087 to +0.090 ns before the buffers in series were
-removed). No change was made here.
+removed). A repair that gives a net a new driver or buffer leaves the net's antenna diodes where they
+were; removing them from each rerouted net, so that the antenna rounds place them again where the new
+wire needs them, is the change that this path asks for. It was not made or tried here.

@@ -147,8 +147,10 @@ failed, are not in the table; their figures are under Status and in the runs rec
   +0.052 ns in a903e83's make, and +0.020 and +0.001 ns in two by-hand trials, the second on the
   guard's by-hand base, where sign-off read +0.0006 ns (runs record "First trials of the ECO stage").
   Routing took 0.011 to 0.113 ns from the repair's estimate, more than the cone's 0.10 ns margin, which
-  the repair itself did not reach; in the last trial an `sg13g2_o21ai_1` of the cone drives 0.13 pF
-  toward a flip-flop 600 um away. The next make's ECO revision may miss setup.
+  the repair itself did not reach. In the last trial the worst path's `sg13g2_o21ai_1` drives 0.13 pF
+  because an antenna diode placed for its net's old long wire, 550 um away, stayed on the net after the
+  repair had buffered the load; the repair does not remove a rerouted net's diodes. The next make's ECO
+  revision may miss setup.
 - The flow does not repeat its result exactly at a fixed thread count of eight. Global routing gave
   +0.105 ns in the first fresh-clone build and +0.063 ns in the second and third, from equal tree
   summaries; detailed routing then differed in each of the second to fifth (570, 584, 532 and 535
