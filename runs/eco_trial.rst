@@ -530,9 +530,9 @@ The finish's worst path ends at ``u_tracker.write_correction`` through the patch
 stand together near (2,636, 1,017) um, and the flip-flop at (2,283, 1,270) um. ``eco_133``, an
 ``sg13g2_o21ai_1``, drives 0.130 pF at 1.26 ns of slew (0.99 ns of delay). Its net has two loads: the
 repair's ``sg13g2_buf_8`` 8 um away, which drives the flip-flop, and the antenna diode ``ANTENNA_569`` at
-(2,283, 1,221) um, about 550 um away beside the flip-flop. The diode was most likely placed for the
-net's long wire before the repair put the buffer in front of the flip-flop (the edit's database was not
-read to confirm it); it stayed on the driver's net and keeps that wire. The repair's estimate before routing was +0.114 ns; the routed finish read 0.113 ns less.
+(2,283, 1,221) um, about 550 um away beside the flip-flop. In the edit's routed database the same net
+drives the flip-flop's D pin directly, with ``ANTENNA_569`` beside it. The repair put the buffer in front
+of the flip-flop, and the diode stayed on the driver's net and keeps the long wire. The repair's estimate before routing was +0.114 ns; the routed finish read 0.113 ns less.
 
 Over the four ECO stages with the present repair, the loss from the repair's estimate to the routed
 finish was 0.011, 0.090, 0.065 and 0.113 ns, against a cone margin (ECO_CONE_SETUP_MARGIN) of 0.10 ns

@@ -148,8 +148,8 @@ failed, are not in the table; their figures are under Status and in the runs rec
   guard's by-hand base, where sign-off read +0.0006 ns (runs record "First trials of the ECO stage").
   Routing took 0.011 to 0.113 ns from the repair's estimate, more than the cone's 0.10 ns margin, which
   the repair itself did not reach. In the last trial the worst path's `sg13g2_o21ai_1` drives 0.13 pF
-  because an antenna diode 550 um away, most likely placed for its net's old long wire, stayed on the
-  net after the repair had buffered the load; the repair does not remove a rerouted net's diodes. The next make's ECO
+  because an antenna diode 550 um away, placed for its net's long wire to a flip-flop in the edit, stayed
+  on the net after the repair had buffered the load; the repair does not remove a rerouted net's diodes. The next make's ECO
   revision may miss setup.
 - The flow does not repeat its result exactly at a fixed thread count of eight. Global routing gave
   +0.105 ns in the first fresh-clone build and +0.063 ns in the second and third, from equal tree
