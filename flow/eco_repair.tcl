@@ -235,22 +235,49 @@ set rerouted {}
 dict for {inst unused} $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted $net]} {
-            continue
-        }
-        dict set rerouted $net 1
-        foreach member [$net getITerms] {
-            $member disconnect
-            $member connect $net
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set rerouted $net 1
         }
     }
 }
+
+# A net routed again loses its antenna diodes, and the antenna rounds below
+# place what its new wire needs. A diode placed for the old wire stays
+# otherwise where that wire ran: on the ECO base of the guard's by-hand
+# build, the edit had put one beside u_tracker.write_correction, 550 um
+# from its driver, and after the repair buffered that flip-flop the diode
+# loaded the driver's short net with 0.13 pF (1.26 ns slew, the worst ECO
+# path). Every diode on such a net goes, whether the base or the edit
+# placed it.
+set diodes {}
+dict for {net unused} $rerouted {
+    foreach member [$net getITerms] {
+        set inst [$member getInst]
+        if {[[$inst getMaster] getName] eq $::env(DIODE_CELL)} {
+            dict set diodes $inst 1
+        }
+    }
+}
+set diode_names {}
+dict for {inst unused} $diodes {
+    lappend diode_names [plain_name $inst]
+    dict unset changed $inst
+    odb::dbInst_destroy $inst
+}
+
+dict for {net unused} $rerouted {
+    foreach member [$net getITerms] {
+        $member disconnect
+        $member connect $net
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 global_route -end_incremental
-puts "repair: [dict size $changed] cells added or changed, [dict size $rerouted] nets routed again"
+puts "repair: [dict size $changed] cells added or changed, [dict size $rerouted] nets routed again,\
+ [llength $diode_names] antenna diodes removed from them"
 
 # ----------------------------------------------------------------------------
 # Detailed routing of the changed nets
@@ -297,6 +324,9 @@ dict for {inst unused} $changed {
     puts $channel [plain_name $inst]
 }
 close $channel
+set channel [open $reports/eco_repair_diodes.txt w]
+puts $channel [join $diode_names "\n"]
+close $channel
 
 set channel [open $reports/eco_repair_summary.txt w]
 foreach {name value} [list \
@@ -308,6 +338,7 @@ foreach {name value} [list \
     "cells added or changed" [dict size $changed] \
     "filler cells removed" $fillers_removed \
     "nets routed again" [dict size $rerouted] \
+    "their antenna diodes removed" [llength $diode_names] \
     "nets without wires, routed" $unrouted \
     "router violations" $violations \
     "antenna nets" $antennas] {
