@@ -540,3 +540,36 @@ that the setup repair itself did not reach (+0.087 to +0.090 ns before the buffe
 removed). A repair that gives a net a new driver or buffer leaves the net's antenna diodes where they
 were; removing them from each rerouted net, so that the antenna rounds place them again where the new
 wire needs them, is the change that this path asks for. It was not made or tried here.
+
+Rerouted nets without their old diodes
+--------------------------------------
+
+Since bb3d2f3 the ECO repair removes the antenna diodes of every net that it routes again, before the
+route, so that its antenna rounds place what the new wire needs; the removed diodes are listed in the
+report eco_repair_diodes.txt. The repair stage and the finish were run again with bb3d2f3's
+flow/eco_repair.tcl on the same copy as the section before (``make eco`` with ECO_BASE pointing at the
+guard's by-hand base, eight threads), from the same edit. The repair removed one diode, ``ANTENNA_569``,
+the one of that section, and its route needed none again:
+
+.. code-block:: none
+
+   after their removal, estimated   setup WNS slow 0.114 TNS 0.000, hold WNS fast 0.061 TNS 0.000, hold WNS slow 0.104
+   cells added or changed           49
+   nets routed again                85
+   their antenna diodes removed     1
+   nets without wires, routed       0
+   router violations                0
+   antenna nets                     0
+   cells added                     184 (limit 250)
+   cells moved                       0 (limit 500)
+   cells removed                   142
+   setup WNS slow                   0.220 ns     0.203 ns      (base, revision; finish)
+
+The finish's setup margin went from +0.001 to +0.203 ns; the routed finish now read 0.089 ns more than the
+repair's estimate, where the section before lost 0.113 ns. ``signoff run signoff/ruidoso_eco.toml -j 6``
+on it ended ``SIGNOFF FAIL ruidoso_eco (not signed off): 29 passed; failed: record`` in 2,318 s: setup
++0.2027 ns at the slow corner (shift mode +0.935 ns), hold +0.0610 ns in functional mode and +0.0576 ns in
+shift mode at the fast corner, 178 cells added as the sign-off counts them, none moved. The record check
+failed as in the section before, on ``excepted_endpoints: 5808, recorded as 5800``, since this base is not
+the recorded one; every other check passed. The same scripts run in the ECO lane of the next fresh-clone
+make signoff.

@@ -107,4 +107,6 @@ guard, rounds 2-3 by hand   finish      +0.220     0.000     +0.061     +0.065  
 same, sign-off (record)     sign-off    +0.220     0.000     +0.061     +0.061      0         0      1.141      closure.rst
 ECO on the guard base       finish      +0.001     0.000     +0.061     +0.063      0         0      1.142      eco_trial.rst
 same, sign-off (record)     sign-off    +0.001     0.000     +0.061     +0.061      0         0      1.142      eco_trial.rst
+ECO, rerouted nets' diodes  finish      +0.203     0.000     +0.054     +0.054      0         0      1.142      eco_trial.rst
+same, sign-off (record)     sign-off    +0.203     0.000     +0.061     +0.058      0         0      1.142      eco_trial.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================

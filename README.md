@@ -145,12 +145,14 @@ failed, are not in the table; their figures are under Status and in the runs rec
 - The ECO's timing repair still needs the buffer move, and the runs of buffers in series that it strings
   are removed afterwards by name. Its setup margin at the finish was +0.125 ns on the signed-off base,
   +0.052 ns in a903e83's make, and +0.020 and +0.001 ns in two by-hand trials, the second on the
-  guard's by-hand base, where sign-off read +0.0006 ns (runs record "First trials of the ECO stage").
-  Routing took 0.011 to 0.113 ns from the repair's estimate, more than the cone's 0.10 ns margin, which
-  the repair itself did not reach. In the last trial the worst path's `sg13g2_o21ai_1` drives 0.13 pF
-  because an antenna diode 550 um away, placed for its net's long wire to a flip-flop in the edit, stayed
-  on the net after the repair had buffered the load; the repair does not remove a rerouted net's diodes. The next make's ECO
-  revision may miss setup.
+  guard's by-hand base (runs record "First trials of the ECO stage"). There the worst path's
+  `sg13g2_o21ai_1` drove 0.13 pF through an antenna diode 550 um away, placed in the edit for its net's
+  long wire to a flip-flop and left on the net after the repair had buffered that load. Since bb3d2f3
+  the repair removes the diodes of every net that it routes again; on the same copy it removed that one
+  diode and the finish read +0.203 ns, sign-off +0.2027 ns (section "Rerouted nets without their old
+  diodes"). That is one trial. Routing has taken up to 0.113 ns from the repair's estimate, more than
+  the cone's 0.10 ns margin, which the repair itself does not reach (+0.087 to +0.090 ns before the
+  buffers in series are removed).
 - The flow does not repeat its result exactly at a fixed thread count of eight. Global routing gave
   +0.105 ns in the first fresh-clone build and +0.063 ns in the second and third, from equal tree
   summaries; detailed routing then differed in each of the second to fifth (570, 584, 532 and 535
