@@ -293,7 +293,15 @@ mutants     PASS     2 of 2 items, survivors in the resampler, an FFT bank wrapp
 After the loop was restructured to the select of section 3, lock, design and bench were run again and
 passed with the same figures, and coverage and mutants were not run again.
 
-On the signed-off base (the fresh-clone build of 64df450), the ECO stage of 7c5e959 added 183 cells and
+In the release build, the fresh-clone make signoff of bb3d2f3 (runs record "Closure of the sign-off
+misses by class", section 14), the ECO lane's stage added 177 cells and moved none, and the revision's
+sign-off run ended ``SIGNOFF PASS ruidoso_eco: 29 passed; not applicable: lock, rebuilt, levels, faults,
+record``. Setup was +0.0539 ns at the slow corner, hold +0.0611 ns at the fast corner and clock slew
+121.4 ps, with 172 cells added as the sign-off counts them. The release bars on the same build passed
+with 30 (runs record "First trials of the ECO stage", section "In the release make"). The mutant check
+there read 97% (29 of 30) and 85% (17 of 20 control), since the bench has the look-ahead run.
+
+Before that, on the signed-off base of 64df450, the ECO stage of 7c5e959 added 183 cells and
 moved none, and the whole sign-off run of the revision (``signoff run signoff/ruidoso_eco.toml -j 7
 --record``) ended ``SIGNOFF PASS ruidoso_eco: 29 passed; not applicable: lock, rebuilt, levels, faults,
 record`` (runs record "First trials of the ECO stage", section "Buffers in series"). Its figures are

@@ -573,3 +573,38 @@ shift mode at the fast corner, 178 cells added as the sign-off counts them, none
 failed as in the section before, on ``excepted_endpoints: 5808, recorded as 5800``, since this base is not
 the recorded one; every other check passed. The same scripts run in the ECO lane of the next fresh-clone
 make signoff.
+
+In the release make
+-------------------
+
+The ECO lane of the fresh-clone make signoff of bb3d2f3 (record "Closure of the sign-off misses by
+class", section 14) ran the stage on eight threads in 2,222 s. The edit added 138 cells and removed 142,
+as in every run on this base. The repair removed one antenna diode (``ANTENNA_537``) from the nets that
+it routed again, and its guard routed one net without a wire, ``net34130``, a net of the repair's own:
+
+.. code-block:: none
+
+   before repair                    setup WNS slow -1.439 TNS -31.760, hold WNS fast 0.061 TNS 0.000, hold WNS slow 0.108
+   after setup repair, estimated    setup WNS slow 0.076 TNS 0.000, hold WNS fast 0.061 TNS 0.000, hold WNS slow 0.108
+   buffers in series removed        47
+   after their removal, estimated   setup WNS slow 0.104 TNS 0.000, hold WNS fast 0.061 TNS 0.000, hold WNS slow 0.108
+   cells added or changed           43
+   nets routed again                76
+   their antenna diodes removed     1
+   nets without wires, routed       1
+   router violations                0
+   antenna nets                     0
+   cells added                     177 (limit 250)
+   cells moved                       0 (limit 500)
+   setup WNS slow                   0.113 ns     0.054 ns      (base, revision; finish)
+
+``signoff run signoff/ruidoso_eco.toml -j 7 --record`` ended ``SIGNOFF PASS ruidoso_eco: 29 passed; not
+applicable: lock, rebuilt, levels, faults, record`` in 2,463 s: setup +0.0539 ns at the slow corner
+(shift mode +1.079 ns), hold +0.0611 ns at the fast corner, clock slew 121.4 ps, 172 cells added as the
+sign-off counts them and none moved. The release bars on the same build passed with 30.
+
+Routing took 0.050 ns from the repair's estimate. The finish's worst path ends at
+``u_tracker.hw_position[22]`` through the patched cone. On it ``eco_94``, an ``sg13g2_xor2_1`` (the kit's
+only size of that gate), drives 0.061 pF at 0.81 ns of slew to three loads 70 to 150 um away; its net has
+no antenna diode. The margin is the thinnest figure of the release, and the repair has no larger cell to
+give that gate; buffering its net was not tried.

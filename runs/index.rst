@@ -109,4 +109,10 @@ ECO on the guard base       finish      +0.001     0.000     +0.061     +0.063  
 same, sign-off (record)     sign-off    +0.001     0.000     +0.061     +0.061      0         0      1.142      eco_trial.rst
 ECO, rerouted nets' diodes  finish      +0.203     0.000     +0.054     +0.054      0         0      1.142      eco_trial.rst
 same, sign-off (record)     sign-off    +0.203     0.000     +0.061     +0.058      0         0      1.142      eco_trial.rst
+sixth fresh clone, bb3d2f3  finish      +0.113     0.000     +0.061     +0.065      0         0      1.141      closure.rst
+same, sign-off run          sign-off    +0.113     0.000     +0.061     +0.061      0         0      1.141      closure.rst
+ECO in that make            finish      +0.054     0.000     +0.061     +0.063      0         0      1.141      eco_trial.rst
+same, sign-off run          sign-off    +0.054     0.000     +0.061     +0.061      0         0      1.141      eco_trial.rst
+release bars, base          sign-off    +0.113     0.000     +0.061     +0.061      0         0      1.141      closure.rst
+release bars, ECO           sign-off    +0.054     0.000     +0.061     +0.061      0         0      1.141      closure.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================

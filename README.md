@@ -11,8 +11,9 @@ project's own Yosys and OpenROAD scripts. It is sized at `TRACK_ENTRIES = 8`, so
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed and filled block of the second fresh-clone build at 64df450 (runs record
-"Closure of the sign-off misses by class", section 10), streamed to GDS and drawn by flow/snapshot.py:
+The picture is the routed and filled base block of the release build, the fresh-clone make signoff of
+bb3d2f3 (runs record "Closure of the sign-off misses by class", section 14), streamed to GDS and drawn by
+flow/snapshot.py:
 the calibration pairs in the west corners, the two FFT sets on the north and south edges of the centre
 band with the raw-line pair between them, the history pair in the north-east corner, and the TopMetal1
 supply straps over everything.
@@ -24,117 +25,89 @@ eco/README.rst.
 
 ## Status
 
-Both revisions have been signed off by the sign-off command, on the build of a fresh clone of 64df450
-and an ECO stage run by hand on a copy of it (below). Release 1.0 is not declared. The latest `make
-signoff`, in a fresh clone of a903e83 on an empty build folder (about 3 h 40 min on eight threads), signed
-off the ECO revision and not the base (runs record "Closure of the sign-off misses by class", section
-13):
+Release 1.0 is the design and scripts of bb3d2f3. `make signoff` in a fresh clone of bb3d2f3, on an
+empty build folder of its own and without interruption, eight flow threads, built both revisions and
+judged them in one pass: `21 passed, 0 failed`, in 3 h 28 min (runs record "Closure of the sign-off
+misses by class", section 14). Later commits change only records and documents.
 
-- Base: `SIGNOFF FAIL ruidoso (not signed off): 25 passed; failed: routing, lvs, parasitics`. One new
-  net, from the flip-flop `u_history.write_unwrap[30]` to the buffer that the second repair round's slew
-  section had put beside it, was left with no wire and no guide while the router counted no violation.
-  Setup +0.2341 ns, hold +0.0610 ns and electrical passed (the slew miss of 52be66c's make did not come
-  back), and every own check of the base passed. The hand-off's six netlist checks of the base failed on
-  the same net.
-- ECO revision: `SIGNOFF PASS ruidoso_eco: 29 passed` (setup +0.0521 ns, hold +0.0610 ns, 176 cells
-  added, none moved), and the release bars on the same build (`--release`) passed with 30. The ECO
-  repair's own guard had found the base's open net and routed it. Every own check of the ECO lane and
-  the hand-off checks of the ECO revision's views passed.
+- Base: the flow built the block to GDS and the layout picture in 6,223 s. `signoff run
+  signoff/ruidoso.toml -j 7 --record` ended `SIGNOFF PASS ruidoso: 28 passed; not applicable: lock,
+  frozen, rebuilt, levels, faults, record`: setup +0.1134 ns at the slow corner, hold +0.0611 ns at the
+  fast corner, clock slew 121.4 ps at the typical corner. Every own check of the base passed.
+- ECO revision: the ECO stage on the base's final database took 2,222 s, added 177 cells (172 as the
+  sign-off counts them, without antenna diodes) and moved none. `signoff run signoff/ruidoso_eco.toml -j
+  7 --record` ended `SIGNOFF PASS ruidoso_eco: 29 passed; not applicable: lock, rebuilt, levels, faults,
+  record`: setup +0.0539 ns, hold +0.0611 ns. Every own check of the ECO lane passed.
+- Hand-off: `make handoff handoff-check` built the views of both revisions and every check passed.
+- Release bars on the same build, each run as soon as its revision's sign-off had passed: `signoff run
+  signoff/ruidoso.toml -j 6 --release` ended `SIGNOFF PASS ruidoso: 29 passed; not applicable: lock,
+  frozen, rebuilt, levels, faults`, and `signoff run signoff/ruidoso_eco.toml -j 7 --release` ended
+  `SIGNOFF PASS ruidoso_eco: 30 passed; not applicable: lock, rebuilt, levels, faults`, each with the
+  record check against the figures that the make's own runs had just written. runs/signoff.csv holds
+  those figures, written by the sign-off command's `--record`.
 
-Since that run, the guard that routes nets left without wires runs in every repair round of the base too
-(flow/route_guard.tcl, ccab8c3). Rerun by hand from the failing build's first-round database, the second
-round routed the open net with no violation, and the sign-off run of that build passed every check but
-the record check (`SIGNOFF FAIL ruidoso: 28 passed; failed: record`): the count of endpoints under
-exceptions read 5,806 against the 5,798 of the signed-off build, which the command holds exactly. The two
-more are input pins of antenna diodes on reset nets, so the count follows the router's diodes; a make
-signoff records its own figures and is not held to it. A fresh-clone `make signoff` of the commit that
-carries the guard is owed before release 1.0; signoff/pending lists the base's miss.
+The RTL is frozen at cff76ce (specification, section 14), and the outline at 2,750 by 1,719 um. The
+ECO revision (eco/) patches the routed base with the planned order logic (eco/tracker_order.sv). Its
+repair removes the antenna diodes of every net that it routes again (bb3d2f3); in this build it removed
+one and its guard routed one net that the repair had left without a wire. The ECO's setup margin, 54 ps,
+is the thinnest figure of the release (Open items).
 
-The signed-off base build: `make signoff` in a fresh clone of 64df450, on an empty build folder
-of its own and without interruption, built the block to GDS in about 2 h 30 min on eight threads, and
-the sign-off command (`signoff run signoff/ruidoso.toml -j 8 --record`) ended `SIGNOFF PASS ruidoso: 28
-passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (runs record "Closure of the
-sign-off misses by class", section 10). The flow's finish read setup +0.149 ns at the slow corner and
-hold +0.062 ns at the fast corner in both modes, which the sign-off run confirmed (+0.1485 and
-+0.0617 ns). The RTL is frozen at cff76ce (specification, section 14), and the outline at 2,750 by
-1,719 um. The three misses of the first fresh-clone build (shift-mode hold, one net over its
-capacitance limit, clock slew at one leaf) were fixed in the repair stage after routing (section 9 of
-that record).
+The make's own checks: record-register clock leaf (62 record flip-flops on 14 leaves), scan shift
+through all eight chains on both revisions, the cycle-for-cycle comparisons against the frozen RTL (RTL
+and final netlist, 103,024 core cycles, 64 of 64 records; the final netlist over the fringe-rule run,
+146,047 core cycles, 128 of 128 records), the patched RTL against the frozen RTL (equal over the
+workload run, different in `rec_data` over the fringe-rule run, as it must be), the ECO netlist against
+the patched RTL over both runs, idle power (12.10% of full load on both revisions), port and macro clock
+arrival, TopMetal2, four-state reset (1,770 samples of 8 control outputs, 0 unknown) and floorplan.
 
-Every own check of `make signoff` passed on that build. The make passed the clock-leaf check, scan
-shift (8 chains), and the cycle-for-cycle comparisons of the RTL and the final netlist against the
-frozen RTL (103,024 core cycles, 64 of 64 records), and was stopped in the idle-power step when its
-machine session ended. The remaining steps (idle power, port clocks, TopMetal2, four-state reset,
-floorplan) were run afterwards in the same clone on the same build, with the commands of its
-scripts/signoff.sh, and passed: idle power 12.12% of full load (6.830 of 56.344 mW).
-
-The functional ECO revision (eco/) patches the routed base with the planned order logic
-(eco/tracker_order.sv). `make eco` with the scripts of 7c5e959, on a copy of that signed-off base,
-added 183 cells (173 without antenna diodes, as the sign-off counts) and moved none, and its finish read
-setup +0.125 ns and hold +0.059 ns. `signoff run signoff/ruidoso_eco.toml -j 7 --record` on it ended
-`SIGNOFF PASS ruidoso_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record` (setup
-+0.1255 ns, hold +0.0593 ns; runs record "First trials of the ECO stage", section "Buffers in series").
-The earlier miss on this base (setup -0.287 ns) came from runs of 13 and 16 buffers in series that the
-cone's timing repair had strung on the tracker loop; the repair now removes them and resizes instead.
-On the ECO revision the own checks of make signoff's ECO lane were run in the same clone: scan shift
-through all eight chains with the new flip-flop (`SCAN PASS chains=8`), the comparison of the patched RTL
-against the frozen RTL (equal over the workload run, different in `rec_data` over the fringe-rule run, as
-it must be), and its final netlist against the patched RTL over both runs (103,024 and 146,047 core
-cycles, 64 and 128 records, COMPARE PASS), and idle power, 12.12% of full load (6.831 of 56.342 mW).
-The base's final netlist also passed the comparison with the frozen RTL over the fringe-rule run
-(146,047 core cycles, 128 records), which make signoff now runs too. `make handoff handoff-check` in
-that clone built the views of both revisions and passed (doc/integration.rst, section 9).
-
-A third fresh clone, of 21bfedb, whose base scripts equal those of 64df450, ran `make signoff` on an
-empty build folder without interruption through the base: `SIGNOFF PASS ruidoso: 28 passed` (setup
-+0.1199 ns, hold +0.0601 ns), and every own check of the base passed, idle power 12.10% of full load.
-Its stage summaries equal the second clone's up to global routing, and its detailed route differed (584
-antenna diodes against 570), hence 0.029 ns less setup slack. It was stopped in its ECO step, which at
-that commit still strung buffers in series (runs record "Closure of the sign-off misses by class",
-section 11).
+Earlier passes, each in the runs records: the fresh-clone builds of 64df450 (section 10)
+and 21bfedb (section 11) signed off the base, and the ECO stage of 7c5e959 run by hand on a copy of the
+first signed off the ECO revision (runs record "First trials of the ECO stage"). The two-lane makes of 52be66c (section 12) and a903e83 (section 13)
+failed: the first a slew miss in the base and a net without a wire in the ECO revision, the second a net
+without a wire in the base. The slew section of the repair rounds and the guard in flow/route_guard.tcl
+answer those misses; both ran in the release build. The hand-off views are described in the
+integration notes ("Ruidoso-LCI integration notes", section 9).
 
 ## Targets against results
 
-Base figures come from the fresh-clone build of 64df450 and its sign-off run (runs record "Closure of
-the sign-off misses by class", section 10), idle power from the same build. ECO figures come from the ECO
-stage of 7c5e959 on a copy of that build and its sign-off run (runs record "First trials of the ECO
-stage", section "Buffers in series"). The builds of 52be66c and a903e83, whose base sign-off runs
-failed, are not in the table; their figures are under Status and in the runs records.
+Both columns come from the release build: `make signoff` in a fresh clone of bb3d2f3 and its sign-off
+runs (runs record "Closure of the sign-off misses by class", section 14), idle power from the same
+build's own checks.
 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
 | Sustained line rate | at most 1,200 core cycles per line | 1,199.6 | 1,199.6 | signoff bench, workload run |
 | Record latency | fixed | 2,657 core cycles from the line's last pixel, every line | 2,657 | signoff bench, workload run |
-| Core clock, slow corner with OCV | 8.51 ns, setup met | WNS +0.149 ns, TNS 0 | WNS +0.125 ns, TNS 0 | signoff slack, both modes |
-| Hold, all corners, both modes | met | WNS +0.062 ns | WNS +0.059 ns | signoff slack |
+| Core clock, slow corner with OCV | 8.51 ns, setup met | WNS +0.113 ns, TNS 0 | WNS +0.054 ns, TNS 0 | signoff slack, both modes |
+| Hold, all corners, both modes | met | WNS +0.061 ns | WNS +0.061 ns | signoff slack |
 | Recovery and removal | met | met in both modes | met in both modes | signoff slack |
-| Clock slew | at most 150 ps at the typical corner | 126.8 ps | 126.7 ps | signoff clocks |
+| Clock slew | at most 150 ps at the typical corner | 121.4 ps | 121.4 ps | signoff clocks |
 | Electrical | within the kit's and macros' limits | met | met | signoff electrical |
 | Die area | at most 4,830,000 um2 | 4,827,922 um2 | 4,827,922 um2 | signoff goals |
 | Utilization | 52% | 52.3% (cells without fill and macros over the core) | 52.3% | finish |
-| Routed standard-cell area | | 1.141 mm2 without fill | 1.142 mm2 | finish |
+| Routed standard-cell area | | 1.141 mm2 without fill | 1.141 mm2 | finish |
 | Logic cells | about 32,000 estimated, ceiling 64,000 | 56,468 | 56,456 | signoff size |
-| ECO cells added and moved | at most 250 and 500 | | 173 (183 with antenna diodes) and 0 | signoff goals, frozen |
-| Coverage | 90% lines and branches | 99.3% lines, 98.0% branches | 99.3% lines, 98.0% branches | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 85% (17 of 20) | 93%, 85% | signoff mutants |
+| ECO cells added and moved | at most 250 and 500 | | 172 (177 with antenna diodes) and 0 | signoff goals, frozen |
+| Coverage | 90% lines and branches | 99.4% lines, 98.1% branches | 99.4% lines, 98.1% branches | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 control | 97% (29 of 30), 85% (17 of 20) | 97%, 85% | signoff mutants |
 | Routing | no violation | 0 router violations, 0 antenna nets, DRC and LVS pass | same | route, signoff drc and lvs |
-| Idle power | at most 15% of full load | 12.12% (6.830 of 56.344 mW) | 12.12% (6.831 of 56.342 mW) | scripts/idle_power.py on the final netlist |
+| Idle power | at most 15% of full load | 12.10% (6.818 of 56.335 mW) | 12.10% (6.820 of 56.338 mW) | scripts/idle_power.py on the final netlist |
 | Envelope estimator error | at most 0.2 fringe at 32 fringes per bin | 0.031 fringe | same model | model test |
 
 ## Open items
 
-- Release 1.0 is not declared. Of the two `make signoff` runs that built and judged both revisions in
-  one pass, 52be66c's failed both sign-off runs and a903e83's failed the base's (Status). The signed-off
-  pair is the fresh-clone base of 64df450 with its ECO stage run by hand (`make eco`, scripts of
-  7c5e959, seven threads rather than make signoff's eight) on a copy of it; the release bars passed on
-  those two builds (`SIGNOFF PASS ruidoso: 29 passed` and `SIGNOFF PASS ruidoso_eco: 30 passed`, lock,
-  rebuilt, levels and faults not applicable). A fresh-clone `make signoff` of ccab8c3 or later is owed.
-  signoff/pending lists the base's miss of a903e83's run with its figures.
-- The repair rounds' guard for nets without wires has run once in the base flow, by hand on a copy, and
-  routed one net; the ECO's copy of it ran in two ECO stages (one net each). Its failure branch, a net
-  still without a wire after its route, has not been seen to fire. It finds only nets with no wire at
-  all: a net with a wire that misses one of its pins is left to the sign-off command's routing and lvs
-  checks. Its own detailed route gets no antenna round after it.
+- The sign-off pending list is empty. The release bars hold a rebuild to runs/signoff.csv, and the
+  record check compares the count of endpoints under exceptions exactly. That count includes the input
+  pins of antenna diodes on reset nets, which follow the router: two by-hand builds read 5,806 against
+  5,798 and 5,808 against 5,800 and failed only that check (runs record "Closure of the sign-off misses
+  by class", section 13). A rebuild whose detailed route differs (next items) can fail the release bars
+  in the same way, though its `make signoff`, which records its own figures, passes.
+- The guard for nets without wires (flow/route_guard.tcl) ran in all three repair rounds of the release
+  build and found none; the ECO repair's call routed one, `net34130`. Over all runs it has routed one
+  net in each of three ECO stages, none in two by-hand ECO trials, and one in the by-hand base rerun. Its failure branch, a net still
+  without a wire after its route, has not been seen to fire. It finds only nets with no wire at all: a
+  net with a wire that misses one of its pins is left to the sign-off command's routing and lvs checks.
+  Its own detailed route gets no antenna round after it.
 - New nets from a repair (the slew section's buffers, the ECO's kept buffers) get no guide from the
   incremental global route when their pins lie close together. The cause in the router was not looked
   into; the guard answers the effect.
@@ -142,29 +115,32 @@ failed, are not in the table; their figures are under Status and in the runs rec
   52be66c's build first appeared after the first round and grew in each later round (2.83, 2.92, then
   3.03 ns at the finish). The slew and capacitance sections act on the extraction at the start of each
   round only.
-- The ECO's timing repair still needs the buffer move, and the runs of buffers in series that it strings
-  are removed afterwards by name. Its setup margin at the finish was +0.125 ns on the signed-off base,
-  +0.052 ns in a903e83's make, and +0.020 and +0.001 ns in two by-hand trials, the second on the
-  guard's by-hand base (runs record "First trials of the ECO stage"). There the worst path's
-  `sg13g2_o21ai_1` drove 0.13 pF through an antenna diode 550 um away, placed in the edit for its net's
-  long wire to a flip-flop and left on the net after the repair had buffered that load. Since bb3d2f3
-  the repair removes the diodes of every net that it routes again; on the same copy it removed that one
-  diode and the finish read +0.203 ns, sign-off +0.2027 ns (section "Rerouted nets without their old
-  diodes"). That is one trial. Routing has taken up to 0.113 ns from the repair's estimate, more than
-  the cone's 0.10 ns margin, which the repair itself does not reach (+0.087 to +0.090 ns before the
-  buffers in series are removed).
+- The ECO revision's setup margin is thin: +0.0539 ns at sign-off in the release build. The repair
+  estimated +0.104 ns before routing, and routing took 0.050 ns of it. The worst path ends at
+  `u_tracker.hw_position[22]` through the patched cone, where `eco_94`, an `sg13g2_xor2_1` (the kit's
+  only size of that gate), drives 0.061 pF at 0.81 ns of slew to three loads 70 to 150 um away; its net
+  holds no antenna diode. The ECO's timing repair still needs the buffer move, and the runs of buffers in
+  series that it strings are removed afterwards by name. Its finish read +0.125 ns on 64df450's base,
+  +0.052 ns in a903e83's make, +0.020 and +0.001 ns in two by-hand trials and +0.054 ns in the release
+  build. In the +0.001 ns trial the worst driver fed a stale antenna diode 550 um away, left from the
+  edit's route; since bb3d2f3 the repair removes the diodes of every net that it routes again, and on the
+  same copy the finish then read +0.203 ns (runs record "First trials of the ECO stage", section
+  "Rerouted nets without their old diodes"); in the release build it removed one. Routing has taken up
+  to 0.113 ns from the repair's estimate, more than the cone's 0.10 ns margin, which the setup repair
+  itself does not reach (+0.076 to +0.090 ns before the buffers in series are removed).
 - The flow does not repeat its result exactly at a fixed thread count of eight. Global routing gave
   +0.105 ns in the first fresh-clone build and +0.063 ns in the second and third, from equal tree
-  summaries; detailed routing then differed in each of the second to fifth (570, 584, 532 and 535
-  antenna diodes), and so did their sign-off results: setup +0.1485, +0.1199, +0.1988 and +0.2341 ns, the
-  fourth's one slew miss and the fifth's open net (runs record "Closure of the sign-off misses by class",
-  sections 10 to 13). Other runs shared the machine each time. The cause was not looked into.
+  summaries; detailed routing then differed in each of the second to sixth (570, 584, 532, 535 and 527
+  antenna diodes), and so did their sign-off results: setup +0.1485, +0.1199, +0.1988, +0.2341 and
+  +0.1134 ns, the fourth's one slew miss and the fifth's open net (runs record "Closure of the sign-off
+  misses by class", sections 10 to 14). Other runs shared the machine each time. The cause was not
+  looked into.
 - The flow's own electrical report counts antenna diodes as fanout and the sign-off command does not.
   The third fresh-clone build's finish lists one pin at a fanout of 9 (a repair buffer whose net then got
   a diode) that sign-off passes, and the repair rounds' fanout repairs may answer such diodes.
 - clk_core's arrivals spread over 2.2 ns at the slow corner, because the memory wrappers' read_pending
   registers sit on the early memory tree; the sign-off's port skew check passes. A tree cell's input
-  (not a clock pin) reads 0.53 ns of slew at the typical corner.
+  (not a clock pin) has read up to 0.53 ns of slew at the typical corner (0.34 ns in the release build).
 - An rst_axi_n assertion that reaches a calibration port inside the macro's setup and hold window of the
   write edge is not simulated (review row R3-2); the reset pins' paths are bounded, not timed.
 - The resampler look-ahead constant (review row R3-1a) was a survivor of the sign-off mutant check until
@@ -182,12 +158,12 @@ failed, are not in the table; their figures are under Status and in the runs rec
   into an unrelated clock can only be bounded from the pin (runs record "Closure of the sign-off misses
   by class", section 2).
 - The hand-off Liberty models hold no on-chip variation, and the chip-readable SDC counts port budgets
-  from mean arrivals (doc/integration.rst).
+  from mean arrivals (integration notes).
 - The block draws no metal or active fill. The kit's density rules, run once on the base's final GDS
   outside the sign-off command (whose drc leaves them out), put Activ, Metal1 to Metal5, TopMetal1 and
   TopMetal2 under their global minima (29%, 6 to 24%, 13% and 0%, against 35% and 25%), and the windowed
   fill rules of Metal1 to Metal5 fail (runs record "Density rules on the final GDS"). The chip's fill
-  must meet them (doc/integration.rst, section 2.4); its effect on the block's timing was not estimated.
+  must meet them (integration notes, section 2.4); its effect on the block's timing was not estimated.
 - The cell count is about 76% over the specification's estimate; the FFT engine alone is about 23,000 cells.
 
 The design is flat, so no timing across levels is needed.
@@ -215,7 +191,10 @@ arrival, TopMetal2, four-state reset, floorplan); then the functional ECO revisi
 database with its own sign-off run and checks, and `make handoff handoff-check` for the views of both
 revisions. Once the base is built, its sign-off run and checks go on beside the ECO revision's stage,
 sign-off run and checks (scripts/signoff.sh; each sign-off run takes seven jobs, the ECO stage eight flow
-threads). In the two passes run so far with the two lanes (fresh clones of 52be66c and a903e83) the
-base build took 2 h 44 min and 2 h 1 min on eight threads, the ECO stage 46 and 35 minutes, each
-sign-off run 35 to 56 minutes and the hand-off 4 to 6 minutes, about 4 h 50 min and 3 h 40 min in all.
-The reason for the difference in build time was not looked into.
+threads). In the three passes run so far with the two lanes (fresh clones of 52be66c, a903e83 and
+bb3d2f3) the base build took 2 h 44 min, 2 h 1 min and 1 h 44 min on eight threads, the ECO stage 46,
+35 and 37 minutes, each sign-off run 35 to 56 minutes and the hand-off 4 to 8 minutes, about 4 h 50 min,
+3 h 40 min and 3 h 28 min in all. The release bars (`signoff run signoff/NAME.toml --release`, for
+ruidoso and ruidoso_eco) are not part of make signoff; they are run on its build afterwards, or beside
+its later steps once each sign-off run has passed, and compare the figures that its `--record` runs
+wrote to runs/signoff.csv. The reason for the difference in build time was not looked into.
