@@ -17,12 +17,11 @@ Two revisions are delivered: the base revision and the functional ECO revision. 
 ``ruidoso``, the same outline and the same pins, so the chip instantiates the block once and chooses a
 revision by the folder of views that it reads (section 8).
 
-The figures in these notes come from ``make handoff`` and ``make handoff-check`` in a clone of 7c5e959,
-whose hand-off scripts are those of 64df450. The base revision's views were built from the fresh-clone
-build of 64df450 (run record "Closure of the sign-off misses by class", section 10). The ECO revision's
-views were built from ``make eco`` with the scripts of 7c5e959 on a copy of that database (run record
-"First trials of the ECO stage", section "Buffers in series"). Both databases passed sign-off. A figure
-given once holds for both revisions, and where they differ the ECO revision's figure is given as well.
+The figures in these notes come from ``make handoff`` and ``make handoff-check`` within the fresh-clone
+``make signoff`` of bb3d2f3, the release build (run record "Closure of the sign-off misses by class",
+section 14). The views of both revisions were built from the databases of that make, and both databases
+passed sign-off. A figure given once holds for both revisions, and where they differ the ECO revision's
+figure is given as well.
 
 2 Outline and pins
 ==================
@@ -91,11 +90,12 @@ pins adds to it and must be budgeted by the chip.
 --------------------
 
 The block draws no metal or active fill; its rows hold filler cells only. The kit's density rules, run
-on the base's final GDS alone (runs record "Density rules on the final GDS"), put every layer from
-Activ to TopMetal2 under its global minimum (Activ 29%, Metal1 to Metal5 6 to 24%, TopMetal1 13%,
-TopMetal2 0%, against 35% and 25%), and the windowed fill rules of Metal1 to Metal5 fail in 15 to 24
-windows each. The chip's fill, drawn over the whole die including the block, must bring these to the
-kit's limits. The effect of that fill on the block's timing was not estimated.
+on the base's final GDS of the fresh-clone build of 64df450 alone (run record "Density rules on the
+final GDS"), put every layer from Activ to TopMetal2 under its global minimum (Activ 29%, Metal1 to
+Metal5 6 to 24%, TopMetal1 13%, TopMetal2 0%, against 35% and 25%), and the windowed fill rules of
+Metal1 to Metal5 fail in 15 to 24 windows each. The chip's fill, drawn over the whole die including the
+block, must bring these to the kit's limits. The effect of that fill on the block's timing was not
+estimated.
 
 3 Clocks
 ========
@@ -132,12 +132,12 @@ figures of the base revision's models are listed below in ns.
 ==========  ==================  ==================  ==================
 Clock       slow, min / max     typical, min / max  fast, min / max
 ==========  ==================  ==================  ==================
-clk_core    2.447 / 4.643       1.531 / 2.955       1.026 / 2.019
-clk_axi     4.030 / 4.555       2.518 / 2.867       1.704 / 1.951
-clk_pix     0.773 / 0.805       0.488 / 0.507       0.336 / 0.348
+clk_core    2.457 / 4.641       1.536 / 2.956       1.028 / 2.020
+clk_axi     4.026 / 4.563       2.516 / 2.870       1.702 / 1.952
+clk_pix     0.775 / 0.801       0.489 / 0.505       0.336 / 0.346
 ==========  ==================  ==================  ==================
 
-The ECO revision's models give the same figures within 0.001 ns.
+The ECO revision's models give the same figures within 0.003 ns.
 
 4 Resets
 ========
@@ -196,18 +196,18 @@ pin. Each input delay has the reference pin's mean arrival added, and each outpu
 away. The mean is the midpoint of the early and late arrival at the reference pin, measured on the
 routed block with its extracted parasitics, at each corner in a session of its own, as sign-off reads
 them. The arrivals of the base revision in the functional mode are listed below in ns. Those of the shift
-mode are the same. The ECO revision's arrivals differ from them by at most 0.001 ns, at reference pins of
+mode are the same. The ECO revision's arrivals differ from them by at most 0.002 ns, at reference pins of
 their own.
 
 ==========  =======  =======  =======
 Clock       slow     typical  fast
 ==========  =======  =======  =======
-clk_core    4.253    2.631    1.724
-clk_axi     4.489    2.794    1.871
-clk_pix     0.987    0.615    0.407
+clk_core    4.230    2.617    1.715
+clk_axi     4.480    2.788    1.867
+clk_pix     0.989    0.615    0.408
 ==========  =======  =======  =======
 
-At the slow corner, for example, a pixel input may change up to 8.0 + 0.987 = 8.987 ns after the rising
+At the slow corner, for example, a pixel input may change up to 8.0 + 0.989 = 8.989 ns after the rising
 edge of ``clk_pix`` at the block's pin. The arrivals move with the corner, so the constraints are written
 once for each mode and corner.
 
@@ -218,8 +218,8 @@ pessimistic than the block's own by half the spread between early and late arriv
 pessimistic by the same amount, so the worst hold of the views (section 9.2) is below the figure of the
 block's own sign-off. On the routed block of the frozen RTL (flow files of d64d35b), shift-mode hold at
 the fast corner read -0.253 ns at ``scan_in[3]`` with the block's own constraints and -0.146 ns with the
-hand-off constraints. On the views of the signed-off builds the hand-off constraints read +0.305 ns there
-in the base revision and +0.302 ns in the ECO revision.
+hand-off constraints. On the views of the release build the hand-off constraints read +0.293 ns there
+in both revisions.
 
 6 Scan
 ======
@@ -320,7 +320,7 @@ The model has these limits, which the chip must allow for:
   A chip derate scales the clock-to-output arcs but not the setup and hold arcs, and the input checks
   read up to 0.31 ns better than the netlist at the slow corner and 0.12 ns at the fast one (section 9.2).
 - Each clock-to-output arc is the latest path to the pin at its corner, with no earlier arc for hold.
-  At the fast corner the model's output hold agrees with the netlist within 0.015 ns.
+  At the fast corner the model's output hold agrees with the netlist within 0.014 ns.
 - ``scan_en``, ``scan_mode`` and the scan ports have no arcs, since scan is off in the functional mode. Scan
   timing at the chip uses the netlist with the shift constraints.
 
@@ -354,14 +354,15 @@ Pins with no arc are allowed only where they are known: ``rec_data[5]`` (the ref
 ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` (not read), and in the base revision ``rec_data[1]``. A pin
 on that list that has an arc fails the check, and so does a timed pin without one, so the ECO revision's
 views fail if record bit 1 is not timed. In the ECO revision's views ``rec_data[1]`` is timed, and through
-the netlist it reads setup +3.091 ns at the slow corner and hold +0.200 ns at the fast corner. The check
+the netlist it reads setup +3.052 ns at the slow corner and hold +0.212 ns at the fast corner. The check
 was seen to fail on the views of the routed block of the frozen RTL (flow files of d64d35b) built as if
 they were the ECO revision, on ``rec_data[1]``, and on a copy of those views whose slow model lacked the
 pin ``pix_sol``.
 
 When both revisions are present, the check first requires the ECO revision's pins (``pins.txt``) and
-outline to equal those of the base revision. The two signed-off builds passed it. It was seen to fail on a
-copy of the earlier build's views in which ``rec_data[0]`` had moved by one pin pitch.
+outline to equal those of the base revision. The two revisions of the release build passed it. It was
+seen to fail on a copy of the views of the routed block of the frozen RTL (flow files of d64d35b) in which
+``rec_data[0]`` had moved by one pin pitch.
 
 The SPEF leaves drivers of the netlist without parasitics only where they have no load, 71 in the base
 revision and 55 in the ECO revision. In both revisions they are the four unread address bits, the 32
@@ -382,25 +383,25 @@ model's inputs read better because it holds no on-chip variation (section 8.3).
 Corner    Ports                   Setup,      Setup,      Hold,       Hold,
                                   model       netlist     model       netlist
 ========  ======================  ==========  ==========  ==========  ==========
-slow      pixel inputs            10.224      10.205      0.403       0.288
-slow      AXI inputs              5.355       5.080       0.786       0.472
-slow      AXI outputs, ``irq``    7.452       7.394       0.156       0.218
-slow      record outputs          2.243       2.172       0.607       0.679
-fast      pixel inputs            10.940      10.921      0.120       0.082
-fast      AXI inputs              7.524       7.402       0.278       0.156
-fast      AXI outputs, ``irq``    8.304       8.296       0.041       0.052
-fast      record outputs          3.595       3.615       0.199       0.184
+slow      pixel inputs            10.220      10.203      0.401       0.286
+slow      AXI inputs              5.333       5.056       0.787       0.475
+slow      AXI outputs, ``irq``    7.489       7.432       0.164       0.224
+slow      record outputs          2.300       2.229       0.618       0.690
+fast      pixel inputs            10.939      10.921      0.120       0.082
+fast      AXI inputs              7.516       7.393       0.277       0.156
+fast      AXI outputs, ``irq``    8.312       8.305       0.045       0.055
+fast      record outputs          3.614       3.633       0.202       0.188
 ========  ======================  ==========  ==========  ==========  ==========
 
-The ECO revision's figures differ from these by at most 0.001 ns, except at the record outputs, which
+The ECO revision's figures differ from these by at most 0.005 ns, except at the record outputs, which
 are listed below.
 
 ========  ======================  ==========  ==========  ==========  ==========
 Corner    Ports                   Setup,      Setup,      Hold,       Hold,
                                   model       netlist     model       netlist
 ========  ======================  ==========  ==========  ==========  ==========
-slow      record outputs          2.327       2.256       0.617       0.690
-fast      record outputs          3.621       3.641       0.202       0.187
+slow      record outputs          2.268       2.198       0.630       0.701
+fast      record outputs          3.600       3.619       0.206       0.192
 ========  ======================  ==========  ==========  ==========  ==========
 
 The whole netlist with the hand-off constraints reads as listed below, in ns, together with the number
@@ -409,11 +410,11 @@ of ports that the check found timed.
 =======  =====================  ==========  ==========
 Mode     Figure                 Base        ECO
 =======  =====================  ==========  ==========
-func     setup, slow            0.149       0.125
-func     hold, fast             0.052       0.052
+func     setup, slow            0.113       0.054
+func     hold, fast             0.055       0.055
 func     timed ports            205         206
-shift    setup, slow            0.842       1.010
-shift    hold, fast             0.052       0.052
+shift    setup, slow            0.930       1.079
+shift    hold, fast             0.055       0.055
 shift    timed ports            221         222
 =======  =====================  ==========  ==========
 
@@ -427,4 +428,5 @@ starts at ``rst_core_n`` in both revisions, and the worst hold in both modes end
 The views of both revisions were built and checked. The abstract has been read by OpenROAD but has not
 been placed and routed to in a chip, and the GDS has been opened but not run through DRC or LVS by these
 checks, which the block's sign-off covers. The failing cases of section 9.1 were run on the views of the
-earlier build and were not repeated on these. No shift-mode model is written.
+routed block of the frozen RTL (flow files of d64d35b) and were not repeated on those of the release
+build. No shift-mode model is written.
