@@ -157,6 +157,11 @@ build's own checks.
 - The reset pins keep the 8 ns bound in shift mode rather than the 20 ns port budget, because their paths
   into an unrelated clock can only be bounded from the pin (runs record "Closure of the sign-off misses
   by class", section 2).
+- The hand-off netlist check's table of port slacks (netlist_slacks_MODE_CORNER.txt) lists -12.18 ns of
+  setup at the slow corner for the four AXI address bits that the block does not read
+  (`s_axi_araddr[1:0]`, `s_axi_awaddr[1:0]`). These ports have no load and no timing path. The figure is
+  the port's slack property as OpenSTA reports it there, the negated input delay; the check does not
+  judge these slacks, and the cause was not looked into further.
 - The hand-off Liberty models hold no on-chip variation, and the chip-readable SDC counts port budgets
   from mean arrivals (integration notes).
 - The block draws no metal or active fill. The kit's density rules, run once on the base's final GDS
