@@ -66,6 +66,7 @@ export ECO_SLEW_MARGIN          = 10
 export ECO_CAP_MARGIN           = 10
 export SLEW_REPAIR_BUFFER       = sg13g2_buf_4
 export ROUTE_GUIDE_MARGIN       = 5.0
+export ROUTE_GUARD_NETS         = 8
 export ROUTE_REPAIR_ROUNDS      = 3
 
 # Final views
@@ -111,7 +112,7 @@ $(BUILD)/5_2_route.stamp: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS)))
 
 $(BUILD)/5_3_repair.stamp: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(BUILD)/5_2_route.odb flow/extract.tcl flow/clock_slew.tcl flow/route_repair.tcl flow/route_guard.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MOVES ECO_SLEW_MARGIN ECO_CAP_MARGIN SLEW_REPAIR_BUFFER ROUTE_GUIDE_MARGIN CLOCK_SLEW_LIMIT CLOCK_SLEW_MARGIN CLOCK_LEAF_OFFSET CLOCK_LEAF_BUFFER))
+	$(call stamp,$(BUILD)/5_2_route.odb flow/extract.tcl flow/clock_slew.tcl flow/route_repair.tcl flow/route_guard.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MOVES ECO_SLEW_MARGIN ECO_CAP_MARGIN SLEW_REPAIR_BUFFER ROUTE_GUIDE_MARGIN ROUTE_GUARD_NETS CLOCK_SLEW_LIMIT CLOCK_SLEW_MARGIN CLOCK_LEAF_OFFSET CLOCK_LEAF_BUFFER))
 
 $(BUILD)/6_final.stamp: $(BUILD)/5_3_repair.odb FORCE
 	$(call stamp,$(BUILD)/5_3_repair.odb flow/finish.tcl flow/clock_slew.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS)))
@@ -175,7 +176,7 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.gds
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: cts grt route repair final gds layout-image check-clock-leaf
+.PHONY: cts grt route repair final gds layout-image check-clock-leaf check-repair-idle repair-idle-round
 
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
@@ -189,3 +190,34 @@ layout-image: $(BUILD)/6_final.png
 check-clock-leaf: $(BUILD)/6_final.odb
 	ODB=$< $(OPENROAD) scripts/clock_leaf.tcl 2>&1 | grep -v "^\[INFO" | tee $(LOGS)/clock_leaf.log
 	@grep -q "^CLOCK LEAF PASS" $(LOGS)/clock_leaf.log
+
+# A repair round on the repaired database, in a folder of its own. That
+# database needs no more repair, so the round must change no cell and write
+# every wire, and every antenna diode, exactly as it read them; the digests
+# of the two databases (scripts/route_digest.tcl) must be equal. A round that
+# changes a cell leaves the check nothing to judge, and it fails.
+IDLE_BUILD   = build/repair_idle
+IDLE_THREADS = 4
+check-repair-idle: $(BUILD)/5_3_repair.odb
+	@rm -rf $(IDLE_BUILD)
+	@mkdir -p $(IDLE_BUILD)/logs $(IDLE_BUILD)/reports
+	@cp $< $(IDLE_BUILD)/5_3_repair.odb
+	@$(MAKE) --no-print-directory BUILD=$(IDLE_BUILD) THREADS=$(IDLE_THREADS) repair-idle-round || \
+	    { echo "REPAIR IDLE FAIL: the repair round stopped"; exit 1; }
+	@for name in 5_3_repair 5_3_repair_idle; do \
+	    ODB=$(IDLE_BUILD)/$$name.odb DIGEST=$(IDLE_BUILD)/$$name.digest $(OPENROAD) scripts/route_digest.tcl \
+	        > $(IDLE_BUILD)/logs/$${name}_digest.log 2>&1 || { tail $(IDLE_BUILD)/logs/$${name}_digest.log; exit 1; }; \
+	    grep "^digest" $(IDLE_BUILD)/logs/$${name}_digest.log; done
+	@changed=$$(awk '/^cells added or changed/ {print $$NF}' $(IDLE_BUILD)/reports/5_3_repair_idle_summary.txt); \
+	if [ "$$changed" != 0 ]; then echo "REPAIR IDLE FAIL: the round changed '$$changed' cells, so it judged nothing"; exit 1; fi
+	@if cmp -s $(IDLE_BUILD)/5_3_repair.digest $(IDLE_BUILD)/5_3_repair_idle.digest; then \
+	    echo "REPAIR IDLE PASS: no cell changed, every wire and diode as read"; \
+	else \
+	    diff $(IDLE_BUILD)/5_3_repair.digest $(IDLE_BUILD)/5_3_repair_idle.digest | head -20; \
+	    echo "REPAIR IDLE FAIL: $$(diff $(IDLE_BUILD)/5_3_repair.digest $(IDLE_BUILD)/5_3_repair_idle.digest | grep -c '^>') digest lines differ"; \
+	    exit 1; \
+	fi
+
+# The round itself, run by the check above with BUILD set to its folder
+repair-idle-round:
+	@$(call repair_round,5_3_repair,5_3_repair_idle)

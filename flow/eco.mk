@@ -51,7 +51,7 @@ ifneq ($(BUILD),$(ECO_BUILD))
 # Content stamps
 # ----------------------------------------------------------------------------
 ECO_SETTINGS = ECO_BASE ECO_ORDER_DELAY_PS ECO_PORT_BUFFER ECO_FILL_WINDOW ECO_CONE_SETUP_MARGIN ECO_CONE_HOLD_MARGIN \
-               ECO_FANOUT_LIMIT ECO_FANOUT_BUFFER ROUTE_GUIDE_MARGIN
+               ECO_FANOUT_LIMIT ECO_FANOUT_BUFFER ROUTE_GUIDE_MARGIN ROUTE_GUARD_NETS
 
 $(ECO_BUILD)/eco_patch.stamp: $(ECO_BUILD)/1_synth.v FORCE
 	$(call stamp,$(ECO_BASE)/6_final.v $(ECO_BUILD)/1_synth.v flow/eco_patch.py $(ECO_ORDER_MODULE),$(call values,$(ECO_SETTINGS)))

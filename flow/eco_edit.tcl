@@ -42,21 +42,10 @@ foreach inst [$block getInsts] {
 close $channel
 
 # The detailed router placed antenna diodes after global routing, so their
-# nets are routed globally again before anything is edited (route_repair.tcl
-# gives the reason).
+# nets are routed globally again, their wires kept, before anything is
+# edited (route_guard.tcl gives the reason).
+route_diode_nets_globally
 global_route -start_incremental
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(DIODE_CELL)} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
-}
 
 # ----------------------------------------------------------------------------
 # Existing signals
@@ -619,8 +608,11 @@ puts "legalized: [dict size $created] new cells, largest move [format %.1f [ord:
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# Every net that gained or lost a pin loses its wires and is routed again,
-# with each of its pins connected anew so that the global router marks it.
+# Every net that gained or lost a pin loses its wire and is routed again
+# (route_guard.tcl). The edit keeps those nets' antenna diodes: one of the
+# nets is the clock leaf that takes the new register, and the revision
+# keeps the base's clock tree. The repair after the edit removes the
+# diodes of the nets that it routes again.
 dict for {inst unused} $created {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
@@ -630,19 +622,11 @@ dict for {inst unused} $created {
 }
 set rerouted {}
 dict for {net unused} $changed_nets {
-    if {[dict exists $gone $net] || [$net isSpecial]} {
-        continue
-    }
-    dict set rerouted $net 1
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {![dict exists $gone $net] && ![$net isSpecial]} {
+        dict set rerouted $net 1
     }
 }
+reroute_nets [dict keys $rerouted] 0
 global_route -end_incremental
 puts "routing: [dict size $rerouted] nets routed again"
 

@@ -12,23 +12,10 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Global routes and extracted parasitics
 # ----------------------------------------------------------------------------
-# Nets with router diodes are routed globally again first (route_repair.tcl
-# gives the reason). A net that the repair changes gets a placement
-# estimate, and every other net keeps its extraction.
-global_route -start_incremental
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(DIODE_CELL)} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
-}
-global_route -end_incremental
+# Nets with router diodes are routed globally again first, their wires
+# kept (route_guard.tcl gives the reason). A net that the repair changes
+# gets a placement estimate, and every other net keeps its extraction.
+route_diode_nets_globally
 
 estimate_parasitics -placement
 read_corner_spefs $build/5_2_route
@@ -241,39 +228,11 @@ dict for {inst unused} $changed {
     }
 }
 
-# A net routed again loses its antenna diodes, and the antenna rounds below
-# place what its new wire needs. A diode placed for the old wire stays
-# otherwise where that wire ran: on the ECO base of the guard's by-hand
-# build, the edit had put one beside u_tracker.write_correction, 550 um
-# from its driver, and after the repair buffered that flip-flop the diode
-# loaded the driver's short net with 0.13 pF (1.26 ns slew, the worst ECO
-# path). Every diode on such a net goes, whether the base or the edit
-# placed it.
-set diodes {}
-dict for {net unused} $rerouted {
-    foreach member [$net getITerms] {
-        set inst [$member getInst]
-        if {[[$inst getMaster] getName] eq $::env(DIODE_CELL)} {
-            dict set diodes $inst 1
-        }
-    }
-}
-set diode_names {}
-dict for {inst unused} $diodes {
-    lappend diode_names [plain_name $inst]
+# A net routed again loses its wire and its antenna diodes (route_guard.tcl).
+set diodes [reroute_nets [dict keys $rerouted]]
+set diode_names [dict values $diodes]
+dict for {inst name} $diodes {
     dict unset changed $inst
-    odb::dbInst_destroy $inst
-}
-
-dict for {net unused} $rerouted {
-    foreach member [$net getITerms] {
-        $member disconnect
-        $member connect $net
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
 }
 global_route -end_incremental
 puts "repair: [dict size $changed] cells added or changed, [dict size $rerouted] nets routed again,\

@@ -1,16 +1,120 @@
 # ============================================================================
-# route_guard.tcl : routing of nets that a repair left without wires
+# route_guard.tcl : wires kept and nets routed again around a repair, and
+#                   the guard for nets left without wires
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Nets with router diodes
+# ----------------------------------------------------------------------------
+# The resizer rebuilds each net that it changes from the global router's
+# routes, which must hold every pin; without them a repair stops with
+# RSZ-0074. The detailed router's antenna diodes came after global routing,
+# so each net with a diode has its diode pins connected anew inside an
+# incremental global route, which marks the net for rerouting.
+#
+# The end of that incremental route destroys the wire of every net that it
+# marked: on the release build's repaired database all 290 diode nets lost
+# theirs (runs record: repair rounds that change nothing). A repair round
+# that then changed no cell skipped its detailed route, and the guard below
+# found 314 nets without wires in a rebuild of the release commit, clock
+# and reset nets among them. So each such wire is detached before its net
+# is marked and attached again once the global route has ended: a net that
+# the repair leaves alone keeps its wire exactly. Runs a whole incremental
+# global route; returns the number of diode pins connected anew.
+proc route_diode_nets_globally {} {
+    set block [ord::get_db_block]
+    set kept {}
+    set pins 0
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(DIODE_CELL)} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            if {![dict exists $kept $net]} {
+                set wire [$net getWire]
+                dict set kept $net $wire
+                if {$wire ne "NULL"} {
+                    odb::dbWire_detach $wire
+                }
+            }
+            $iterm disconnect
+            $iterm connect $net
+            incr pins
+        }
+    }
+    global_route -end_incremental
+    dict for {net wire} $kept {
+        if {$wire eq "NULL"} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            fail "net [$net getName] got a wire during the global route of the diode nets"
+        }
+        odb::dbWire_attach $wire $net
+    }
+    return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Nets routed again
+# ----------------------------------------------------------------------------
+# Each net of the list loses its wire and its antenna diodes, and each of
+# its pins is connected anew, so that the global router marks it. Called
+# between global_route -start_incremental and -end_incremental. A diode
+# placed for the old wire stays otherwise where that wire ran: on one ECO
+# base the edit had put one beside u_tracker.write_correction, 550 um from
+# its driver, and after the repair buffered that flip-flop the diode loaded
+# the driver's short net with 0.13 pF (1.26 ns slew). Every diode on such a
+# net goes, whoever placed it; the antenna rounds after the detailed route
+# place what the new wire needs. With drop_diodes 0 the diodes stay. Returns
+# a dict of the removed diodes, from their former handles to their names:
+# they are gone from the database, so a caller drops them from its own
+# lists.
+proc reroute_nets {nets {drop_diodes 1}} {
+    set diodes {}
+    foreach net [expr {$drop_diodes ? $nets : {}}] {
+        foreach member [$net getITerms] {
+            set inst [$member getInst]
+            if {[[$inst getMaster] getName] eq $::env(DIODE_CELL)} {
+                dict set diodes $inst [string map {\\ {}} [$inst getName]]
+            }
+        }
+    }
+    dict for {inst name} $diodes {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+        foreach member [$net getITerms] {
+            $member disconnect
+            $member connect $net
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return $diodes
+}
+
+# ----------------------------------------------------------------------------
 # Nets left without wires
+# ----------------------------------------------------------------------------
 # A repair can leave a new two-pin net with no wire while the router counts
 # no violation: an ECO buffer and a base gate 4 um apart, and a slew buffer
 # placed one row from the flip-flop that drives it. Their pins lie in one
 # routing cell, and the incremental global route gave them no guide, even
 # with their pins connected again. So every signal net with two or more
-# pins and no wire gets guides on Metal1 to Metal3 over its pins' bounding
-# box grown by ROUTE_GUIDE_MARGIN, and a detailed route, and the stage fails
-# if one is still left. Returns the number found.
+# pins and no wire is routed again: on the global router's guides where it
+# has them, otherwise on guides on Metal1 to Metal3 over its pins' bounding
+# box grown by ROUTE_GUIDE_MARGIN. The guard is for such odd nets only:
+# where it finds more than ROUTE_GUARD_NETS, something else lost the wires,
+# and the stage stops at once, naming them. It fails too if a net is still
+# left after the route. Returns the number found.
 proc unrouted_nets {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
@@ -30,10 +134,19 @@ proc route_unrouted_nets {route_options} {
     if {!$found} {
         return 0
     }
-    puts "nets without wires: [join [lmap net $unrouted {$net getName}]]"
+    set names [lmap net $unrouted {$net getName}]
+    if {$found > $::env(ROUTE_GUARD_NETS)} {
+        fail "$found nets without wires, more than the guard's $::env(ROUTE_GUARD_NETS): [join $names]"
+    }
+    puts "nets without wires: [join $names]"
     set tech [[ord::get_db] getTech]
     set grow [expr {int([ord::microns_to_dbu $::env(ROUTE_GUIDE_MARGIN)])}]
+    set own_guides 0
     foreach net $unrouted {
+        if {[llength [$net getGuides]]} {
+            continue
+        }
+        incr own_guides
         set xs {}
         set ys {}
         foreach term [concat [$net getITerms] [$net getBTerms]] {
@@ -49,6 +162,7 @@ proc route_unrouted_nets {route_options} {
             odb::dbGuide_create $net $layer $layer $guide 0
         }
     }
+    puts "nets without wires: [expr {$found - $own_guides}] on the global router's guides, $own_guides on their pins' box"
     detailed_route {*}$route_options
     set left [unrouted_nets]
     if {[llength $left]} {

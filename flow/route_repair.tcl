@@ -6,9 +6,11 @@
 # extracted, long nets and clock arrivals move, so this stage repairs slew,
 # capacitance, setup and hold on the extracted parasitics of each corner,
 # legalizes only the cells that the repair added or changed, and routes
-# again only the nets that those cells touch. It runs twice, each time on a
-# fresh extraction, so that the nets that the first round changed are judged
-# on their own extraction by the second.
+# again only the nets that those cells touch. The stage runs three rounds,
+# each on a fresh extraction, so that the nets that one round changed are
+# judged on their own extraction by the next. Every other net keeps its
+# wire as it was, and a round that changes no cell writes the routing that
+# it read (make check-repair-idle).
 
 source flow/common.tcl
 source flow/backend.tcl
@@ -22,26 +24,9 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Global routes of the routed nets
 # ----------------------------------------------------------------------------
-# The resizer rebuilds each net that it changes from the global router's
-# routes, which must hold every pin. The detailed router's antenna diodes
-# came after global routing, so each net with a diode is routed globally
-# again first; without that the repair stops with RSZ-0074.
-global_route -start_incremental
-set diode_pins 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(DIODE_CELL)} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            $iterm disconnect
-            $iterm connect $net
-            incr diode_pins
-        }
-    }
-}
-global_route -end_incremental
+# Each net with a router diode is routed globally again, its wire kept
+# (route_guard.tcl gives the reason).
+set diode_pins [route_diode_nets_globally]
 
 # ----------------------------------------------------------------------------
 # Clock drivers
@@ -302,29 +287,24 @@ if {[catch {check_placement -verbose} message]} {
     fail "check_placement: $message"
 }
 
-# Every net on a new, resized or moved cell loses its wires and is routed
-# again. Each of its pins is connected anew, so that the global router
-# marks the net for rerouting.
+# Every net on a new, resized or moved cell loses its wire and its antenna
+# diodes, and is routed again (route_guard.tcl).
 set rerouted {}
 dict for {inst unused} $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        $iterm disconnect
-        $iterm connect $net
-        if {![dict exists $rerouted $net]} {
+        if {$net ne "NULL" && ![$net isSpecial]} {
             dict set rerouted $net 1
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
         }
     }
 }
+set diodes [reroute_nets [dict keys $rerouted]]
+dict for {inst name} $diodes {
+    dict unset changed $inst
+}
 global_route -end_incremental
-puts "repair: [dict size $changed] cells added or changed, [dict size $rerouted] nets routed again"
+puts "repair: [dict size $changed] cells added or changed, [dict size $rerouted] nets routed again,\
+ [dict size $diodes] antenna diodes removed from them"
 
 # ----------------------------------------------------------------------------
 # Detailed routing of the changed nets
@@ -337,7 +317,7 @@ set route_options [list \
     -output_drc      $reports/${output}_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) \
     -verbose         1]
-if {[dict size $changed]} {
+if {[dict size $rerouted]} {
     detailed_route {*}$route_options
     set violations [drt::detailed_route_num_drvs]
     set antennas [check_antennas]
@@ -363,6 +343,9 @@ check_supplies
 # Result
 # ----------------------------------------------------------------------------
 # Timing is judged by the finish stage, on a fresh extraction.
+set channel [open $reports/${output}_diodes.txt w]
+puts $channel [join [dict values $diodes] \n]
+close $channel
 set channel [open $reports/${output}_summary.txt w]
 foreach {name value} [list \
     "diode pins routed again" $diode_pins \
@@ -378,6 +361,7 @@ foreach {name value} [list \
     "slew drivers left" [llength $slew_left] \
     "cells added or changed" [dict size $changed] \
     "nets routed again" [dict size $rerouted] \
+    "their antenna diodes removed" [dict size $diodes] \
     "nets without wires, routed" $unrouted \
     "router violations" $violations \
     "antenna nets" $antennas] {

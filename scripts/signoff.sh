@@ -44,7 +44,9 @@ fi
 # the sign-off command, every check in both modes; --record renews
 # runs/signoff.csv, the figures that later runs are held to (commit it);
 # then the own checks on the final layout and netlist, whose comparison
-# with the frozen RTL runs over the workload run and the fringe-rule run
+# with the frozen RTL runs over the workload run and the fringe-rule run,
+# and last a repair round on the repaired database, which must keep every
+# wire (flow/backend.mk, check-repair-idle)
 base_lane() {
     step signoff        signoff run signoff/ruidoso.toml -j $SIGNOFF_JOBS --record
     step clock-leaf     make check-clock-leaf
@@ -58,6 +60,7 @@ base_lane() {
     step topmetal2      make check-tm2 TM2_GDS=$BUILD/6_final.gds
     step four-state     bash tests/fourstate/run.sh
     step floorplan      make floorplan-check
+    step repair-idle    make check-repair-idle
 }
 
 # the functional ECO revision on the base's final database, its sign-off

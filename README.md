@@ -25,10 +25,21 @@ eco/README.rst.
 
 ## Status
 
+Release 1.0 has not rebuilt from a clean checkout. `make signoff` in a fresh clone of 4d78946 (the
+design and scripts of bb3d2f3), on an empty build folder, did not finish: its third repair round changed
+no cell and so skipped its detailed route, while that round's incremental global route had destroyed
+the wires of every antenna-diode net (314 nets, clock and reset nets among them); the guard then routed
+them on guides over their pins' boxes and did not converge, and the build was stopped. Each earlier
+build's rounds had each changed some cell, so their detailed routes restored those wires. The repair
+rounds and both ECO stages now keep every wire that they do not route again, and `make
+check-repair-idle` holds that (runs record "Towards release 1.0.1", sections 1 to 3). Release 1.0.1,
+two fresh-clone builds of one commit, has not been run yet; the figures below are release 1.0's.
+
 Release 1.0 is the design and scripts of bb3d2f3. `make signoff` in a fresh clone of bb3d2f3, on an
 empty build folder of its own and without interruption, eight flow threads, built both revisions and
 judged them in one pass: `21 passed, 0 failed`, in 3 h 28 min (runs record "Closure of the sign-off
-misses by class", section 14). Later commits change only records and documents.
+misses by class", section 14). Later commits change the repair rounds, the ECO stages and their
+checks, and have not yet been built in full.
 
 - Base: the flow built the block to GDS and the layout picture in 6,223 s. `signoff run
   signoff/ruidoso.toml -j 7 --record` ended `SIGNOFF PASS ruidoso: 28 passed; not applicable: lock,
