@@ -19,8 +19,12 @@ export BUILD     ?= build/ruidoso
 export REPORTS    = $(BUILD)/reports
 LOGS              = $(BUILD)/logs
 
-OPENROAD = openroad -exit -no_init -threads $(THREADS)
-YOSYS    = YOSYS_MAX_THREADS=$(THREADS) yosys
+# Every OpenROAD and Yosys run goes with address-space randomisation off
+# (setarch -R), so that containers keyed by pointers iterate in the same
+# order in every run (runs record "Towards release 1.0.1", section 4).
+export NOASLR := setarch $(shell uname -m) -R
+OPENROAD = $(NOASLR) openroad -exit -no_init -threads $(THREADS)
+YOSYS    = YOSYS_MAX_THREADS=$(THREADS) $(NOASLR) yosys
 
 # ----------------------------------------------------------------------------
 # Content stamps

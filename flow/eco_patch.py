@@ -9,6 +9,7 @@ as a Tcl data file for flow/eco_edit.tcl."""
 import argparse
 import collections
 import os
+import platform
 import re
 import subprocess
 import sys
@@ -530,7 +531,9 @@ def synthesize(module, outputs, cell_liberty, dont_use, delay, work):
               "opt_clean -purge",
               "insbuf -buf sg13g2_buf_1 A X",
               f"write_verilog -noattr -noexpr {mapped}"]
-    result = subprocess.run(["yosys", "-q", "-p", "; ".join(script)], capture_output=True, text=True)
+    # Address-space randomisation off, as for every Yosys run of the flow
+    result = subprocess.run(["setarch", platform.machine(), "-R", "yosys", "-q", "-p", "; ".join(script)],
+                            capture_output=True, text=True)
     if result.returncode != 0:
         fail(f"yosys on the order logic: {(result.stderr or result.stdout).strip()}")
     return mapped

@@ -20,7 +20,7 @@ export MACRO_LIBS_TYPICAL = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V
 revision_build = $(or $(REVISION_BUILD_$(1)),build/$(1))
 REVISIONS     ?= ruidoso $(if $(wildcard $(call revision_build,ruidoso_eco)/6_final.odb),ruidoso_eco)
 
-HANDOFF_SESSION = openroad -exit -no_init -threads 1
+HANDOFF_SESSION = $(NOASLR) openroad -exit -no_init -threads 1
 
 # ----------------------------------------------------------------------------
 # Views of one revision

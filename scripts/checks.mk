@@ -27,7 +27,7 @@ idle-power:
 
 port-clock:
 	@mkdir -p $(CHECKS)
-	ODB=$(PORT_CLOCK_ODB) openroad -exit -no_init -threads $(CHECK_THREADS) scripts/port_clock.tcl 2>&1 \
+	ODB=$(PORT_CLOCK_ODB) $(NOASLR) openroad -exit -no_init -threads $(CHECK_THREADS) scripts/port_clock.tcl 2>&1 \
 	    | tee $(CHECKS)/port_clock.log
 	@grep -q "^PORT CLOCK PASS" $(CHECKS)/port_clock.log
 

@@ -103,7 +103,7 @@ if [[ -n $netlist ]]; then
     command -v yosys > /dev/null || fail "yosys not found"
     liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
     mkdir -p "$out"
-    yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $out/cells.v" \
+    setarch "$(uname -m)" -R yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $out/cells.v" \
         > "$out/cells.log" 2>&1 || { tail -n 20 "$out/cells.log"; fail "cell models not written from $liberty"; }
     cell_models=("$out/cells.v" tests/scan/clock_gate_cell.v)
 

@@ -22,7 +22,7 @@ for proof in ${*:-$PROOFS}; do
         fi
     fi
 
-    timeout 1800 sby -f -d $BUILD/$proof/proof $proof.sby > $BUILD/$proof.log 2>&1
+    timeout 1800 setarch "$(uname -m)" -R sby -f -d $BUILD/$proof/proof $proof.sby > $BUILD/$proof.log 2>&1
     verdict=$(grep -o "DONE ([A-Z]*" $BUILD/$proof.log | tail -n 1 | cut -d "(" -f 2)
     printf "%-18s %-6s %4d s\n" $proof "${verdict:-ERROR}" $((SECONDS - start))
     [ "$verdict" = "PASS" ] || status=1

@@ -56,7 +56,7 @@ if [[ $netlist == *.odb ]]; then
     command -v openroad > /dev/null || fail "openroad not found"
     verilog=$out/netlist.v
     printf 'read_db %s\nwrite_verilog %s\n' "$netlist" "$verilog" > "$out/write_netlist.tcl"
-    openroad -no_init -exit -threads 1 "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
+    setarch "$(uname -m)" -R openroad -no_init -exit -threads 1 "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
         || { tail -n 20 "$out/write_netlist.log"; fail "netlist not written from $netlist"; }
 else
     verilog=$netlist
@@ -67,7 +67,7 @@ python3 tests/scan/chains.py "$report" "$verilog" "$out/chains.svh"
 # Cell models
 # The kit's Verilog flip-flops are edge tables (UDPs) that Verilator does not
 # clock, so the cells are modelled from the kit's Liberty functions instead.
-yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $out/cells.v" \
+setarch "$(uname -m)" -R yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $out/cells.v" \
     > "$out/cells.log" 2>&1 || { tail -n 20 "$out/cells.log"; fail "cell models not written from $liberty"; }
 
 macros=()
