@@ -24,11 +24,19 @@ ECO_ORDER_DELAY_PS      = 3000
 export ECO_PORT_BUFFER  = sg13g2_buf_1
 export ECO_FILL_WINDOW  = 20.0
 
-# Repair inside the changed cone only, with the kit's fanout limit. The
-# setup margin is the base's own after routing (ECO_SETUP_MARGIN), since the
-# cone's new and resized cells are timed on placement estimates until the
-# finish extracts them.
-export ECO_CONE_SETUP_MARGIN = 0.10
+# A new gate whose readers stand over ECO_LONG_NET um from it drives them
+# through an ECO_NET_BUFFER placed beside it (eco_edit.tcl, long new nets)
+export ECO_LONG_NET     = 100
+export ECO_NET_BUFFER   = sg13g2_buf_4
+
+# Repair inside the changed cone only, with the kit's fanout limit. A
+# round times the cone's new and resized cells on placement estimates until
+# the next extraction, and routing has moved the worst ECO path by up to
+# 0.113 ns from that view, so the setup margin is twice the base's own after
+# routing (ECO_SETUP_MARGIN). On the release build's base the first round
+# at 0.20 ns gave +0.084 ns at the finish, and the second +0.113 ns, the
+# base's own worst (runs record "Towards release 1.0.1", section 5).
+export ECO_CONE_SETUP_MARGIN = 0.20
 export ECO_CONE_HOLD_MARGIN  = 0.03
 export ECO_FANOUT_LIMIT      = 8
 export ECO_FANOUT_BUFFER     = sg13g2_buf_2
@@ -51,7 +59,7 @@ ifneq ($(BUILD),$(ECO_BUILD))
 # Content stamps
 # ----------------------------------------------------------------------------
 ECO_SETTINGS = ECO_BASE ECO_ORDER_DELAY_PS ECO_PORT_BUFFER ECO_FILL_WINDOW ECO_CONE_SETUP_MARGIN ECO_CONE_HOLD_MARGIN \
-               ECO_FANOUT_LIMIT ECO_FANOUT_BUFFER ROUTE_GUIDE_MARGIN ROUTE_GUARD_NETS
+               ECO_FANOUT_LIMIT ECO_FANOUT_BUFFER ECO_LONG_NET ECO_NET_BUFFER ROUTE_GUIDE_MARGIN ROUTE_GUARD_NETS
 
 $(ECO_BUILD)/eco_patch.stamp: $(ECO_BUILD)/1_synth.v FORCE
 	$(call stamp,$(ECO_BASE)/6_final.v $(ECO_BUILD)/1_synth.v flow/eco_patch.py $(ECO_ORDER_MODULE),$(call values,$(ECO_SETTINGS)))
@@ -85,11 +93,18 @@ $(ECO_BUILD)/5_2_route.odb: $(ECO_BUILD)/eco_edit.stamp
 	@$(call eco_run,eco_edit,$(OPENROAD) flow/eco_edit.tcl)
 	@cat $(ECO_BUILD)/reports/eco_edit_summary.txt
 
-# Extraction runs in a session of its own (see flow/extract.tcl).
+# Two rounds of repair, each on a fresh extraction in a session of its own
+# (see flow/extract.tcl); the second takes the first's repaired cells into
+# its cone.
 $(ECO_BUILD)/5_3_repair.odb: THREADS = $(BACKEND_THREADS)
 $(ECO_BUILD)/5_3_repair.odb: $(ECO_BUILD)/eco_repair.stamp
 	@$(call eco_run,eco_extract,REPAIR_INPUT=5_2_route $(OPENROAD) flow/extract.tcl)
-	@$(call eco_run,eco_repair,$(OPENROAD) flow/eco_repair.tcl)
+	@$(call eco_run,eco_repair_first,ECO_REPAIR_INPUT=5_2_route ECO_REPAIR_OUTPUT=5_3_repair_first \
+	    ECO_REPAIR_TAG=eco_repair_first ECO_CONE_EXTRA= $(OPENROAD) flow/eco_repair.tcl)
+	@cat $(ECO_BUILD)/reports/eco_repair_first_summary.txt
+	@$(call eco_run,eco_extract_second,REPAIR_INPUT=5_3_repair_first $(OPENROAD) flow/extract.tcl)
+	@$(call eco_run,eco_repair,ECO_REPAIR_INPUT=5_3_repair_first ECO_REPAIR_OUTPUT=5_3_repair \
+	    ECO_REPAIR_TAG=eco_repair ECO_CONE_EXTRA=$(ECO_BUILD)/eco_repair_first_repaired.txt $(OPENROAD) flow/eco_repair.tcl)
 	@cat $(ECO_BUILD)/reports/eco_repair_summary.txt
 
 # The finish, netlist, parasitics and GDS are the base's own rules, run on

@@ -384,9 +384,14 @@ foreach register $eco_registers {
 # ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
-# Each new cell starts at the mean of the cells that it connects to, new
-# cells included, repeated until it settles. Base nets with many readers
-# (resets, enables) pull nothing, since their driver may stand anywhere.
+# Each new cell starts at the mean of its drivers and loads: for an input,
+# the cell or port that drives the net; for an output, every cell or port
+# that reads it. New cells count at their own mean, and the means are
+# repeated until they settle. Base nets with many readers (resets, enables)
+# pull nothing, since their driver may stand anywhere. Until the first
+# fresh-clone release an input pulled toward every other reader of its net
+# too, which left a new gate among its siblings, away from the base loads
+# of its output (runs record: ECO placement by drivers and loads).
 proc anchors {inst} {
     set points {}
     foreach iterm [$inst getITerms] {
@@ -398,13 +403,17 @@ proc anchors {inst} {
         if {[llength $members] > 16 && ![dict exists $::new_nets $net]} {
             continue
         }
+        set output [$iterm isOutputSignal]
         foreach other $members {
             set cell [$other getInst]
-            if {$cell ne $inst} {
+            if {$cell ne $inst && ($output ? [$other isInputSignal] : [$other isOutputSignal])} {
                 lappend points $cell
             }
         }
         foreach port [$net getBTerms] {
+            if {[$port getIoType] ne [expr {$output ? "OUTPUT" : "INPUT"}]} {
+                continue
+            }
             foreach pin [$port getBPins] {
                 set box [$pin getBBox]
                 lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -486,6 +495,78 @@ dict for {inst unused} $created {
         }
     }
 }
+
+# Long new nets
+# A new gate whose readers lie far away gets a buffer beside it, which then
+# drives them all, so that the wire's load falls on the buffer, not on the
+# gate. In the release build the worst path of the revision ran through
+# eco_94, an sg13g2_xor2_1 (the kit's only size) driving 61 fF at 0.81 ns of
+# slew to three base gates 70 to 150 um away; the repair had judged that
+# net on a placement estimate and left it, and the route took 50 ps more
+# than the estimate. A net counts as long where a reader stands more than
+# ECO_LONG_NET um (Manhattan) from its driver. The port buffer of a
+# rewired output, buffers and tie cells are left as they are.
+proc far_reach {inst net} {
+    lassign [dict get $::position $inst] x y
+    set reach 0
+    foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst || ![$other isInputSignal]} {
+            continue
+        }
+        set cell [$other getInst]
+        if {[dict exists $::position $cell]} {
+            lassign [dict get $::position $cell] px py
+        } else {
+            lassign [center $cell] px py
+        }
+        set reach [expr {max($reach, abs($px - $x) + abs($py - $y))}]
+    }
+    foreach port [$net getBTerms] {
+        foreach pin [$port getBPins] {
+            set box [$pin getBBox]
+            set reach [expr {max($reach, abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y))}]
+        }
+    }
+    return [ord::dbu_to_microns $reach]
+}
+
+set long_buffers {}
+foreach inst [dict keys $created] {
+    set master [[$inst getMaster] getName]
+    if {[is_buffer_cell $inst] || $master in [list [lindex $::env(TIE_HI) 0] [lindex $::env(TIE_LO) 0]] ||
+        ![dict exists $position $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [far_reach $inst $net] <= $::env(ECO_LONG_NET)} {
+            continue
+        }
+        set buffer [new_inst $::env(ECO_NET_BUFFER) "eco_long_[llength $long_buffers]"]
+        set far [odb::dbNet_create $block "eco_long_net_[llength $long_buffers]"]
+        dict set new_nets $far 1
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                $other disconnect
+                $other connect $far
+            }
+        }
+        foreach port [$net getBTerms] {
+            $port disconnect
+            $port connect $far
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $far
+        dict set changed_nets $net 1
+        dict set changed_nets $far 1
+        lassign [dict get $position $inst] x y
+        dict set position $buffer [list $x $y]
+        $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend long_buffers "[plain_name $inst]:[format %.0f [far_reach $buffer $far]]"
+    }
+}
+puts "long nets buffered: [llength $long_buffers] [join $long_buffers]"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -674,6 +755,7 @@ foreach {name value} [list \
     "rewired base cells"      [dict size $touched] \
     "dead cells removed"      $removed_cells \
     "inputs moved to a nearer buffered copy" $retapped \
+    "long nets buffered"      [llength $long_buffers] \
     "filler cells removed"    $fillers_removed \
     "nets routed again"       [dict size $rerouted] \
     "router violations"       $violations \

@@ -2,11 +2,24 @@
 # eco_repair.tcl : timing repair inside the changed cone
 # ============================================================================
 
+# The stage runs two rounds (flow/eco.mk): the first on the edit's routed
+# database, the second on the first's, each on a fresh extraction. A round
+# judges the nets that it changes on placement estimates, and in one trial
+# routing then moved the worst ECO path by 0.08 ns from the first round's
+# view (runs record "Towards release 1.0.1", section 5), so the second
+# round repairs on the first's routed wires. ECO_REPAIR_INPUT and
+# ECO_REPAIR_OUTPUT name the databases, ECO_REPAIR_TAG the reports and the
+# list of repaired cells, and ECO_CONE_EXTRA lists files of further cells
+# for the cone (the first round's repaired cells).
+
 source flow/common.tcl
 source flow/backend.tcl
 source flow/eco_common.tcl
 
-load_backend_stage $build/5_2_route.odb
+set input  $::env(ECO_REPAIR_INPUT)
+set output $::env(ECO_REPAIR_OUTPUT)
+set tag    $::env(ECO_REPAIR_TAG)
+load_backend_stage $build/$input.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -18,7 +31,7 @@ set block [ord::get_db_block]
 route_diode_nets_globally
 
 estimate_parasitics -placement
-read_corner_spefs $build/5_2_route
+read_corner_spefs $build/$input
 
 proc slacks {} {
     return [format "setup WNS slow %.3f TNS %.3f, hold WNS fast %.3f TNS %.3f, hold WNS slow %.3f" \
@@ -29,7 +42,7 @@ proc slacks {} {
 
 set before [slacks]
 puts "edited, routed, extracted: $before"
-report_timing_paths eco_repair_before
+report_timing_paths ${tag}_before
 
 # ----------------------------------------------------------------------------
 # Cone
@@ -37,15 +50,17 @@ report_timing_paths eco_repair_before
 # Everything outside the new and rewired cells is held, so the repair can
 # only size, buffer or swap inside the change.
 set cone {}
-set channel [open $build/eco_cone.txt]
-foreach name [split [string trim [read $channel]] "\n"] {
-    set inst [$block findInst [db_name $name]]
-    if {$inst eq "NULL"} {
-        fail "cone cell $name is not in the database"
+foreach file [concat $build/eco_cone.txt $::env(ECO_CONE_EXTRA)] {
+    set channel [open $file]
+    foreach name [split [string trim [read $channel]] "\n"] {
+        set inst [$block findInst [db_name $name]]
+        if {$inst eq "NULL"} {
+            fail "cone cell $name is not in the database"
+        }
+        dict set cone $inst 1
     }
-    dict set cone $inst 1
+    close $channel
 }
-close $channel
 
 set open_nets {}
 dict for {inst unused} $cone {
@@ -144,7 +159,7 @@ puts "fanout: $fanout_buffers buffers"
 # so the parasitics are loaded again. The split nets keep their old
 # extraction until the finish extracts them.
 estimate_parasitics -placement
-read_corner_spefs $build/5_2_route
+read_corner_spefs $build/$input
 
 repair_timing -setup -setup_margin $::env(ECO_CONE_SETUP_MARGIN) -sequence $::env(ECO_MOVES) -skip_last_gasp
 set after_setup [slacks]
@@ -245,7 +260,7 @@ set violations 0
 set antennas 0
 set_routing_layers -signal $::env(MIN_ROUTING)-$::env(MAX_ROUTING) -clock $::env(MIN_ROUTING)-$::env(MAX_ROUTING)
 set route_options [list \
-    -output_drc      $reports/eco_repair_drc.rpt \
+    -output_drc      $reports/${tag}_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) \
     -verbose         1]
 if {[dict size $rerouted]} {
@@ -269,7 +284,7 @@ if {$unrouted} {
     set violations [drt::detailed_route_num_drvs]
     set antennas [check_antennas]
 }
-check_antennas -report_file $reports/eco_repair_antennas.txt
+check_antennas -report_file $reports/${tag}_antennas.txt
 global_connect
 check_supplies
 
@@ -278,16 +293,16 @@ check_supplies
 # ----------------------------------------------------------------------------
 # Repaired cells are listed apart, so that the edit's cone stays as written
 # and the repair can run again on the same edit.
-set channel [open $build/eco_repaired.txt w]
+set channel [open $build/${tag}_repaired.txt w]
 dict for {inst unused} $changed {
     puts $channel [plain_name $inst]
 }
 close $channel
-set channel [open $reports/eco_repair_diodes.txt w]
+set channel [open $reports/${tag}_diodes.txt w]
 puts $channel [join $diode_names "\n"]
 close $channel
 
-set channel [open $reports/eco_repair_summary.txt w]
+set channel [open $reports/${tag}_summary.txt w]
 foreach {name value} [list \
     "before repair" $before \
     "after setup repair, estimated" $after_setup \
@@ -305,7 +320,7 @@ foreach {name value} [list \
 }
 close $channel
 if {$violations > 0} {
-    write_db $build/5_3_repair-failed.odb
-    fail "$violations routing violations remain, see $reports/eco_repair_drc.rpt"
+    write_db $build/$output-failed.odb
+    fail "$violations routing violations remain, see $reports/${tag}_drc.rpt"
 }
-write_stage 5_3_repair
+write_stage $output
