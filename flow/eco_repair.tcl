@@ -16,10 +16,10 @@ source flow/common.tcl
 source flow/backend.tcl
 source flow/eco_common.tcl
 
-set input  $::env(ECO_REPAIR_INPUT)
-set output $::env(ECO_REPAIR_OUTPUT)
+set repair_input  $::env(ECO_REPAIR_INPUT)
+set repair_output $::env(ECO_REPAIR_OUTPUT)
 set tag    $::env(ECO_REPAIR_TAG)
-load_backend_stage $build/$input.odb
+load_backend_stage $build/$repair_input.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -31,7 +31,7 @@ set block [ord::get_db_block]
 route_diode_nets_globally
 
 estimate_parasitics -placement
-read_corner_spefs $build/$input
+read_corner_spefs $build/$repair_input
 
 proc slacks {} {
     return [format "setup WNS slow %.3f TNS %.3f, hold WNS fast %.3f TNS %.3f, hold WNS slow %.3f" \
@@ -159,7 +159,7 @@ puts "fanout: $fanout_buffers buffers"
 # so the parasitics are loaded again. The split nets keep their old
 # extraction until the finish extracts them.
 estimate_parasitics -placement
-read_corner_spefs $build/$input
+read_corner_spefs $build/$repair_input
 
 repair_timing -setup -setup_margin $::env(ECO_CONE_SETUP_MARGIN) -sequence $::env(ECO_MOVES) -skip_last_gasp
 set after_setup [slacks]
@@ -320,7 +320,7 @@ foreach {name value} [list \
 }
 close $channel
 if {$violations > 0} {
-    write_db $build/$output-failed.odb
+    write_db $build/$repair_output-failed.odb
     fail "$violations routing violations remain, see $reports/${tag}_drc.rpt"
 }
-write_stage $output
+write_stage $repair_output
