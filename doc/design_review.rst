@@ -12,7 +12,8 @@ Ruidoso-LCI design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. A second
 reading of the plan added cases R2-1 to R2-5. A review of the frozen RTL added the R3 cases, where R3-1
 lists the mutants that outlived every bench run in the sign-off mutant check and a history pointer bit
-that no run reached, one row each. The plan of the functional ECO was reviewed on its own (R-ECO-1 to
+that no run reached, one row each, and R3-6 to R3-8 are the faults that the rebuild of release 1.0
+showed in the flow and the ECO revision's thin setup margin. The plan of the functional ECO was reviewed on its own (R-ECO-1 to
 R-ECO-6). Each finding is listed below with the case that fails, its severity, the fix taken into the
 specification, and the test or run that covers it. A test named here that has not landed yet is marked
 (planned).
@@ -123,6 +124,23 @@ R3-5     low       Global route passed only at Metal3 0.10     None: the overflo
                    and Metal5 0.05, and overflowed at 0.20 in  pin rows of both macros in the middle of    misses by class", section 6, with the
                    the upper calibration pair's channel.       the channel, not at its mouth, so the       detailed router's iterations and time.
                                                                adjustments stay and no blockage is added.
+R3-6     high      A repair round that changes no cell skips   The diode nets' wires are detached before   make check-repair-idle, a step of make
+                   its detailed route, while its incremental   the global route and attached again after   signoff: a round on the repaired database
+                   global route has destroyed the wires of     it; nets routed again lose their diodes in  must change no cell and keep every wire
+                   every antenna-diode net: the release 1.0    every round; the guard stops the stage at   (seen to fail with bb3d2f3's round). Runs
+                   rebuild stopped with 314 nets without       more than 8 nets.                           record "Towards release 1.0.1", sections 2
+                   wires.                                                                                  and 3.
+R3-7     medium    Detailed routing gave 570, 584, 532, 535,   Every OpenROAD, Yosys and sby run with      Two detailed routes and two global routes
+                   527 and 564 diodes in six builds, so a      address-space randomisation off (setarch    of one database each, compared by
+                   rebuild can miss the release bars' exact    -R).                                        scripts/build_compare.sh (runs record
+                   record of excepted endpoints.                                                           "Towards release 1.0.1", section 4); the
+                                                                                                           two release 1.0.1 builds compared stage by
+                                                                                                           stage (planned).
+R3-8     medium    The ECO revision's setup margin read        New gates placed by their drivers and       ECO trial on the release 1.0 base (runs
+                   +0.001 to +0.203 ns over trials and +0.054  readers, long new nets buffered beside      record "Towards release 1.0.1", section
+                   ns in release 1.0, through a weak new gate  their driver, and a second repair round on  5); ECO sign-off of the two release 1.0.1
+                   driving a long net.                         the first's extraction at a cone margin of  builds (planned).
+                                                               0.20 ns.
 R-ECO-1  high      The routed base keeps 6 of the 32 bits of   The floorplan stage holds the 48 nets       The floorplan stage fails unless it finds
                    S and no bit of n, so the ECO script        dont-touch while it removes synthesis       all 48 nets; the finish stage reports
                    cannot find its nets by name.               buffers. The later repairs rename some      how many are left (38 in the fresh-clone

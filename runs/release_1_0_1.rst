@@ -6,7 +6,8 @@ Towards release 1.0.1: repair rounds, route repeat and ECO margin
 =================================================================
 
 Release 1.0 (bb3d2f3) did not rebuild from a clean checkout. This record gives the cause, the change
-to the repair rounds and the check that holds it. Every run below used eight flow threads unless it says otherwise, on the
+to the repair rounds and the check that holds it, the repeat runs of routing, and the ECO stage's
+changes for setup margin. Every run below used eight flow threads unless it says otherwise, on the
 databases of the release build (the fresh-clone ``make signoff`` of bb3d2f3, runs record "Closure of
 the sign-off misses by class", section 14), whose folder is kept outside the repository.
 
@@ -90,3 +91,51 @@ bb3d2f3's ``route_repair.tcl`` with the new guard      the round's guard stopped
 
 Not yet run: a whole build with these scripts. The repair rounds' results change with them, since the
 diode nets are no longer routed again in each round.
+
+4 Route repeat
+--------------
+
+Each stage was run twice from one database of the release build, one after the other, each time in a
+fresh clone of 4d78946 (scripts of bb3d2f3) by ``make route`` or ``make grt`` under ``setarch
+"$(uname -m)" -R`` (address-space randomisation off), and the written databases were compared by
+``scripts/build_compare.sh`` (routing digests: every net's wire and global-route guides, every cell's
+master and place, the diodes):
+
+=============================  =========  ======  ==============================================
+Run                            Time       Diodes  Result
+=============================  =========  ======  ==============================================
+detailed route, first          2,210 s    527     equal to the release build's ``5_2_route.odb``
+detailed route, second         1,839 s    527     equal to the first and to the release build's
+global route, first            1,295 s    417     equal to the release build's ``5_1_grt.odb``
+=============================  =========  ======  ==============================================
+
+The release build's own stages ran without setarch. So from one database, both stages gave the same
+result three times, with and without randomisation: these runs do not show that the address-space
+layout moved the routes, and they do not show where the earlier builds parted. The flow now runs every
+OpenROAD, Yosys and sby step under setarch all the same, which costs nothing, and the two release 1.0.1
+builds are compared stage by stage from synthesis on (section 6).
+
+5 ECO margin
+------------
+
+Trial of the ECO stage on the release build's base (``make eco`` in a clone with this change, six flow
+threads, base files held with ``make -o``): new gates placed at the mean of their inputs' drivers and
+their outputs' readers, and a new gate whose readers stand over 100 um away given an ``sg13g2_buf_4``
+beside it that drives them.
+
+========================================  ================  =================
+Figure                                    Release build     Trial
+========================================  ================  =================
+long nets buffered                        n/a               20
+edit, setup before repair                 -1.439 ns         -0.949 ns
+repair, setup estimated after             +0.104 ns         +0.113 ns
+buffers in series removed                 47                0
+cells added or changed by the repair      43                20
+finish, setup                             +0.054 ns         +0.034 ns
+cells added (ECO report)                  177               176
+========================================  ================  =================
+
+The trial's worst path ends at ``u_tracker.record_fields[58]`` through ``eco_80`` (xor2_1) and its new
+buffer ``eco_long_2``, which works as meant (the gate drives 5 fF); the path is slower in the chain of
+new gates before it (``eco_16`` to ``eco_79``). The repair judges the cone on placement estimates with
+a 0.10 ns margin, and routing took 0.079 ns of it here.
