@@ -102,9 +102,17 @@ proc capture_registers {inst} {
                 }
             }
         }
-        set nets [lsort -unique $next]
+        # By name: a list of handles sorts by address, which moves from run
+        # to run, and the buffers that the caller names in this order took
+        # other names in each build (runs record "Towards release 1.0.1",
+        # section 4).
+        set by_name {}
+        foreach net $next {
+            dict set by_name [$net getName] $net
+        }
+        set nets [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
     }
-    return [dict keys $found]
+    return [lsort [dict keys $found]]
 }
 
 # Each memory clock pin against the earliest of its capture registers, at
