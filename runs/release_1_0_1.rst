@@ -107,35 +107,88 @@ Run                            Time       Diodes  Result
 detailed route, first          2,210 s    527     equal to the release build's ``5_2_route.odb``
 detailed route, second         1,839 s    527     equal to the first and to the release build's
 global route, first            1,295 s    417     equal to the release build's ``5_1_grt.odb``
+global route, second           1,601 s    417     equal to the first and to the release build's
 =============================  =========  ======  ==============================================
 
 The release build's own stages ran without setarch. So from one database, both stages gave the same
-result three times, with and without randomisation: these runs do not show that the address-space
-layout moved the routes, and they do not show where the earlier builds parted. The flow now runs every
-OpenROAD, Yosys and sby step under setarch all the same, which costs nothing, and the two release 1.0.1
-builds are compared stage by stage from synthesis on (section 6).
+result three times, with and without randomisation. The flow was then set to run every OpenROAD,
+Yosys and sby step under setarch (2fb7099), and a fresh-clone ``make signoff`` of 75b8cfd was started.
+Its databases, compared with the release build's as each stage ended:
+
+===============  ===============================================================================
+Stage            Against the release build
+===============  ===============================================================================
+synthesis        netlist equal (``cmp``)
+floorplan, pdn   equal
+global place     equal
+detailed place   cells differ: the same masters, places and orientations, but 251 of the read-capture
+                 buffers (``capturenet*``) carry one another's names
+===============  ===============================================================================
+
+The cause was in the flow's own script: the search for a memory's capture registers
+(``capture_registers`` in ``flow/backend.tcl``) kept its nets in ``lsort -unique`` order of their
+handles, which sorts by address, so the buffers were inserted, and numbered, in an order that moved
+with the address space. The same pattern stood in the global route's memory-clock moves
+(``flow/global_route.tcl``, the branch tops). Both now sort by name (c7836e7), and that build was
+stopped at the clock tree. Detailed placement of the release build's global placement with the fix, once
+under setarch and once without, eight threads each, gave equal databases (digests equal); with names
+that move, every later stage that orders nets or cells by name or by database order may differ, which
+fits the earlier builds that parted at the routes from equal stage summaries. Other such orderings
+were searched for in the flow's scripts (``lsort`` and ``array names`` over handles) and none was found;
+the tools' own orderings were not looked into. The two release 1.0.1 builds are compared stage by stage
+from synthesis on (section 6).
 
 5 ECO margin
 ------------
 
-Trial of the ECO stage on the release build's base (``make eco`` in a clone with this change, six flow
-threads, base files held with ``make -o``): new gates placed at the mean of their inputs' drivers and
-their outputs' readers, and a new gate whose readers stand over 100 um away given an ``sg13g2_buf_4``
-beside it that drives them.
+The ECO stage was tried on the release build's base (its ``6_final.odb`` and netlist, held with ``make
+-o``), six flow threads, in a clone with the changes below, one step at a time:
 
-========================================  ================  =================
-Figure                                    Release build     Trial
-========================================  ================  =================
-long nets buffered                        n/a               20
-edit, setup before repair                 -1.439 ns         -0.949 ns
-repair, setup estimated after             +0.104 ns         +0.113 ns
-buffers in series removed                 47                0
-cells added or changed by the repair      43                20
-finish, setup                             +0.054 ns         +0.034 ns
-cells added (ECO report)                  177               176
-========================================  ================  =================
+- placement: each new gate starts at the mean of its inputs' drivers and its outputs' readers. Before,
+  an input pulled toward every other reader of its net as well, which left a gate among its siblings.
+- long new nets: a new gate whose readers stand over ``ECO_LONG_NET`` (100 um) away gets an
+  ``ECO_NET_BUFFER`` (``sg13g2_buf_4``) beside it, which drives them. In the release build the worst
+  path ran through ``eco_94``, an ``sg13g2_xor2_1`` driving 61 fF at 0.81 ns of slew to three base
+  gates 70 to 150 um away. The buffer goes beside the driver, not among the readers, since the wire's
+  load is what the weak gate cannot drive.
+- repair: then one round at the old cone margin of 0.10 ns, the same round at 0.20 ns, and a second
+  round at 0.20 ns on the extraction of the first's routed database, with the first's repaired cells
+  added to the cone.
 
-The trial's worst path ends at ``u_tracker.record_fields[58]`` through ``eco_80`` (xor2_1) and its new
-buffer ``eco_long_2``, which works as meant (the gate drives 5 fF); the path is slower in the chain of
-new gates before it (``eco_16`` to ``eco_79``). The repair judges the cone on placement estimates with
-a 0.10 ns margin, and routing took 0.079 ns of it here.
+==========================================  =============  ==========  ==========  =====================
+Figure                                      Release build  Trial       Trial       Trial
+                                            (one round,    one round,  one round,  two rounds, 0.20 ns
+                                            0.10 ns)       0.10 ns     0.20 ns
+==========================================  =============  ==========  ==========  =====================
+long nets buffered                          n/a            20          20          20
+edit, setup before repair                   -1.439 ns      -0.949 ns   -0.949 ns   -0.949 ns
+buffers in series removed                   47             0           0           0, 0
+cells added or changed by the repair        43             20          22          22, 3
+finish, setup at the slow corner            +0.054 ns      +0.034 ns   +0.084 ns   +0.113 ns
+sign-off, setup                             +0.0539 ns     not run     not run     +0.1134 ns
+==========================================  =============  ==========  ==========  =====================
+
+Each repair estimated +0.113 ns after it, the base's own worst, which lies outside the cone. With one
+round at 0.10 ns the worst path ended at ``u_tracker.record_fields[58]`` through ``eco_80`` (xor2_1)
+and its new buffer ``eco_long_2``, which works as meant (the gate drives 5 fF); the delay lay in the
+chain of new gates before it (``eco_16`` to ``eco_79``). Read on the repair's own view after
+legalization (placement estimates for the changed nets, the edit's extraction for the rest), that path
+had +0.002 ns at 0.20 ns; the finish read +0.084 ns. So one round's view is not the routed one, in
+either direction, and the second round repairs on real wires: it found +0.084 ns, changed 3 cells and
+routed 8 nets again, and the finish read +0.113 ns.
+
+``signoff run signoff/ruidoso_eco.toml -j 7`` on the two-round result (the clone's ``build/ruidoso_eco``
+pointing to it; 49 min) ended ``SIGNOFF PASS ruidoso_eco: 30 passed; not applicable: lock, rebuilt,
+levels, faults``: setup +0.1134 ns, hold +0.0611 ns, 5,800 excepted endpoints; the stage's own report
+counted 177 cells added (with antenna diodes), none moved, one base cell resized. The record check
+compared the clone's runs/signoff.csv, the release 1.0 figures.
+
+The two rounds of ``flow/eco_repair.tcl`` as ``flow/eco.mk`` now runs them were run once more on the
+first trial's edit at three threads (``make ECO_BUILD=...`` with the edit held): the first round
+wrote its database under a net's handle, because the fanout section's ``$output`` had overwritten the
+output name (fixed in d5f287b); rerun by hand after the fix, the second round gave the same summary as
+the two-round trial above (+0.084 ns before, 3 cells, 8 nets), and so did the first (22 cells, 46
+nets).
+
+These figures come from one base. The second round adds an extraction and a repair session to the
+stage; a round took 589 s at six threads and 1,131 to 1,162 s at three.

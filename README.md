@@ -30,16 +30,37 @@ design and scripts of bb3d2f3), on an empty build folder, did not finish: its th
 no cell and so skipped its detailed route, while that round's incremental global route had destroyed
 the wires of every antenna-diode net (314 nets, clock and reset nets among them); the guard then routed
 them on guides over their pins' boxes and did not converge, and the build was stopped. Each earlier
-build's rounds had each changed some cell, so their detailed routes restored those wires. The repair
-rounds and both ECO stages now keep every wire that they do not route again, and `make
-check-repair-idle` holds that (runs record "Towards release 1.0.1", sections 1 to 3). Release 1.0.1,
-two fresh-clone builds of one commit, has not been run yet; the figures below are release 1.0's.
+build's rounds had each changed some cell, so their detailed routes restored those wires (runs record
+"Towards release 1.0.1", sections 1 and 2).
+
+Changes since release 1.0, towards release 1.0.1 (runs record "Towards release 1.0.1"):
+
+- Repair rounds (27e62ce): the base's rounds and both ECO stages keep every wire that they do not route
+  again; a net that a round routes again loses its antenna diodes in the base rounds too; the guard for
+  nets without wires takes the global router's guides and stops the stage at more than eight nets.
+  `make check-repair-idle`, a step of `make signoff`, runs a round on the repaired database and passes
+  only if it changes nothing and keeps every wire: it passed on release 1.0's database and failed with
+  bb3d2f3's round.
+- Repeatable builds (2fb7099, c7836e7): detailed and global routing each gave the same result three
+  times from one database, with and without address-space randomisation. A fresh build then parted
+  from release 1.0's at detailed placement, where 251 read-capture buffers took one another's names: the
+  flow's own script ordered their nets by handle, that is by address. It now orders by name there and
+  in the global route's memory-clock moves, and every OpenROAD, Yosys and sby run goes under `setarch
+  -R` as well.
+- ECO margin (3059c46, d5f287b): new gates are placed by their drivers and readers, a new gate with
+  readers over 100 um away drives them through a buffer beside it, and the repair runs two rounds, the
+  second on the first's extraction, at a cone margin of 0.20 ns. On release 1.0's base the revision's
+  sign-off read setup +0.1134 ns, the base's own worst (+0.0539 ns in release 1.0).
+
+Release 1.0.1 is to be declared from two fresh-clone `make signoff` runs of one commit that both pass
+in full. The first, of c7836e7, was started on an empty build folder; no result of it is in this
+commit, and the second has not been run. Until then the figures below are release 1.0's, which the
+present scripts no longer make.
 
 Release 1.0 is the design and scripts of bb3d2f3. `make signoff` in a fresh clone of bb3d2f3, on an
 empty build folder of its own and without interruption, eight flow threads, built both revisions and
 judged them in one pass: `21 passed, 0 failed`, in 3 h 28 min (runs record "Closure of the sign-off
-misses by class", section 14). Later commits change the repair rounds, the ECO stages and their
-checks, and have not yet been built in full.
+misses by class", section 14).
 
 - Base: the flow built the block to GDS and the layout picture in 6,223 s. `signoff run
   signoff/ruidoso.toml -j 7 --record` ended `SIGNOFF PASS ruidoso: 28 passed; not applicable: lock,
@@ -118,7 +139,10 @@ build's own checks.
   net in each of three ECO stages, none in two by-hand ECO trials, and one in the by-hand base rerun. Its failure branch, a net still
   without a wire after its route, has not been seen to fire. It finds only nets with no wire at all: a
   net with a wire that misses one of its pins is left to the sign-off command's routing and lvs checks.
-  Its own detailed route gets no antenna round after it.
+  Its own detailed route gets no antenna round after it. Since 27e62ce it routes a net on the global
+  router's guides where the net has them and stops the stage at more than eight nets; the stop fired
+  once, on bb3d2f3's round in `make check-repair-idle` (290 nets), and the guides branch has not yet
+  run in a whole build.
 - New nets from a repair (the slew section's buffers, the ECO's kept buffers) get no guide from the
   incremental global route when their pins lie close together. The cause in the router was not looked
   into; the guard answers the effect.
@@ -126,26 +150,21 @@ build's own checks.
   52be66c's build first appeared after the first round and grew in each later round (2.83, 2.92, then
   3.03 ns at the finish). The slew and capacitance sections act on the extraction at the start of each
   round only.
-- The ECO revision's setup margin is thin: +0.0539 ns at sign-off in the release build. The repair
-  estimated +0.104 ns before routing, and routing took 0.050 ns of it. The worst path ends at
-  `u_tracker.hw_position[22]` through the patched cone, where `eco_94`, an `sg13g2_xor2_1` (the kit's
-  only size of that gate), drives 0.061 pF at 0.81 ns of slew to three loads 70 to 150 um away; its net
-  holds no antenna diode. The ECO's timing repair still needs the buffer move, and the runs of buffers in
-  series that it strings are removed afterwards by name. Its finish read +0.125 ns on 64df450's base,
-  +0.052 ns in a903e83's make, +0.020 and +0.001 ns in two by-hand trials and +0.054 ns in the release
-  build. In the +0.001 ns trial the worst driver fed a stale antenna diode 550 um away, left from the
-  edit's route; since bb3d2f3 the repair removes the diodes of every net that it routes again, and on the
-  same copy the finish then read +0.203 ns (runs record "First trials of the ECO stage", section
-  "Rerouted nets without their old diodes"); in the release build it removed one. Routing has taken up
-  to 0.113 ns from the repair's estimate, more than the cone's 0.10 ns margin, which the setup repair
-  itself does not reach (+0.076 to +0.090 ns before the buffers in series are removed).
-- The flow does not repeat its result exactly at a fixed thread count of eight. Global routing gave
-  +0.105 ns in the first fresh-clone build and +0.063 ns in the second and third, from equal tree
-  summaries; detailed routing then differed in each of the second to sixth (570, 584, 532, 535 and 527
-  antenna diodes), and so did their sign-off results: setup +0.1485, +0.1199, +0.1988, +0.2341 and
-  +0.1134 ns, the fourth's one slew miss and the fifth's open net (runs record "Closure of the sign-off
-  misses by class", sections 10 to 14). Other runs shared the machine each time. The cause was not
-  looked into.
+- ECO setup margin: release 1.0 read +0.0539 ns at sign-off, through `eco_94`, an `sg13g2_xor2_1`
+  (the kit's only size of that gate) driving 0.061 pF at 0.81 ns of slew; its finish had read +0.001 to
+  +0.203 ns over earlier trials. With the ECO changes above, one trial on release 1.0's base read +0.113
+  ns at the finish and +0.1134 ns at sign-off, the base's own worst; one round alone read +0.034 ns at
+  the old cone margin and +0.084 ns at 0.20 ns, so routing still moves the cone's paths by up to 0.08 ns
+  from a round's view, and the second round is what brings the margin. These are one base's figures;
+  the release 1.0.1 builds have not given theirs yet. The repair still strings buffers in series on
+  some bases and removes them by name afterwards (none in these trials).
+- Repeatability: from one database, detailed and global routing each repeated three times, with and
+  without address-space randomisation. The earlier builds' differences (570, 584, 532, 535, 527 and
+  564 antenna diodes after detailed routing, sign-off setup from +0.1134 to +0.2341 ns, one slew miss
+  and one open net; runs record "Closure of the sign-off misses by class", sections 10 to 14) fit the
+  capture buffers' names moving with the address space, found at detailed placement and fixed in
+  c7836e7; whether every stage now repeats is shown only once two builds of one commit are compared
+  stage by stage, which has not been done yet. The tools' own orderings were not looked into.
 - The flow's own electrical report counts antenna diodes as fanout and the sign-off command does not.
   The third fresh-clone build's finish lists one pin at a fanout of 9 (a repair buffer whose net then got
   a diode) that sign-off passes, and the repair rounds' fanout repairs may answer such diodes.
@@ -187,7 +206,8 @@ The design is flat, so no timing across levels is needed.
 ## Tools
 
 The project needs the installed `signoff` command (its sign-off), Yosys with read_slang, OpenROAD,
-Verilator, Icarus Verilog, KLayout, Python 3 with NumPy and pytest, GNU make and the IHP SG13G2 kit
+Verilator, Icarus Verilog, KLayout, Python 3 with NumPy and pytest, GNU make, `setarch` (util-linux;
+every OpenROAD, Yosys and sby run goes with address-space randomisation off) and the IHP SG13G2 kit
 under `$PDK_ROOT`.
 
 ## Test command
@@ -203,7 +223,8 @@ signoff/ruidoso.toml` (every check, modes func and shift, all corners) and the p
 the final layout (record-register clock leaf, scan shift through all eight chains, cycle-for-cycle
 comparison against the frozen RTL for the RTL and the final netlist, the netlist also over the
 fringe-rule run, idle power, port and macro clock
-arrival, TopMetal2, four-state reset, floorplan); then the functional ECO revision on the base's final
+arrival, TopMetal2, four-state reset, floorplan, and a repair round on the repaired database that must
+change nothing and keep every wire, `make check-repair-idle`); then the functional ECO revision on the base's final
 database with its own sign-off run and checks, and `make handoff handoff-check` for the views of both
 revisions. Once the base is built, its sign-off run and checks go on beside the ECO revision's stage,
 sign-off run and checks (scripts/signoff.sh; each sign-off run takes seven jobs, the ECO stage eight flow
