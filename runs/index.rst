@@ -115,4 +115,9 @@ ECO in that make            finish      +0.054     0.000     +0.061     +0.063  
 same, sign-off run          sign-off    +0.054     0.000     +0.061     +0.061      0         0      1.141      eco_trial.rst
 release bars, base          sign-off    +0.113     0.000     +0.061     +0.061      0         0      1.141      closure.rst
 release bars, ECO           sign-off    +0.054     0.000     +0.061     +0.061      0         0      1.141      closure.rst
+ECO trial, one round 0.10   finish      +0.034     0.000     +0.061     +0.065      0         0      1.141      release_1_0_1.rst
+ECO trial, one round 0.20   finish      +0.084     0.000     +0.061     +0.064      0         0      1.141      release_1_0_1.rst
+ECO trial, two rounds 0.20  finish      +0.113     0.000     +0.061     +0.064      0         0      1.141      release_1_0_1.rst
+same, sign-off run          sign-off    +0.113     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
+route repeats, release DB   detailed    n/a        n/a       n/a        n/a         0         0      n/a        release_1_0_1.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================
