@@ -301,6 +301,15 @@ record``. Setup was +0.0539 ns at the slow corner, hold +0.0611 ns at the fast c
 with 30 (runs record "First trials of the ECO stage", section "In the release make"). The mutant check
 there read 97% (29 of 30) and 85% (17 of 20 control), since the bench has the look-ahead run.
 
+Since 3059c46 the ECO stage places each new gate at the mean of its inputs' drivers and its outputs'
+readers, gives a new gate whose readers stand over 100 um away an ``sg13g2_buf_4`` beside it, and
+repairs in two rounds, the second on the first's extraction, at a cone setup margin of 0.20 ns. On the
+release build's base, run by hand with six flow threads, it buffered 20 nets, added 177 cells (with
+antenna diodes), moved none, and the revision's sign-off run ended ``SIGNOFF PASS ruidoso_eco: 30
+passed; not applicable: lock, rebuilt, levels, faults``, with setup +0.1134 ns, the base's own worst
+(runs record "Towards release 1.0.1", section 5). The release 1.0.1 builds have not given their figures
+yet.
+
 Before that, on the signed-off base of 64df450, the ECO stage of 7c5e959 added 183 cells and
 moved none, and the whole sign-off run of the revision (``signoff run signoff/ruidoso_eco.toml -j 7
 --record``) ended ``SIGNOFF PASS ruidoso_eco: 29 passed; not applicable: lock, rebuilt, levels, faults,
