@@ -133,7 +133,11 @@ with the address space. The same pattern stood in the global route's memory-cloc
 stopped at the clock tree. Detailed placement of the release build's global placement with the fix, once
 under setarch and once without, eight threads each, gave equal databases (digests equal); with names
 that move, every later stage that orders nets or cells by name or by database order may differ, which
-fits the earlier builds that parted at the routes from equal stage summaries. Other such orderings
+fits the earlier builds that parted at the routes from equal stage summaries. The first release 1.0.1
+build (c7836e7, section 6) reached the same detailed placement as that run under setarch. Its clock tree
+and global route were then run again from its placement without setarch and at seven threads
+(``make NOASLR= BACKEND_THREADS=7 grt``, 943 s and 1,370 s): both databases equalled the build's own
+(setarch, eight threads). Other such orderings
 were searched for in the flow's scripts (``lsort`` and ``array names`` over handles) and none was found;
 the tools' own orderings were not looked into. The two release 1.0.1 builds are compared stage by stage
 from synthesis on (section 6).
