@@ -71,10 +71,11 @@ proc route_diode_nets_globally {} {
 # its driver, and after the repair buffered that flip-flop the diode loaded
 # the driver's short net with 0.13 pF (1.26 ns slew). Every diode on such a
 # net goes, whoever placed it; the antenna rounds after the detailed route
-# place what the new wire needs. With drop_diodes 0 the diodes stay. Returns
-# a dict of the removed diodes, from their former handles to their names:
-# they are gone from the database, so a caller drops them from its own
-# lists.
+# place what the new wire needs. With drop_diodes 0 the diodes stay.
+#
+# Here a diode is only disconnected; remove_diodes destroys it once the
+# global route has ended. Returns a dict of the diodes, from their handles
+# to their names.
 proc reroute_nets {nets {drop_diodes 1}} {
     set diodes {}
     foreach net [expr {$drop_diodes ? $nets : {}}] {
@@ -86,7 +87,11 @@ proc reroute_nets {nets {drop_diodes 1}} {
         }
     }
     dict for {inst name} $diodes {
-        odb::dbInst_destroy $inst
+        foreach member [$inst getITerms] {
+            if {[$member getNet] ne "NULL" && ![[$member getNet] isSpecial]} {
+                $member disconnect
+            }
+        }
     }
     foreach net $nets {
         foreach member [$net getITerms] {
@@ -99,6 +104,43 @@ proc reroute_nets {nets {drop_diodes 1}} {
         }
     }
     return $diodes
+}
+
+# The diodes that reroute_nets disconnected, destroyed after
+# global_route -end_incremental. The router's antenna repair names a new
+# diode ANTENNA_<n> from the first n that no cell has, counting up, and
+# stops with signal 11 when the next name is taken: the first repair round
+# of a build that had removed 49 diodes stopped so (runs record "Towards
+# release 1.0.1", section 6). So the highest-numbered diodes then take the
+# free numbers below them, until the names run from 1 without a gap.
+# Returns the number of diodes renamed.
+proc remove_diodes {diodes} {
+    dict for {inst name} $diodes {
+        odb::dbInst_destroy $inst
+    }
+    set numbered {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+            dict set numbered $number $inst
+        }
+    }
+    set renamed 0
+    set free 1
+    while {[dict size $numbered]} {
+        while {[dict exists $numbered $free]} {
+            incr free
+        }
+        set top [tcl::mathfunc::max {*}[dict keys $numbered]]
+        if {$top < $free} {
+            break
+        }
+        set inst [dict get $numbered $top]
+        $inst rename ANTENNA_$free
+        dict unset numbered $top
+        dict set numbered $free $inst
+        incr renamed
+    }
+    return $renamed
 }
 
 # ----------------------------------------------------------------------------

@@ -303,8 +303,9 @@ dict for {inst name} $diodes {
     dict unset changed $inst
 }
 global_route -end_incremental
+set diodes_renamed [remove_diodes $diodes]
 puts "repair: [dict size $changed] cells added or changed, [dict size $rerouted] nets routed again,\
- [dict size $diodes] antenna diodes removed from them"
+ [dict size $diodes] antenna diodes removed from them, $diodes_renamed renamed"
 
 # ----------------------------------------------------------------------------
 # Detailed routing of the changed nets

@@ -196,3 +196,45 @@ nets).
 
 These figures come from one base. The second round adds an extraction and a repair session to the
 stage; a round took 589 s at six threads and 1,131 to 1,162 s at three.
+
+6 First release 1.0.1 build
+---------------------------
+
+``make signoff`` in a fresh clone of c7836e7, on an empty build folder, eight flow threads, was
+started at 04:41 and stopped itself at 06:12 (5,464 s) in the base's first repair round; no other step
+ran. Beside it ran the clock-tree and global-route runs of section 4 and one CI run.
+
+======================  =========  ============================================================
+Stage                   Time       Result
+======================  =========  ============================================================
+synthesis to placement  399 s      equal to the detailed-placement trial with the fix (section 4)
+clock tree              921 s      setup +0.162 ns
+global route            1,335 s    setup +0.063 ns, hold +0.043 ns, no overflow, 417 diodes;
+                                   every summary figure equal to release 1.0's
+detailed route          2,115 s    549 diodes, no violation
+first repair round      stopped    before: setup -0.242 ns; 76 cells and 152 nets changed, 49
+                                   antenna diodes removed from those nets; the detailed route
+                                   ended with no violation and 11 antenna nets, and the antenna
+                                   repair (``repair_antennas``) stopped with signal 11 in
+                                   ``odb::dbInst::getBBox`` called from
+                                   ``grt::RepairAntennas::setDiodeLoc``
+======================  =========  ============================================================
+
+The round had destroyed the 49 diodes (``odb::dbInst_destroy``) inside its incremental global route.
+No earlier build had removed diodes in a base round, and the ECO repair, which has removed them since
+bb3d2f3, never needed an antenna repair after it (one diode removed in release 1.0, none in the trials),
+so the path had not run before.
+
+A first reading, that the router kept a reference to a destroyed diode from the incremental route, was
+tried: the diodes were only disconnected inside the global route and destroyed after it, and the same
+round on that build's ``5_2_route.odb`` (eight threads) stopped at the same place. The router's antenna
+repair (as read in a public copy of its source, not the installed build) names a new diode
+``ANTENNA_<n>`` from the first n that no cell has, counting up, and a taken name gives it no cell: the
+49 removed diodes left gaps below ``ANTENNA_549``. The round now renames the highest-numbered diodes
+into the gaps after destroying the removed ones, so that the names run from 1 without a gap
+(``remove_diodes`` in ``flow/route_guard.tcl``). Run again on the same database: the round removed 49
+diodes, renamed 34, and its antenna repair inserted 20 diodes and left 0 violations.
+
+In the ECO repair the highest numbers are normally the edit's own new diodes, so a rename there touches
+a base diode only when the repair removes more diodes than the edit added; a renamed base diode would
+count as a cell removed and one added in the sign-off's comparison with the base.

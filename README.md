@@ -53,8 +53,12 @@ Changes since release 1.0, towards release 1.0.1 (runs record "Towards release 1
   sign-off read setup +0.1134 ns, the base's own worst (+0.0539 ns in release 1.0).
 
 Release 1.0.1 is to be declared from two fresh-clone `make signoff` runs of one commit that both pass
-in full. The first, of c7836e7, was started on an empty build folder; no result of it is in this
-commit, and the second has not been run. Until then the figures below are release 1.0's, which the
+in full; neither has been run yet. A first attempt, of c7836e7, stopped after 1 h 31 min in the base's
+first repair round: the round had removed 49 stale antenna diodes, which left gaps in the diodes'
+`ANTENNA_<n>` names, and the router's antenna repair, which numbers new diodes from the first free name
+up, then stopped with signal 11 on a taken name. A round now renames the highest-numbered diodes into
+the gaps; on that build's routed database the same round then ran its antenna repair (20 diodes, no
+violation left) (runs record "Towards release 1.0.1", section 6). Until the two builds have run, the figures below are release 1.0's, which the
 present scripts no longer make.
 
 Release 1.0 is the design and scripts of bb3d2f3. `make signoff` in a fresh clone of bb3d2f3, on an
