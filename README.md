@@ -35,9 +35,11 @@ build's rounds had each changed some cell, so their detailed routes restored tho
 
 Changes since release 1.0, towards release 1.0.1 (runs record "Towards release 1.0.1"):
 
-- Repair rounds (27e62ce): the base's rounds and both ECO stages keep every wire that they do not route
-  again; a net that a round routes again loses its antenna diodes in the base rounds too; the guard for
-  nets without wires takes the global router's guides and stops the stage at more than eight nets.
+- Repair rounds (27e62ce, 19bdfe6): the base's rounds and both ECO stages keep every wire that they do
+  not route again; a net that a round routes again loses its antenna diodes in the base rounds too, and
+  the remaining diodes are renamed to close the gaps in their numbering that the router's antenna
+  repair cannot pass; the guard for nets without wires takes the global router's guides and stops the
+  stage at more than eight nets.
   `make check-repair-idle`, a step of `make signoff`, runs a round on the repaired database and passes
   only if it changes nothing and keeps every wire: it passed on release 1.0's database and failed with
   bb3d2f3's round.
