@@ -82,15 +82,17 @@ step of ``make signoff``. On the release build's database:
 =====================================================  ==============================================
 Scripts                                                Result
 =====================================================  ==============================================
-this change                                            ``REPAIR IDLE PASS: no cell changed, every
+27e62ce                                                ``REPAIR IDLE PASS: no cell changed, every
                                                        wire and diode as read`` (4 min 13 s)
+e0d52bd (with the diode renaming of section 6)         ``REPAIR IDLE PASS`` (4 min 56 s)
 bb3d2f3's ``route_repair.tcl`` with the new guard      the round's guard stopped: ``290 nets without
                                                        wires, more than the guard's 8``; the check
                                                        failed (3 min 53 s)
 =====================================================  ==============================================
 
-Not yet run: a whole build with these scripts. The repair rounds' results change with them, since the
-diode nets are no longer routed again in each round.
+No whole build with these scripts has finished: the first attempt stopped in its first repair round
+(section 6). The repair rounds' results change with them, since the diode nets are no longer routed
+again in each round.
 
 4 Route repeat
 --------------
@@ -232,8 +234,11 @@ repair (as read in a public copy of its source, not the installed build) names a
 ``ANTENNA_<n>`` from the first n that no cell has, counting up, and a taken name gives it no cell: the
 49 removed diodes left gaps below ``ANTENNA_549``. The round now renames the highest-numbered diodes
 into the gaps after destroying the removed ones, so that the names run from 1 without a gap
-(``remove_diodes`` in ``flow/route_guard.tcl``). Run again on the same database: the round removed 49
-diodes, renamed 34, and its antenna repair inserted 20 diodes and left 0 violations.
+(``remove_diodes`` in ``flow/route_guard.tcl``). Run again on the same database (eight threads; a first
+such run was stopped by hand during its last detailed route and run again whole): the round removed 49
+diodes, renamed 34, its antenna repair inserted 20 diodes, and it ended with no router violation, no
+antenna net and no net without a wire; setup -0.242 ns before, +0.195 ns estimated after. The second and
+third rounds, the finish and both sign-off lanes have not run with these scripts.
 
 In the ECO repair the highest numbers are normally the edit's own new diodes, so a rename there touches
 a base diode only when the repair removes more diodes than the edit added; a renamed base diode would
