@@ -15,7 +15,9 @@ all corners: in the second one, shift-mode recovery and hold, with functional mo
 worst hold of the shift paths (into the scan inputs and out at the scan ports) at the fast corner, from
 the stage summaries since the flow times both modes. The ECO repair probe row is the repair session's own
 estimate before routing, run by hand on the routed edit, and the release-bar rows are sign-off runs with
---release on builds listed above.
+--release on builds listed above. The first release 1.0.1 try stopped in its first repair round: its row
+gives that round's extracted figures before repair, and the row below it the same round run again after
+the fix, with the round's own estimate after repair.
 
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================
 Run                         Stage       WNS (ns)   TNS (ns)  Hold (ns)  Shift hold  Overflow  DRC    Area, mm2  Record
@@ -120,4 +122,6 @@ ECO trial, one round 0.20   finish      +0.084     0.000     +0.061     +0.064  
 ECO trial, two rounds 0.20  finish      +0.113     0.000     +0.061     +0.064      0         0      1.141      release_1_0_1.rst
 same, sign-off run          sign-off    +0.113     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
 route repeats, release DB   detailed    n/a        n/a       n/a        n/a         0         0      n/a        release_1_0_1.rst
+first 1.0.1 try, c7836e7    repair      -0.242     -0.503    +0.026     n/a         0         0      n/a        release_1_0_1.rst
+its round 1 again, fixed    repair      +0.195     0.000     +0.061     n/a         0         0      n/a        release_1_0_1.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================
