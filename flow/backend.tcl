@@ -67,6 +67,18 @@ proc report_clock_arrivals {file} {
 # ----------------------------------------------------------------------------
 # Memory clocks
 # ----------------------------------------------------------------------------
+# Database objects, each once, in the order of their names. A list of
+# handles sorts by address, which moves from run to run: the capture
+# buffers below, inserted in that order, took other names in each build
+# (runs record "Towards release 1.0.1", section 4).
+proc sort_by_name {objects} {
+    set by_name {}
+    foreach object $objects {
+        dict set by_name [$object getName] $object
+    }
+    return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
+}
+
 # A macro output is captured with no logic in between, but synthesis builds
 # the register's enable from gates ahead of its D pin, so the search passes
 # through a few levels of combinational cells.
@@ -102,15 +114,7 @@ proc capture_registers {inst} {
                 }
             }
         }
-        # By name: a list of handles sorts by address, which moves from run
-        # to run, and the buffers that the caller names in this order took
-        # other names in each build (runs record "Towards release 1.0.1",
-        # section 4).
-        set by_name {}
-        foreach net $next {
-            dict set by_name [$net getName] $net
-        }
-        set nets [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
+        set nets [sort_by_name $next]
     }
     return [lsort [dict keys $found]]
 }

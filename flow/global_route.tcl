@@ -66,13 +66,7 @@ for {set round 0} {$round < $::env(MEMORY_ROUNDS)} {incr round} {
     if {![llength $late]} {
         break
     }
-    # By name, not by handle, whose order follows the address space
-    set tops {}
-    foreach inst $late {
-        set top [memory_branch_top $inst]
-        dict set tops [$top getName] $top
-    }
-    set tops [lmap name [lsort [dict keys $tops]] {dict get $tops $name}]
+    set tops [sort_by_name [lmap inst $late {memory_branch_top $inst}]]
     set moved 0
     incremental {
         foreach top $tops {
