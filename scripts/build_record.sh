@@ -8,7 +8,9 @@
 # revision, OUT/REVISION gets the short routing digest of every stage
 # database (scripts/route_digest.tcl, shortened by scripts/digest_compact.py)
 # as STAGE.digest, the SHA-256 of the synthesis netlist, the final netlist,
-# DEF and GDS, the stage summaries and, for the base, the stage times. The
+# DEF and GDS, the stage summaries, the stage times, and an excerpt of the
+# worst setup and hold paths of the revision's sign-off run (ROOT/signoff/
+# REVISION, shortened by scripts/worst_paths.py). The
 # full digests are left beside the databases. scripts/build_compare.sh takes
 # OUT/REVISION as its FIRST folder. A stage database or file that is missing,
 # or a digest that cannot be written, fails the record (exit status 1), and
@@ -56,6 +58,10 @@ record() {
     done
     cp "$build"/reports/*summary.txt "$dir/summaries/" 2>/dev/null
     [ -f "$build/logs/times.txt" ] && cp "$build/logs/times.txt" "$dir/times.txt"
+    if ! python3 scripts/worst_paths.py "$root/signoff/$revision/timing" "$dir/worst_paths.txt"; then
+        echo "no worst-path excerpt of $root/signoff/$revision" | tee -a "$dir/FAILED"
+        status=1
+    fi
 }
 
 record ruidoso "$base_stages"
