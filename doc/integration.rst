@@ -18,10 +18,11 @@ Two revisions are delivered: the base revision and the functional ECO revision. 
 revision by the folder of views that it reads (section 8).
 
 The figures in these notes come from ``make handoff`` and ``make handoff-check`` within the fresh-clone
-``make signoff`` of bb3d2f3, the release build (run record "Closure of the sign-off misses by class",
-section 14). The views of both revisions were built from the databases of that make, and both databases
-passed sign-off. A figure given once holds for both revisions, and where they differ the ECO revision's
-figure is given as well.
+``make signoff`` of e88c035, build A of release 1.0.1 (run record "Towards release 1.0.1: repair rounds,
+route repeat and ECO margin", section 7). The views of both revisions were built from the databases of
+that make, and both databases passed sign-off. A figure given once holds for both revisions, and where
+they differ the ECO revision's figure is given as well. The few figures that come from other runs name
+their run where they are given.
 
 2 Outline and pins
 ==================
@@ -93,9 +94,9 @@ The block draws no metal or active fill; its rows hold filler cells only. The ki
 on the base's final GDS of the fresh-clone build of 64df450 alone (run record "Density rules on the
 final GDS"), put every layer from Activ to TopMetal2 under its global minimum (Activ 29%, Metal1 to
 Metal5 6 to 24%, TopMetal1 13%, TopMetal2 0%, against 35% and 25%), and the windowed fill rules of
-Metal1 to Metal5 fail in 15 to 24 windows each. The chip's fill, drawn over the whole die including the
-block, must bring these to the kit's limits. The effect of that fill on the block's timing was not
-estimated.
+Metal1 to Metal5 fail in 15 to 24 windows each. These rules were not run on the GDS of build A. The
+chip's fill, drawn over the whole die including the block, must bring these to the kit's limits. The
+effect of that fill on the block's timing was not estimated.
 
 3 Clocks
 ========
@@ -132,12 +133,12 @@ figures of the base revision's models are listed below in ns.
 ==========  ==================  ==================  ==================
 Clock       slow, min / max     typical, min / max  fast, min / max
 ==========  ==================  ==================  ==================
-clk_core    2.457 / 4.641       1.536 / 2.956       1.028 / 2.020
-clk_axi     4.026 / 4.563       2.516 / 2.870       1.702 / 1.952
-clk_pix     0.775 / 0.801       0.489 / 0.505       0.336 / 0.346
+clk_core    2.458 / 4.621       1.537 / 2.941       1.029 / 2.010
+clk_axi     4.033 / 4.553       2.521 / 2.866       1.706 / 1.951
+clk_pix     0.774 / 0.802       0.488 / 0.505       0.336 / 0.347
 ==========  ==================  ==================  ==================
 
-The ECO revision's models give the same figures within 0.003 ns.
+The ECO revision's models give exactly the same figures, for the falling edge as well.
 
 4 Resets
 ========
@@ -196,14 +197,14 @@ pin. Each input delay has the reference pin's mean arrival added, and each outpu
 away. The mean is the midpoint of the early and late arrival at the reference pin, measured on the
 routed block with its extracted parasitics, at each corner in a session of its own, as sign-off reads
 them. The arrivals of the base revision in the functional mode are listed below in ns. Those of the shift
-mode are the same. The ECO revision's arrivals differ from them by at most 0.002 ns, at reference pins of
-their own.
+mode are the same. The ECO revision's arrivals are the same too, although those of ``clk_core`` are taken
+at reference pins of their own.
 
 ==========  =======  =======  =======
 Clock       slow     typical  fast
 ==========  =======  =======  =======
-clk_core    4.230    2.617    1.715
-clk_axi     4.480    2.788    1.867
+clk_core    4.246    2.628    1.722
+clk_axi     4.479    2.789    1.869
 clk_pix     0.989    0.615    0.408
 ==========  =======  =======  =======
 
@@ -218,8 +219,8 @@ pessimistic than the block's own by half the spread between early and late arriv
 pessimistic by the same amount, so the worst hold of the views (section 9.2) is below the figure of the
 block's own sign-off. On the routed block of the frozen RTL (flow files of d64d35b), shift-mode hold at
 the fast corner read -0.253 ns at ``scan_in[3]`` with the block's own constraints and -0.146 ns with the
-hand-off constraints. On the views of the release build the hand-off constraints read +0.293 ns there
-in both revisions.
+hand-off constraints. On the views of build A the hand-off constraints read +0.293 ns there in both
+revisions.
 
 6 Scan
 ======
@@ -354,23 +355,24 @@ Pins with no arc are allowed only where they are known: ``rec_data[5]`` (the ref
 ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` (not read), and in the base revision ``rec_data[1]``. A pin
 on that list that has an arc fails the check, and so does a timed pin without one, so the ECO revision's
 views fail if record bit 1 is not timed. In the ECO revision's views ``rec_data[1]`` is timed, and through
-the netlist it reads setup +3.052 ns at the slow corner and hold +0.212 ns at the fast corner. The check
+the netlist it reads setup +2.996 ns at the slow corner and hold +0.230 ns at the fast corner. The check
 was seen to fail on the views of the routed block of the frozen RTL (flow files of d64d35b) built as if
 they were the ECO revision, on ``rec_data[1]``, and on a copy of those views whose slow model lacked the
 pin ``pix_sol``.
 
 When both revisions are present, the check first requires the ECO revision's pins (``pins.txt``) and
-outline to equal those of the base revision. The two revisions of the release build passed it. It was
-seen to fail on a copy of the views of the routed block of the frozen RTL (flow files of d64d35b) in which
+outline to equal those of the base revision. The two revisions of build A passed it. It was seen to fail
+on a copy of the views of the routed block of the frozen RTL (flow files of d64d35b) in which
 ``rec_data[0]`` had moved by one pin pitch.
 
-The SPEF leaves drivers of the netlist without parasitics only where they have no load, 71 in the base
-revision and 55 in the ECO revision. In both revisions they are the four unread address bits, the 32
+The SPEF leaves drivers of the netlist without parasitics only where they have no load, 72 in the base
+revision and 56 in the ECO revision. In both revisions they are the four unread address bits, the 32
 read-data pins of port A of the two-port macros, which the block does not use, 16 buffers that keep the
-tracker's net ``n`` by name, and three clock delay buffers of ``clk_core`` without sinks
-(``delaybuf_4_clk_core``, ``delaybuf_29_clk_core`` and ``delaybuf_55_clk_core``). In the base revision 16
-more buffers, which keep bits [15:0] of the tracker's net ``S`` by name for the ECO, have no load. The ECO
-revision's logic reads them.
+tracker's net ``n`` by name, three clock delay buffers of ``clk_core`` without sinks
+(``delaybuf_4_clk_core``, ``delaybuf_29_clk_core`` and ``delaybuf_55_clk_core``), and one fanout buffer
+on bit 6 of the AXI calibration write data (``fanout34044``) whose output drives nothing. Why that buffer
+was left without a load was not looked into. In the base revision 16 more buffers, which keep bits [15:0]
+of the tracker's net ``S`` by name for the ECO, have no load. The ECO revision's logic reads them.
 
 9.2 Timing through the views
 ----------------------------
@@ -383,25 +385,24 @@ model's inputs read better because it holds no on-chip variation (section 8.3).
 Corner    Ports                   Setup,      Setup,      Hold,       Hold,
                                   model       netlist     model       netlist
 ========  ======================  ==========  ==========  ==========  ==========
-slow      pixel inputs            10.220      10.203      0.401       0.286
-slow      AXI inputs              5.333       5.056       0.787       0.475
-slow      AXI outputs, ``irq``    7.489       7.432       0.164       0.224
-slow      record outputs          2.300       2.229       0.618       0.690
-fast      pixel inputs            10.939      10.921      0.120       0.082
-fast      AXI inputs              7.516       7.393       0.277       0.156
-fast      AXI outputs, ``irq``    8.312       8.305       0.045       0.055
-fast      record outputs          3.614       3.633       0.202       0.188
+slow      pixel inputs            10.215      10.196      0.400       0.286
+slow      AXI inputs              5.313       5.035       0.775       0.463
+slow      AXI outputs, ``irq``    7.491       7.434       0.158       0.219
+slow      record outputs          2.245       2.173       0.596       0.669
+fast      pixel inputs            10.937      10.918      0.119       0.082
+fast      AXI inputs              7.509       7.386       0.273       0.157
+fast      AXI outputs, ``irq``    8.313       8.305       0.042       0.053
+fast      record outputs          3.595       3.615       0.195       0.181
 ========  ======================  ==========  ==========  ==========  ==========
 
-The ECO revision's figures differ from these by at most 0.005 ns, except at the record outputs, which
-are listed below.
+The ECO revision's figures are the same as these, except at the record outputs, which are listed below.
 
 ========  ======================  ==========  ==========  ==========  ==========
 Corner    Ports                   Setup,      Setup,      Hold,       Hold,
                                   model       netlist     model       netlist
 ========  ======================  ==========  ==========  ==========  ==========
-slow      record outputs          2.268       2.198       0.630       0.701
-fast      record outputs          3.600       3.619       0.206       0.192
+slow      record outputs          2.341       2.270       0.606       0.678
+fast      record outputs          3.625       3.645       0.198       0.184
 ========  ======================  ==========  ==========  ==========  ==========
 
 The whole netlist with the hand-off constraints reads as listed below, in ns, together with the number
@@ -410,11 +411,11 @@ of ports that the check found timed.
 =======  =====================  ==========  ==========
 Mode     Figure                 Base        ECO
 =======  =====================  ==========  ==========
-func     setup, slow            0.113       0.054
-func     hold, fast             0.055       0.055
+func     setup, slow            0.204       0.039
+func     hold, fast             0.053       0.053
 func     timed ports            205         206
-shift    setup, slow            0.930       1.079
-shift    hold, fast             0.055       0.055
+shift    setup, slow            0.933       0.933
+shift    hold, fast             0.053       0.053
 shift    timed ports            221         222
 =======  =====================  ==========  ==========
 
@@ -428,5 +429,5 @@ starts at ``rst_core_n`` in both revisions, and the worst hold in both modes end
 The views of both revisions were built and checked. The abstract has been read by OpenROAD but has not
 been placed and routed to in a chip, and the GDS has been opened but not run through DRC or LVS by these
 checks, which the block's sign-off covers. The failing cases of section 9.1 were run on the views of the
-routed block of the frozen RTL (flow files of d64d35b) and were not repeated on those of the release
-build. No shift-mode model is written.
+routed block of the frozen RTL (flow files of d64d35b) and were not repeated on those of build A. No
+shift-mode model is written.

@@ -243,3 +243,122 @@ third rounds, the finish and both sign-off lanes have not run with these scripts
 In the ECO repair the highest numbers are normally the edit's own new diodes, so a rename there touches
 a base diode only when the repair removes more diodes than the edit added; a renamed base diode would
 count as a cell removed and one added in the sign-off's comparison with the base.
+
+7 Build A
+---------
+
+The release commit is e88c035. ``make signoff`` in a fresh clone of it, on an empty build folder of
+its own under /var/cache, eight flow threads and seven sign-off jobs (the README's settings), was
+started at 08:58 and ended at 12:59, 14,463 s, with ``22 passed, 0 failed``. It ran without a stop, so
+no stage was resumed. Beside it ran small work only: digests and tests of the record scripts on
+release 1.0's build, and CI. This host ran the same stages up to 1.7 times slower than the host of
+release 1.0's build (next table), so times between the two builds compare only roughly.
+
+Stage times of the build step (the flow's ``logs/times.txt``), against release 1.0's fresh-clone build
+of bb3d2f3:
+
+===============================  =========  ===========  ===========================================
+Stage                            Build A    Release 1.0  Result in build A
+===============================  =========  ===========  ===========================================
+synthesis                        98 s       57 s         56,468 logic cells, as before
+floorplan, grid                  22 s       11 s
+global placement, scan chains    165 s      129 s
+detailed placement               138 s      93 s
+clock tree                       829 s      515 s        setup +0.162 ns, hold +0.042 ns
+global route                     1,524 s    1,016 s      setup +0.063 ns, hold +0.043 ns, overflow 0,
+                                                         417 diodes
+detailed route                   2,296 s    1,824 s      0 violations, 549 diodes
+first repair round               1,346 s    891 s        before setup -0.242 ns; 76 cells, 152 nets,
+                                                         49 diodes removed, 34 renamed; after
+                                                         (estimate) +0.195 ns
+second repair round              962 s      856 s        before +0.095 ns; 10 cells, 18 nets, 5 diodes
+                                                         removed; after +0.204 ns
+third repair round               490 s      515 s        before +0.204 ns; 1 cell, 3 nets
+finish and GDS                   186 s      197 s        setup +0.204 ns, hold +0.061 ns
+===============================  =========  ===========  ===========================================
+
+Each repair round's time includes its extraction. The ECO stage (``make eco``) took 83 s to synthesize the patched
+RTL, 21 s for the patch, 871 s for the edit, 515 and 424 s for its two repair rounds (with 26 and 24 s
+of extraction) and 234 s for its finish and GDS. Every round ended with no router violation, no
+antenna net and no net without a wire. The first round's figures are those of the rerun in section 6,
+on the same database: the build reached the same global route and the same round as the stopped try.
+
+Both lanes and the hand-off then ran:
+
+===============================  =========  ===========================================================
+Step                             Time       Result
+===============================  =========  ===========================================================
+base sign-off (``--record``)     2,499 s    ``SIGNOFF PASS ruidoso: 28 passed``; setup +0.204 ns, hold
+                                            +0.061 ns
+base own checks                  1,297 s    clock leaf, scan shift, both comparisons, fringes, idle power,
+                                            port clock, TopMetal2, four-state, floorplan, repair idle: all
+                                            passed
+ECO tree and stage               2,251 s    177 cells added (175 and 2 diodes), 0 moved, 142 removed
+ECO sign-off (``--record``)      2,687 s    ``SIGNOFF PASS ruidoso_eco: 29 passed``; setup +0.039 ns,
+                                            hold +0.061 ns
+ECO own checks                   993 s      scan shift, comparison, gates, fringes, idle power: all passed
+hand-off                         345 s      views of both revisions and their check: passed
+===============================  =========  ===========================================================
+
+Release bars, run in build A's clone once the make had ended, six jobs each:
+``signoff run signoff/ruidoso.toml -j 6 --release`` ended ``SIGNOFF PASS ruidoso: 29 passed; not
+applicable: lock, frozen, rebuilt, levels, faults`` in 1,654 s, with the record check against the
+figures that the make's own run had written (21 of 21 items).
+
+The build's record is runs/build_a (scripts/build_record.sh): the short routing digest of every stage
+database of both revisions, the SHA-256 of the synthesis netlist, final netlist, DEF and GDS, the stage
+summaries and times, and the worst-path excerpts of both sign-off runs (scripts/worst_paths.py).
+runs/signoff.csv holds the build's sign-off figures, written by its ``--record`` runs, and doc/layout.png
+is its base layout picture.
+
+Worst paths at sign-off (runs/build_a, worst_paths.txt):
+
+- Base, setup +0.204 ns at the slow corner: ``u_peak_picker.ro_bin[0]`` to the address of FFT bank 1_1;
+  next +0.249 ns inside the CORDIC.
+- ECO revision, setup +0.039 ns: ``u_tracker.loop_offset[0]`` to ``u_tracker.hw_position[27]``, and
+  +0.064 ns to ``record_fields[57]``. The path runs 5.2 ns through the base's loop-offset adder
+  (36 gates, 4.60 to 9.82 ns) and then 2.5 ns through the ECO's logic (``eco_16`` to ``eco_83``, a
+  fan-out buffer and a long-net buffer) into the base's ``_213876_``.
+- Hold, both revisions, +0.0615 ns at the fast corner, on the pixel inputs into the capture registers.
+
+Notes to settle from the earlier job:
+
+- The guard's guides branch did not run: no repair round of either revision found a net without a wire
+  (all five rounds report 0), so its stop and its failure branch did not run either.
+- No ECO step removed or renamed a diode. The edit removed 142 dead cells and no diode, both ECO repair
+  rounds report 0 diodes removed, and the two diodes that the ECO added are new names
+  (``ANTENNA_520``, ``ANTENNA_521``) above the base's. The base's first and second rounds removed 49
+  and 5 diodes and renamed 34 in the first; the sign-off's comparison of the ECO revision with the base
+  ([frozen]) counts cells of the final databases, where both revisions share those names.
+- The integration notes now give build A's hand-off figures, each read from its views and checks by the
+  method that gave release 1.0's (which reproduced release 1.0's figures from that build's files). The
+  clock insertion delays moved by up to 0.020 ns, the reference arrivals of ``clk_core`` by up to
+  0.016 ns, and the port slacks of the views by up to 0.073 ns (the ECO revision's record outputs); the
+  pins and the abstract are byte for byte those of release 1.0. In build A the ECO revision's clock arcs
+  and mean arrivals equal the base's. One more driver without a load than in release 1.0 appears in
+  both revisions' netlists, a buffer on bit 6 of the AXI calibration write data (``fanout34044``); why
+  the repair left it was not looked into. The density figures were not redone.
+
+ECO setup against the +0.10 ns aim: +0.039 ns in build A, a miss of 61 ps. It does not hold the release
+(both revisions signed off) and stays an open item. The ECO's own repair estimated +0.204 ns after its
+second round on placement estimates; the routed and extracted figure lost 0.165 ns on this path, against
+0.05 to 0.09 ns in the trials of section 5. Next fix to try: size the ECO cells on this path
+(``eco_76`` and2_1, ``eco_82`` nand2b_1, ``eco_83`` xnor2_1) and place ``eco_long_3`` nearer its load
+before the ECO's second round, or run that round on the routed extraction rather than estimates.
+
+Where the time of ``make signoff`` goes (build A, 14,463 s):
+
+- The build step, 8,184 s (57%), runs alone at eight flow threads on a 15-core host. Detailed route
+  (2,296 s) and global route (1,524 s) are nearly half of it; the three repair rounds take 2,798 s
+  (34%), each with a global route of all diode nets and a detailed route, though the third changed one
+  cell.
+- After the build the ECO lane is the critical one: ECO stage 2,251 s, its sign-off 2,687 s and its
+  checks 993 s, 5,931 s against the base lane's 3,796 s. Each sign-off run lasts as long as its DRC
+  check (2,492 s in the base run); the others run beside it.
+- The hand-off, 345 s, runs after both lanes.
+
+What would bring it well under, not acted on: the build step at 14 threads (its stages scale, and the
+thread count would be pinned again at that count); a third repair round only when the second leaves a
+violation; the ECO lane's checks run side by side once the base lane has finished and frees its cores;
+and the hand-off beside the ECO lane's checks. Together these would take roughly 2,500 to 3,500 s off,
+to about three hours on this host; none was tried.
