@@ -303,7 +303,9 @@ hand-off                         345 s      views of both revisions and their ch
 Release bars, run in build A's clone once the make had ended, six jobs each:
 ``signoff run signoff/ruidoso.toml -j 6 --release`` ended ``SIGNOFF PASS ruidoso: 29 passed; not
 applicable: lock, frozen, rebuilt, levels, faults`` in 1,654 s, with the record check against the
-figures that the make's own run had written (21 of 21 items).
+figures that the make's own run had written (21 of 21 items), and ``signoff run
+signoff/ruidoso_eco.toml -j 6 --release`` ended ``SIGNOFF PASS ruidoso_eco: 30 passed; not applicable:
+lock, rebuilt, levels, faults`` in 1,869 s, its record check likewise 21 of 21. Build A passed in full.
 
 The build's record is runs/build_a (scripts/build_record.sh): the short routing digest of every stage
 database of both revisions, the SHA-256 of the synthesis netlist, final netlist, DEF and GDS, the stage
