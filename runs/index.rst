@@ -124,4 +124,10 @@ same, sign-off run          sign-off    +0.113     0.000     +0.061     +0.061  
 route repeats, release DB   detailed    n/a        n/a       n/a        n/a         0         0      n/a        release_1_0_1.rst
 first 1.0.1 try, c7836e7    repair      -0.242     -0.503    +0.026     n/a         0         0      n/a        release_1_0_1.rst
 its round 1 again, fixed    repair      +0.195     0.000     +0.061     n/a         0         0      n/a        release_1_0_1.rst
+build A, e88c035            finish      +0.204     0.000     +0.061     +0.063      0         0      1.141      release_1_0_1.rst
+same, sign-off run          sign-off    +0.204     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
+ECO in that make            finish      +0.039     0.000     +0.061     +0.063      0         0      1.141      release_1_0_1.rst
+same, sign-off run          sign-off    +0.039     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
+release bars, base          sign-off    +0.204     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
+release bars, ECO           sign-off    +0.039     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================
