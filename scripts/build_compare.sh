@@ -49,13 +49,17 @@ short_digest() {
     python3 scripts/digest_compact.py "$odb.digest"
 }
 
-# SHA-256 of one file of one side
+# SHA-256 of one file of one side; for a GDS file that of its content
+# without the writer's time stamps (scripts/gds_hash.py)
 file_hash() {
     local side=$1 name=$2
     if is_record "$side"; then
         cut -d' ' -f1 "$side/$name.sha256" 2>/dev/null
-    else
-        [ -f "$side/$name" ] && sha256sum "$side/$name" | cut -d' ' -f1
+    elif [ -f "$side/$name" ]; then
+        case $name in
+            *.gds) python3 scripts/gds_hash.py "$side/$name" | cut -d' ' -f1 ;;
+            *)     sha256sum "$side/$name" | cut -d' ' -f1 ;;
+        esac
     fi
 }
 

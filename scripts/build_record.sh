@@ -8,7 +8,8 @@
 # revision, OUT/REVISION gets the short routing digest of every stage
 # database (scripts/route_digest.tcl, shortened by scripts/digest_compact.py)
 # as STAGE.digest, the SHA-256 of the synthesis netlist, the final netlist,
-# DEF and GDS, the stage summaries, the stage times, and an excerpt of the
+# DEF and GDS (of the GDS content without the writer's time stamps,
+# scripts/gds_hash.py), the stage summaries, the stage times, and an excerpt of the
 # worst setup and hold paths of the revision's sign-off run (ROOT/signoff/
 # REVISION, shortened by scripts/worst_paths.py). The
 # full digests are left beside the databases. scripts/build_compare.sh takes
@@ -49,7 +50,10 @@ record() {
         fi
     done
     for name in $files; do
-        if [ -f "$build/$name" ]; then
+        if [ -f "$build/$name" ] && [ "${name##*.}" = gds ]; then
+            python3 scripts/gds_hash.py "$build/$name" | sed "s#  .*#  $name (content without time stamps)#" \
+                > "$dir/$name.sha256" || { echo "no content hash of $build/$name" | tee -a "$dir/FAILED"; status=1; }
+        elif [ -f "$build/$name" ]; then
             (cd "$build" && sha256sum "$name") > "$dir/$name.sha256"
         else
             echo "no $build/$name" | tee -a "$dir/FAILED"
