@@ -129,17 +129,21 @@ R3-6     high      A repair round that changes no cell skips   The diode nets' w
                    global route has destroyed the wires of     it; nets routed again lose their diodes in  must change no cell and keep every wire
                    every antenna-diode net: the release 1.0    every round; the guard stops the stage at   (seen to fail with bb3d2f3's round). Runs
                    rebuild stopped with 314 nets without       more than 8 nets.                           record "Towards release 1.0.1", sections 2
-                   wires.                                                                                  and 3.
+                   wires.                                                                                  and 3; builds A and B of release 1.0.1
+                                                                                                           (sections 7 and 8): every round kept
+                                                                                                           its wires, the check passed in both.
 R3-7     medium    Detailed routing gave 570, 584, 532, 535,   Every OpenROAD, Yosys and sby run with      Two detailed routes and two global routes
                    527 and 564 diodes in six builds, so a      address-space randomisation off (setarch    of one database each, compared by
                    rebuild can miss the release bars' exact    -R).                                        scripts/build_compare.sh (runs record
-                   record of excepted endpoints.                                                           "Towards release 1.0.1", section 4); the
-                                                                                                           two release 1.0.1 builds compared stage by
-                                                                                                           stage (planned).
+                   record of excepted endpoints.                                                           "Towards release 1.0.1", section 4); builds
+                                                                                                           A and B of release 1.0.1 (sections 7 and
+                                                                                                           8): equal at every stage database of both
+                                                                                                           revisions and in all 38 sign-off figures.
 R3-8     medium    The ECO revision's setup margin read        New gates placed by their drivers and       ECO trial on the release 1.0 base (runs
                    +0.001 to +0.203 ns over trials and +0.054  readers, long new nets buffered beside      record "Towards release 1.0.1", section
                    ns in release 1.0, through a weak new gate  their driver, and a second repair round on  5); ECO sign-off of the two release 1.0.1
-                   driving a long net.                         the first's extraction at a cone margin of  builds (planned).
+                   driving a long net.                         the first's extraction at a cone margin of  builds A and B (sections 7 and 8): +0.0386
+                                                                                                           ns in both, below the +0.10 ns aim (open).
                                                                0.20 ns.
 R-ECO-1  high      The routed base keeps 6 of the 32 bits of   The floorplan stage holds the 48 nets       The floorplan stage fails unless it finds
                    S and no bit of n, so the ECO script        dont-touch while it removes synthesis       all 48 nets; the finish stage reports

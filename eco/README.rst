@@ -307,8 +307,16 @@ repairs in two rounds, the second on the first's extraction, at a cone setup mar
 release build's base, run by hand with six flow threads, it buffered 20 nets, added 177 cells (with
 antenna diodes), moved none, and the revision's sign-off run ended ``SIGNOFF PASS ruidoso_eco: 30
 passed; not applicable: lock, rebuilt, levels, faults``, with setup +0.1134 ns, the base's own worst
-(runs record "Towards release 1.0.1", section 5). The release 1.0.1 builds have not given their figures
-yet.
+(runs record "Towards release 1.0.1", section 5).
+
+In both builds of release 1.0.1 (fresh-clone make signoff of e88c035, runs record "Towards release
+1.0.1", sections 7 and 8) the ECO stage added 177 cells (175 as the sign-off counts them, without the
+two new antenna diodes), moved none and removed 142, and the revision's sign-off run ended ``SIGNOFF PASS
+ruidoso_eco: 29 passed``, with setup +0.0386 ns at the slow corner, hold +0.0615 ns and clock slew
+120.5 ps; the release bars passed with 30. Its second repair round had estimated +0.204 ns before
+routing, so the +0.10 ns aim is missed on this base: the worst path runs through the base's loop-offset
+adder and then the new logic, ``eco_16`` to ``eco_83``, with a fan-out and a long-net buffer on it
+(runs/build_a, worst_paths.txt).
 
 Before that, on the signed-off base of 64df450, the ECO stage of 7c5e959 added 183 cells and
 moved none, and the whole sign-off run of the revision (``signoff run signoff/ruidoso_eco.toml -j 7

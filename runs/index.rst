@@ -130,4 +130,10 @@ ECO in that make            finish      +0.039     0.000     +0.061     +0.063  
 same, sign-off run          sign-off    +0.039     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
 release bars, base          sign-off    +0.204     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
 release bars, ECO           sign-off    +0.039     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
+build B, e88c035            finish      +0.204     0.000     +0.061     +0.063      0         0      1.141      release_1_0_1.rst
+same, sign-off run          sign-off    +0.204     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
+ECO in that make            finish      +0.039     0.000     +0.061     +0.063      0         0      1.141      release_1_0_1.rst
+same, sign-off run          sign-off    +0.039     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
+release bars, base          sign-off    +0.204     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
+release bars, ECO           sign-off    +0.039     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================

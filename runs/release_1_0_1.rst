@@ -251,8 +251,9 @@ The release commit is e88c035. ``make signoff`` in a fresh clone of it, on an em
 its own under /var/cache, eight flow threads and seven sign-off jobs (the README's settings), was
 started at 08:58 and ended at 12:59, 14,463 s, with ``22 passed, 0 failed``. It ran without a stop, so
 no stage was resumed. Beside it ran small work only: digests and tests of the record scripts on
-release 1.0's build, and CI. This host ran the same stages up to 1.7 times slower than the host of
-release 1.0's build (next table), so times between the two builds compare only roughly.
+release 1.0's build, and CI. The same stages ran up to 1.7 times slower than in release 1.0's build,
+in an earlier session (next table); whether the machine or its load differed was not looked into, so
+times between the two builds compare only roughly.
 
 Stage times of the build step (the flow's ``logs/times.txt``), against release 1.0's fresh-clone build
 of bb3d2f3:
@@ -364,3 +365,54 @@ thread count would be pinned again at that count); a third repair round only whe
 violation; the ECO lane's checks run side by side once the base lane has finished and frees its cores;
 and the hand-off beside the ECO lane's checks. Together these would take roughly 2,500 to 3,500 s off,
 to about three hours on this host; none was tried.
+
+8 Build B and the comparison
+----------------------------
+
+``make signoff`` in a second fresh clone of e88c035, on a second empty build folder under /var/cache,
+with the same settings, was started at 14:17 and ended at 17:55, 13,093 s, with ``22 passed, 0
+failed``. Beside it ran, at different times, the release bars of build A (six jobs each), trial builds
+of later work through global placement, clock tree and global route at four threads, and small scripts;
+so it ran under a load that differed from build A's throughout.
+
+===============================  =========  =========  ================================================
+Step                             Build B    Build A    Result in build B
+===============================  =========  =========  ================================================
+build step                       7,111 s    8,184 s    detailed route 1,931 s, repair rounds 1,146,
+                                                       718 and 400 s with their extractions
+base sign-off (``--record``)     2,370 s    2,499 s    ``SIGNOFF PASS ruidoso: 28 passed``
+base own checks                  1,343 s    1,297 s    all passed
+ECO tree and stage               2,159 s    2,251 s    177 cells added, 0 moved, 142 removed
+ECO sign-off (``--record``)      2,642 s    2,687 s    ``SIGNOFF PASS ruidoso_eco: 29 passed``
+ECO own checks                   823 s      993 s      all passed
+hand-off                         356 s      345 s      passed
+===============================  =========  =========  ================================================
+
+Comparison with build A's committed record (runs/build_a), stage by stage with scripts/build_compare.sh,
+its output in runs/build_b_compare.txt (written by that script):
+
+- Base: the synthesis netlist, the routing digests of the floorplan, grid, global and detailed
+  placement, clock tree, global and detailed route, the three repair rounds and the finish, the stage
+  summaries, the final netlist and the final DEF are equal.
+- ECO revision: the patched synthesis netlist, the digests of its detailed route, both repair rounds
+  and its finish, the summaries, the final netlist and DEF are equal.
+- The final GDS files of both revisions differed by SHA-256. They differ only in the write times that
+  the GDS writer puts into the library and every structure record: 2,466 bytes, the hour, minute and second
+  of those dates. scripts/gds_hash.py now hashes a GDS file with those dates set to zero; it
+  fails on a file cut off inside a record, and one changed byte of geometry changes its hash. By that
+  hash both revisions' GDS files are equal, and build A's record now holds that hash. The flow's
+  stream step still writes the times; writing none would change the GDS of later builds and was left
+  for after the release.
+- Sign-off figures: runs/signoff.csv as written by build B's two ``--record`` runs is byte for byte the
+  file that build A's runs wrote, all 38 figures of both revisions. The own checks agree too (idle power
+  12.11% in both lanes of both builds, the hand-off reference arrivals equal).
+
+Release bars on build B, both revisions side by side, five jobs each: ``signoff run
+signoff/ruidoso.toml -j 5 --release`` ended ``SIGNOFF PASS ruidoso: 29 passed; not applicable: lock,
+frozen, rebuilt, levels, faults`` in 1,661 s, and the same for ruidoso_eco ``SIGNOFF PASS ruidoso_eco:
+30 passed; not applicable: lock, rebuilt, levels, faults`` in 1,741 s, each record check 21 of 21.
+Build B passed in full.
+
+So the two builds agree at every stage, in every file compared and in every sign-off figure. This shows
+repeatability on one host at eight flow threads under different load; another host, or another thread
+count, was not tried.

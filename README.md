@@ -11,8 +11,8 @@ project's own Yosys and OpenROAD scripts. It is sized at `TRACK_ENTRIES = 8`, so
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed and filled base block of the release build, the fresh-clone make signoff of
-bb3d2f3 (runs record "Closure of the sign-off misses by class", section 14), streamed to GDS and drawn by
+The picture is the routed and filled base block of build A of release 1.0.1, the fresh-clone `make
+signoff` of e88c035 (runs record "Towards release 1.0.1", section 7), streamed to GDS and drawn by
 flow/snapshot.py:
 the calibration pairs in the west corners, the two FFT sets on the north and south edges of the centre
 band with the raw-line pair between them, the history pair in the north-east corner, and the TopMetal1
@@ -25,111 +25,84 @@ eco/README.rst.
 
 ## Status
 
-Release 1.0 has not rebuilt from a clean checkout. `make signoff` in a fresh clone of 4d78946 (the
-design and scripts of bb3d2f3), on an empty build folder, did not finish: its third repair round changed
-no cell and so skipped its detailed route, while that round's incremental global route had destroyed
-the wires of every antenna-diode net (314 nets, clock and reset nets among them); the guard then routed
-them on guides over their pins' boxes and did not converge, and the build was stopped. Each earlier
-build's rounds had each changed some cell, so their detailed routes restored those wires (runs record
-"Towards release 1.0.1", sections 1 and 2).
+Release 1.0.1 is the design and scripts of e88c035. Two `make signoff` runs, each in a fresh clone of
+e88c035 on an empty build folder of its own, eight flow threads and seven sign-off jobs, both ended `22
+passed, 0 failed` (runs record "Towards release 1.0.1", sections 7 and 8):
 
-Changes since release 1.0, towards release 1.0.1 (runs record "Towards release 1.0.1"):
+- Build A, 14,463 s. Base: `signoff run signoff/ruidoso.toml -j 7 --record` ended `SIGNOFF PASS
+  ruidoso: 28 passed`, setup +0.2038 ns at the slow corner, hold +0.0615 ns at the fast corner, clock
+  slew 120.5 ps at the typical corner. ECO revision: `SIGNOFF PASS ruidoso_eco: 29 passed`, setup
+  +0.0386 ns, hold +0.0615 ns. Every own check of both lanes and the hand-off check passed. Release
+  bars on the same build: `signoff run signoff/ruidoso.toml -j 6 --release` ended `SIGNOFF PASS
+  ruidoso: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`, and the same for
+  ruidoso_eco `SIGNOFF PASS ruidoso_eco: 30 passed; not applicable: lock, rebuilt, levels, faults`.
+- Build B, 13,093 s, on the same host while other work ran beside it. Every stage database of both
+  revisions, from synthesis to the ECO revision's final database, has the same routing digest as build
+  A's committed record (scripts/build_compare.sh against runs/build_a), the synthesis and final
+  netlists and the final DEF of both revisions have the same SHA-256, and the final GDS files the same
+  content (they differ only in the write times that the GDS writer stamps into them, which
+  scripts/gds_hash.py leaves out). Its sign-off runs wrote the same 38 figures to runs/signoff.csv as
+  build A's, and its own checks gave the same idle-power figures. Release bars on build B, both revisions side by side:
+  `SIGNOFF PASS ruidoso: 29 passed` and `SIGNOFF PASS ruidoso_eco: 30 passed`, each with its record check
+  21 of 21.
 
+runs/signoff.csv holds the figures of build A's `--record` runs (equal to build B's), runs/build_a the
+build's record (routing digests of every stage, file hashes, summaries, stage times, worst paths).
+
+Changes since release 1.0 (bb3d2f3), each with its trial in the runs record "Towards release 1.0.1":
+
+- Release 1.0 did not rebuild from a clean checkout. `make signoff` in a fresh clone of its design and
+  scripts (4d78946) did not finish: its third repair round changed no cell and so skipped its detailed
+  route, while that round's incremental global route had destroyed the wires of every antenna-diode net
+  (314 nets, clock and reset nets among them); the guard then routed them on guides over their pins'
+  boxes and did not converge, and the build was stopped (sections 1 and 2). Release 1.0 stays
+  declared on bb3d2f3 with its figures in the records, but its commit does not rebuild.
 - Repair rounds (27e62ce, 19bdfe6): the base's rounds and both ECO stages keep every wire that they do
   not route again; a net that a round routes again loses its antenna diodes in the base rounds too, and
   the remaining diodes are renamed to close the gaps in their numbering that the router's antenna
-  repair cannot pass; the guard for nets without wires takes the global router's guides and stops the
-  stage at more than eight nets.
-  `make check-repair-idle`, a step of `make signoff`, runs a round on the repaired database and passes
-  only if it changes nothing and keeps every wire: it passed on release 1.0's database and failed with
-  bb3d2f3's round.
-- Repeatable builds (2fb7099, c7836e7): detailed and global routing each gave the same result three
-  times from one database, with and without address-space randomisation. A fresh build then parted
-  from release 1.0's at detailed placement, where 251 read-capture buffers took one another's names: the
-  flow's own script ordered their nets by handle, that is by address. It now orders by name there and
-  in the global route's memory-clock moves, and every OpenROAD, Yosys and sby run goes under `setarch
-  -R` as well.
+  repair cannot pass (the first 1.0.1 try, of c7836e7, stopped on such a gap); the guard for nets
+  without wires takes the global router's guides and stops the stage at more than eight nets. `make
+  check-repair-idle`, a step of `make signoff`, runs a round on the repaired database and passes only if
+  it changes nothing and keeps every wire: it passed on release 1.0's database and in both builds, and
+  failed with bb3d2f3's round.
+- Repeatable builds (2fb7099, c7836e7, e88c035): every OpenROAD, Yosys and sby run goes with
+  address-space randomisation off (`setarch -R`), and the flow's own scripts order database objects by
+  name where they had ordered them by handle. Builds A and B are the evidence that a whole build now
+  repeats on one host.
 - ECO margin (3059c46, d5f287b): new gates are placed by their drivers and readers, a new gate with
   readers over 100 um away drives them through a buffer beside it, and the repair runs two rounds, the
-  second on the first's extraction, at a cone margin of 0.20 ns. On release 1.0's base the revision's
-  sign-off read setup +0.1134 ns, the base's own worst (+0.0539 ns in release 1.0).
+  second on the first's extraction, at a cone margin of 0.20 ns. On release 1.0's base that gave +0.1134
+  ns at sign-off; on build A's base it gave +0.0386 ns (Open items).
 
-Release 1.0.1 is to be declared from two fresh-clone `make signoff` runs of one commit that both pass
-in full; neither has been run yet. A first attempt, of c7836e7, stopped after 1 h 31 min in the base's
-first repair round: the round had removed 49 stale antenna diodes, which left gaps in the diodes'
-`ANTENNA_<n>` names, and the router's antenna repair, which numbers new diodes from the first free name
-up, then stopped with signal 11 on a taken name. A round now renames the highest-numbered diodes into
-the gaps; on that build's routed database the same round then ran its antenna repair (20 diodes, no
-violation left) (runs record "Towards release 1.0.1", section 6). Until the two builds have run, the figures below are release 1.0's, which the
-present scripts no longer make.
+Before release 1.0.1, release 1.0 was signed off on bb3d2f3 by one fresh-clone `make signoff` (`21
+passed, 0 failed`, 3 h 28 min, runs record "Closure of the sign-off misses by class", section 14), with
+setup +0.1134 ns (base) and +0.0539 ns (ECO revision).
 
-Release 1.0 is the design and scripts of bb3d2f3. `make signoff` in a fresh clone of bb3d2f3, on an
-empty build folder of its own and without interruption, eight flow threads, built both revisions and
-judged them in one pass: `21 passed, 0 failed`, in 3 h 28 min (runs record "Closure of the sign-off
-misses by class", section 14).
-
-- Base: the flow built the block to GDS and the layout picture in 6,223 s. `signoff run
-  signoff/ruidoso.toml -j 7 --record` ended `SIGNOFF PASS ruidoso: 28 passed; not applicable: lock,
-  frozen, rebuilt, levels, faults, record`: setup +0.1134 ns at the slow corner, hold +0.0611 ns at the
-  fast corner, clock slew 121.4 ps at the typical corner. Every own check of the base passed.
-- ECO revision: the ECO stage on the base's final database took 2,222 s, added 177 cells (172 as the
-  sign-off counts them, without antenna diodes) and moved none. `signoff run signoff/ruidoso_eco.toml -j
-  7 --record` ended `SIGNOFF PASS ruidoso_eco: 29 passed; not applicable: lock, rebuilt, levels, faults,
-  record`: setup +0.0539 ns, hold +0.0611 ns. Every own check of the ECO lane passed.
-- Hand-off: `make handoff handoff-check` built the views of both revisions and every check passed.
-- Release bars on the same build, each run as soon as its revision's sign-off had passed: `signoff run
-  signoff/ruidoso.toml -j 6 --release` ended `SIGNOFF PASS ruidoso: 29 passed; not applicable: lock,
-  frozen, rebuilt, levels, faults`, and `signoff run signoff/ruidoso_eco.toml -j 7 --release` ended
-  `SIGNOFF PASS ruidoso_eco: 30 passed; not applicable: lock, rebuilt, levels, faults`, each with the
-  record check against the figures that the make's own runs had just written. runs/signoff.csv holds
-  those figures, written by the sign-off command's `--record`.
-
-The RTL is frozen at cff76ce (specification, section 14), and the outline at 2,750 by 1,719 um. The
-ECO revision (eco/) patches the routed base with the planned order logic (eco/tracker_order.sv). Its
-repair removes the antenna diodes of every net that it routes again (bb3d2f3); in this build it removed
-one and its guard routed one net that the repair had left without a wire. The ECO's setup margin, 54 ps,
-is the thinnest figure of the release (Open items).
-
-The make's own checks: record-register clock leaf (62 record flip-flops on 14 leaves), scan shift
-through all eight chains on both revisions, the cycle-for-cycle comparisons against the frozen RTL (RTL
-and final netlist, 103,024 core cycles, 64 of 64 records; the final netlist over the fringe-rule run,
-146,047 core cycles, 128 of 128 records), the patched RTL against the frozen RTL (equal over the
-workload run, different in `rec_data` over the fringe-rule run, as it must be), the ECO netlist against
-the patched RTL over both runs, idle power (12.10% of full load on both revisions), port and macro clock
-arrival, TopMetal2, four-state reset (1,770 samples of 8 control outputs, 0 unknown) and floorplan.
-
-Earlier passes, each in the runs records: the fresh-clone builds of 64df450 (section 10)
-and 21bfedb (section 11) signed off the base, and the ECO stage of 7c5e959 run by hand on a copy of the
-first signed off the ECO revision (runs record "First trials of the ECO stage"). The two-lane makes of 52be66c (section 12) and a903e83 (section 13)
-failed: the first a slew miss in the base and a net without a wire in the ECO revision, the second a net
-without a wire in the base. The slew section of the repair rounds and the guard in flow/route_guard.tcl
-answer those misses; both ran in the release build. The hand-off views are described in the
-integration notes ("Ruidoso-LCI integration notes", section 9).
 
 ## Targets against results
 
-Both columns come from the release build: `make signoff` in a fresh clone of bb3d2f3 and its sign-off
-runs (runs record "Closure of the sign-off misses by class", section 14), idle power from the same
-build's own checks.
+Both columns come from build A of release 1.0.1: `make signoff` in a fresh clone of e88c035 and its
+sign-off runs (runs record "Towards release 1.0.1", section 7), idle power from the same build's own
+checks. Build B gave the same figures.
 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
 | Sustained line rate | at most 1,200 core cycles per line | 1,199.6 | 1,199.6 | signoff bench, workload run |
 | Record latency | fixed | 2,657 core cycles from the line's last pixel, every line | 2,657 | signoff bench, workload run |
-| Core clock, slow corner with OCV | 8.51 ns, setup met | WNS +0.113 ns, TNS 0 | WNS +0.054 ns, TNS 0 | signoff slack, both modes |
+| Core clock, slow corner with OCV | 8.51 ns, setup met | WNS +0.204 ns, TNS 0 | WNS +0.039 ns, TNS 0 | signoff slack, both modes |
 | Hold, all corners, both modes | met | WNS +0.061 ns | WNS +0.061 ns | signoff slack |
 | Recovery and removal | met | met in both modes | met in both modes | signoff slack |
-| Clock slew | at most 150 ps at the typical corner | 121.4 ps | 121.4 ps | signoff clocks |
+| Clock slew | at most 150 ps at the typical corner | 120.5 ps | 120.5 ps | signoff clocks |
 | Electrical | within the kit's and macros' limits | met | met | signoff electrical |
 | Die area | at most 4,830,000 um2 | 4,827,922 um2 | 4,827,922 um2 | signoff goals |
 | Utilization | 52% | 52.3% (cells without fill and macros over the core) | 52.3% | finish |
 | Routed standard-cell area | | 1.141 mm2 without fill | 1.141 mm2 | finish |
 | Logic cells | about 32,000 estimated, ceiling 64,000 | 56,468 | 56,456 | signoff size |
-| ECO cells added and moved | at most 250 and 500 | | 172 (177 with antenna diodes) and 0 | signoff goals, frozen |
+| ECO cells added and moved | at most 250 and 500 | | 175 (177 with antenna diodes) and 0 | signoff goals, frozen |
 | Coverage | 90% lines and branches | 99.4% lines, 98.1% branches | 99.4% lines, 98.1% branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 control | 97% (29 of 30), 85% (17 of 20) | 97%, 85% | signoff mutants |
 | Routing | no violation | 0 router violations, 0 antenna nets, DRC and LVS pass | same | route, signoff drc and lvs |
-| Idle power | at most 15% of full load | 12.10% (6.818 of 56.335 mW) | 12.10% (6.820 of 56.338 mW) | scripts/idle_power.py on the final netlist |
+| Idle power | at most 15% of full load | 12.11% (6.824 of 56.330 mW) | 12.11% (6.824 of 56.329 mW) | scripts/idle_power.py on the final netlist |
 | Envelope estimator error | at most 0.2 fringe at 32 fringes per bin | 0.031 fringe | same model | model test |
 
 ## Open items
@@ -138,17 +111,20 @@ build's own checks.
   record check compares the count of endpoints under exceptions exactly. That count includes the input
   pins of antenna diodes on reset nets, which follow the router: two by-hand builds read 5,806 against
   5,798 and 5,808 against 5,800 and failed only that check (runs record "Closure of the sign-off misses
-  by class", section 13). A rebuild whose detailed route differs (next items) can fail the release bars
-  in the same way, though its `make signoff`, which records its own figures, passes.
-- The guard for nets without wires (flow/route_guard.tcl) ran in all three repair rounds of the release
-  build and found none; the ECO repair's call routed one, `net34130`. Over all runs it has routed one
-  net in each of three ECO stages, none in two by-hand ECO trials, and one in the by-hand base rerun. Its failure branch, a net still
+  by class", section 13). Builds A and B of release 1.0.1 read 5,798 and 5,800 (base and ECO
+  revision) alike. A rebuild on another host whose detailed route differs could still fail the release
+  bars in the same way, though its `make signoff`, which records its own figures, passes; builds on a
+  second host have not been run.
+- The guard for nets without wires (flow/route_guard.tcl) ran in all five repair rounds of both
+  release 1.0.1 builds (three base, two ECO) and found none. In release 1.0's build the ECO repair's
+  call routed one, `net34130`. Over all runs it has routed one net in each of three ECO stages, none in
+  two by-hand ECO trials, and one in the by-hand base rerun. Its failure branch, a net still
   without a wire after its route, has not been seen to fire. It finds only nets with no wire at all: a
   net with a wire that misses one of its pins is left to the sign-off command's routing and lvs checks.
   Its own detailed route gets no antenna round after it. Since 27e62ce it routes a net on the global
   router's guides where the net has them and stops the stage at more than eight nets; the stop fired
   once, on bb3d2f3's round in `make check-repair-idle` (290 nets), and the guides branch has not yet
-  run in a whole build.
+  run in a whole build (none found a net to route).
 - New nets from a repair (the slew section's buffers, the ECO's kept buffers) get no guide from the
   incremental global route when their pins lie close together. The cause in the router was not looked
   into; the guard answers the effect.
@@ -156,21 +132,29 @@ build's own checks.
   52be66c's build first appeared after the first round and grew in each later round (2.83, 2.92, then
   3.03 ns at the finish). The slew and capacitance sections act on the extraction at the start of each
   round only.
-- ECO setup margin: release 1.0 read +0.0539 ns at sign-off, through `eco_94`, an `sg13g2_xor2_1`
+- ECO setup margin, against an aim of +0.10 ns: release 1.0.1 reads +0.0386 ns at sign-off in both
+  builds, a miss of 61 ps that does not hold the release (both revisions sign off). The worst path runs
+  from `u_tracker.loop_offset[0]` through 36 gates of the base's loop-offset adder (5.2 ns) and then
+  the ECO's logic (`eco_16` to `eco_83`, a fan-out buffer and a long-net buffer, 2.5 ns) to
+  `u_tracker.hw_position[27]`; the ECO's second repair round had estimated +0.204 ns on placement
+  estimates, so routing and extraction took 0.165 ns from it (runs/build_a, worst_paths.txt). Next fix to
+  try: size the ECO cells of this path (`eco_76`, `eco_82`, `eco_83`) and place `eco_long_3` nearer its
+  load before the second round, or run that round on the routed extraction. Earlier: release 1.0 read +0.0539 ns at sign-off, through `eco_94`, an `sg13g2_xor2_1`
   (the kit's only size of that gate) driving 0.061 pF at 0.81 ns of slew; its finish had read +0.001 to
   +0.203 ns over earlier trials. With the ECO changes above, one trial on release 1.0's base read +0.113
   ns at the finish and +0.1134 ns at sign-off, the base's own worst; one round alone read +0.034 ns at
   the old cone margin and +0.084 ns at 0.20 ns, so routing still moves the cone's paths by up to 0.08 ns
-  from a round's view, and the second round is what brings the margin. These are one base's figures;
-  the release 1.0.1 builds have not given theirs yet. The repair still strings buffers in series on
+  from a round's view, and the second round is what brings the margin on that base; on build A's base
+  it did not. The repair still strings buffers in series on
   some bases and removes them by name afterwards (none in these trials).
 - Repeatability: from one database, detailed and global routing each repeated three times, with and
   without address-space randomisation. The earlier builds' differences (570, 584, 532, 535, 527 and
   564 antenna diodes after detailed routing, sign-off setup from +0.1134 to +0.2341 ns, one slew miss
   and one open net; runs record "Closure of the sign-off misses by class", sections 10 to 14) fit the
   capture buffers' names moving with the address space, found at detailed placement and fixed in
-  c7836e7; whether every stage now repeats is shown only once two builds of one commit are compared
-  stage by stage, which has not been done yet. The tools' own orderings were not looked into.
+  c7836e7. Builds A and B of e88c035, on one host with different load beside them, agree at every
+  stage database of both revisions and in every sign-off figure. Builds on another host, or at another
+  thread count, have not been compared. The tools' own orderings were not looked into.
 - The flow's own electrical report counts antenna diodes as fanout and the sign-off command does not.
   The third fresh-clone build's finish lists one pin at a fanout of 9 (a repair buffer whose net then got
   a diode) that sign-off passes, and the repair rounds' fanout repairs may answer such diodes.
@@ -234,10 +218,14 @@ change nothing and keep every wire, `make check-repair-idle`); then the function
 database with its own sign-off run and checks, and `make handoff handoff-check` for the views of both
 revisions. Once the base is built, its sign-off run and checks go on beside the ECO revision's stage,
 sign-off run and checks (scripts/signoff.sh; each sign-off run takes seven jobs, the ECO stage eight flow
-threads). In the three passes run so far with the two lanes (fresh clones of 52be66c, a903e83 and
-bb3d2f3) the base build took 2 h 44 min, 2 h 1 min and 1 h 44 min on eight threads, the ECO stage 46,
-35 and 37 minutes, each sign-off run 35 to 56 minutes and the hand-off 4 to 8 minutes, about 4 h 50 min,
-3 h 40 min and 3 h 28 min in all. The release bars (`signoff run signoff/NAME.toml --release`, for
-ruidoso and ruidoso_eco) are not part of make signoff; they are run on its build afterwards, or beside
-its later steps once each sign-off run has passed, and compare the figures that its `--record` runs
-wrote to runs/signoff.csv. The reason for the difference in build time was not looked into.
+threads). Build A of release 1.0.1 took 4 h 1 min: the base build 2 h 16 min, the ECO stage 37 min, the
+sign-off runs 42 and 45 minutes (each lasts as long as its DRC check), the lanes' own checks 22 and 17
+minutes and the hand-off 6 minutes; build B took 3 h 38 min on the same host. The ECO lane is the
+critical one. What would bring a release build well under that, not acted on: the build step at 14
+threads, a third repair round only when the second leaves a violation, and the ECO lane's checks and
+the hand-off run side by side once the base lane has freed its cores (runs record "Towards release
+1.0.1", section 7). The release bars (`signoff run signoff/NAME.toml --release`, for ruidoso and
+ruidoso_eco) are not part of make signoff; they are run on its build afterwards, or beside its later
+steps once each sign-off run has passed, and compare the figures that its `--record` runs wrote to
+runs/signoff.csv; in build A they took 28 and 31 minutes. Earlier two-lane passes (52be66c, a903e83,
+bb3d2f3, in earlier sessions) took 4 h 50 min, 3 h 40 min and 3 h 28 min.
