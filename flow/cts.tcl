@@ -736,4 +736,12 @@ write_summary 4_cts $extra
 if {$late} {
     fail "$late memories are clocked after their capture registers, see $reports/4_cts_macro_clocks.txt"
 }
+
+# The spare flip-flops are on their leaves now, and are held from repair
+# like the other spares (flow/spares.tcl).
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 write_stage 4_cts

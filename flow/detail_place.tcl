@@ -93,6 +93,17 @@ if {[catch {check_placement -verbose} message]} {
     fail "check_placement: $message"
 }
 
+# The spare cells stay where legal placement put them, through every later
+# step (flow/spares.tcl).
+set spares_fixed 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIXED
+        incr spares_fixed
+    }
+}
+puts "spares: $spares_fixed cells fixed"
+
 global_connect
 check_supplies
 check_grid

@@ -71,12 +71,21 @@ dict for {inst unused} $cone {
         }
     }
 }
+# Cells and nets held already (the spare cells and their tie nets) stay
+# held after the repair.
+set held_before {}
 foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        dict set held_before $inst 1
+    }
     if {![dict exists $cone $inst]} {
         $inst setDoNotTouch 1
     }
 }
 foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        dict set held_before $net 1
+    }
     if {![dict exists $open_nets $net] && ![$net isSpecial]} {
         $net setDoNotTouch 1
     }
@@ -203,10 +212,10 @@ repair_timing -hold -hold_margin $::env(ECO_CONE_HOLD_MARGIN) -allow_setup_viola
 set after_repair [slacks]
 
 foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
+    $inst setDoNotTouch [dict exists $held_before $inst]
 }
 foreach net [$block getNets] {
-    $net setDoNotTouch 0
+    $net setDoNotTouch [dict exists $held_before $net]
 }
 
 set changed {}

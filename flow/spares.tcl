@@ -1,0 +1,285 @@
+# ============================================================================
+# spares.tcl : spare cell groups for metal-only changes
+# ============================================================================
+# Sourced by global_place.tcl once the cells are placed and the scan chains
+# stitched. A group of spare cells (SPARE_CELLS and one SPARE_FLOP) stands on
+# each tile of a grid over the core, so that every placed standard cell lies
+# within SPARE_PLAN_REACH of a group's point, and a group is added at any cell
+# that the grid leaves farther away. Its inputs are held by tie cells of its
+# own, at most SPARE_TIE_LOADS pins each: the flop's reset high, every other
+# input low. Outputs stay open. The flop's clock pin joins its domain's clock
+# net here, so that the tree builder puts it on a leaf like any register: the
+# groups nearest the registers of a domain in SPARE_DOMAINS take that domain,
+# every other group clk_core. The flop stays out of the scan chains.
+#
+# The cells are named spare_<group>_<cell>_<n>, the tie cells
+# spare_<group>_tiehi / spare_<group>_tielo_<n> and their nets
+# spare_<group>_high / spare_<group>_low_<n>. All but the flops are held
+# from repair (dont_touch) from here on; the flops, which the tree builder
+# must connect, from the end of the tree stage (cts.tcl). Legal placement
+# then fixes every spare where it stands (detail_place.tcl).
+
+set spare_reach [ord::microns_to_dbu $::env(SPARE_PLAN_REACH)]
+set core        [$block getCoreArea]
+
+proc spare_master {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        fail "spares: no cell $name"
+    }
+    return $master
+}
+
+# Rows as {xMin xMax y}; a group's cells go into the rows nearest its point.
+set spare_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend spare_rows [list [$box xMin] [$box xMax] [$box yMin] $row]
+}
+
+# The point of a row nearest to (x, y), as {distance x y}
+proc nearest_row_point {x y} {
+    set best ""
+    foreach entry $::spare_rows {
+        lassign $entry low high row_y
+        set px [expr {min(max($x, $low), $high)}]
+        set d [expr {hypot($px - $x, $row_y - $y)}]
+        if {$best eq "" || $d < [lindex $best 0]} {
+            set best [list $d $px $row_y]
+        }
+    }
+    return $best
+}
+
+# Centres of the placed standard cells
+set spare_targets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend spare_targets [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Grid: the fewest tiles whose centre lies within the planning reach of each
+# of the tile's corners. A tile with no placed cell gets no group; a tile
+# whose centre has no row (a macro and its halo) gets its group at the
+# nearest row point.
+set best ""
+for {set columns 1} {$columns <= 64} {incr columns} {
+    set half_x [expr {[$core dx] / (2.0 * $columns)}]
+    if {$half_x >= $spare_reach} {
+        continue
+    }
+    set tiers [expr {int(ceil([$core dy] / (2.0 * sqrt($spare_reach ** 2 - $half_x ** 2))))}]
+    if {$best eq "" || $columns * $tiers < [lindex $best 0]} {
+        set best [list [expr {$columns * $tiers}] $columns $tiers]
+    }
+}
+lassign $best unused columns tiers
+set tile_x  [expr {[$core dx] / double($columns)}]
+set tile_y  [expr {[$core dy] / double($tiers)}]
+set occupied {}
+foreach point $spare_targets {
+    lassign $point x y
+    set column [expr {min($columns - 1, int(($x - [$core xMin]) / $tile_x))}]
+    set tier   [expr {min($tiers - 1, int(($y - [$core yMin]) / $tile_y))}]
+    dict set occupied "$column $tier" 1
+}
+set spare_points {}
+for {set tier 0} {$tier < $tiers} {incr tier} {
+    for {set column 0} {$column < $columns} {incr column} {
+        if {![dict exists $occupied "$column $tier"]} {
+            continue
+        }
+        set x [expr {int([$core xMin] + ($column + 0.5) * $tile_x)}]
+        set y [expr {int([$core yMin] + ($tier + 0.5) * $tile_y)}]
+        lassign [nearest_row_point $x $y] d px py
+        lappend spare_points [list $px $py]
+    }
+}
+set grid_groups [llength $spare_points]
+
+# Any cell still beyond the planning reach gets a group at its own place.
+proc beyond_reach {} {
+    foreach point $::spare_targets {
+        lassign $point x y
+        set near 0
+        foreach group $::spare_points {
+            if {hypot([lindex $group 0] - $x, [lindex $group 1] - $y) <= $::spare_reach} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            return $point
+        }
+    }
+    return ""
+}
+while {[set point [beyond_reach]] ne ""} {
+    lassign [nearest_row_point {*}$point] d px py
+    lappend spare_points [list $px $py]
+    if {[llength $spare_points] > 4 * $grid_groups} {
+        fail "spares: no cover within [ord::dbu_to_microns $spare_reach] um after [llength $spare_points] groups"
+    }
+}
+puts "spares: $columns by $tiers tiles of [format %.0f [ord::dbu_to_microns $tile_x]] by\
+ [format %.0f [ord::dbu_to_microns $tile_y]] um, $grid_groups groups on the grid,\
+ [expr {[llength $spare_points] - $grid_groups}] added"
+
+# Domains: the groups nearest the centre of a domain's registers take it.
+set spare_domain {}
+foreach {clock count} [string map {: " "} $::env(SPARE_DOMAINS)] {
+    set sx 0.0
+    set sy 0.0
+    set n 0
+    foreach register [all_registers -clock $clock -edge_triggered] {
+        set inst [sta::sta_to_db_inst $register]
+        lassign [$inst getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr n
+    }
+    if {!$n} {
+        fail "spares: no register on $clock"
+    }
+    set order {}
+    set index 0
+    foreach point $spare_points {
+        if {![dict exists $spare_domain $index]} {
+            lappend order [list [expr {hypot([lindex $point 0] - $sx / $n, [lindex $point 1] - $sy / $n)}] $index]
+        }
+        incr index
+    }
+    foreach item [lrange [lsort -real -index 0 $order] 0 [expr {$count - 1}]] {
+        dict set spare_domain [lindex $item 1] $clock
+    }
+}
+
+proc clock_net {clock} {
+    set port [$::block findBTerm $clock]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "spares: no clock net $clock"
+    }
+    return [$port getNet]
+}
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+# A group's cells are set down in rows of about SPARE_ROW_WIDTH from its
+# point; legal placement moves them, and their neighbours, to free sites.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_width  [ord::microns_to_dbu $::env(SPARE_ROW_WIDTH)]
+set tie_hi     [spare_master [lindex $::env(TIE_HI) 0]]
+set tie_lo     [spare_master [lindex $::env(TIE_LO) 0]]
+set cell_list {}
+foreach {name count} [string map {: " "} $::env(SPARE_CELLS)] {
+    for {set n 0} {$n < $count} {incr n} {
+        lappend cell_list $name
+    }
+}
+lappend cell_list $::env(SPARE_FLOP)
+
+set spare_cells 0
+set spare_area 0.0
+set report [open $reports/spares.txt w]
+puts $report "group  x um      y um      flop clock"
+set group 0
+foreach point $spare_points {
+    lassign $point gx gy
+    set x $gx
+    set y $gy
+    set members {}
+    set counts {}
+    foreach name $cell_list {
+        set short [string map {sg13g2_ {}} $name]
+        set n [expr {[dict exists $counts $short] ? [dict get $counts $short] : 0}]
+        dict set counts $short [expr {$n + 1}]
+        set inst [odb::dbInst_create $block [spare_master $name] "spare_${group}_${short}_$n"]
+        lappend members $inst
+    }
+
+    # Inputs: the flop's reset high, the others low, SPARE_TIE_LOADS pins
+    # to a tie cell at most
+    set high_pins {}
+    set low_pins {}
+    foreach inst $members {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $::env(SPARE_FLOP_CLOCK)} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq $::env(SPARE_FLOP_RESET)} {
+                lappend high_pins $iterm
+            } else {
+                lappend low_pins $iterm
+            }
+        }
+    }
+    set ties {}
+    set tie_index 0
+    foreach {kind master port pins} [list high $tie_hi [lindex $::env(TIE_HI) 1] $high_pins \
+                                         low $tie_lo [lindex $::env(TIE_LO) 1] $low_pins] {
+        for {set first 0} {$first < [llength $pins]} {incr first $::env(SPARE_TIE_LOADS)} {
+            if {$kind eq "high"} {
+                set suffix ""
+                set tie_name "spare_${group}_tiehi"
+                set net_name "spare_${group}_high"
+            } else {
+                set suffix "_$tie_index"
+                set tie_name "spare_${group}_tielo$suffix"
+                set net_name "spare_${group}_low$suffix"
+                incr tie_index
+            }
+            if {$kind eq "high" && $first > 0} {
+                fail "spares: more than $::env(SPARE_TIE_LOADS) pins to hold high"
+            }
+            set tie [odb::dbInst_create $block $master $tie_name]
+            set net [odb::dbNet_create $block $net_name]
+            [$tie findITerm $port] connect $net
+            foreach iterm [lrange $pins $first [expr {$first + $::env(SPARE_TIE_LOADS) - 1}]] {
+                $iterm connect $net
+            }
+            $net setDoNotTouch 1
+            lappend ties $tie
+        }
+    }
+
+    # Clock
+    set clock [expr {[dict exists $spare_domain $group] ? [dict get $spare_domain $group] : "clk_core"}]
+    set flop [lindex $members end]
+    set clock_pin [$flop findITerm $::env(SPARE_FLOP_CLOCK)]
+    if {$clock_pin eq "NULL"} {
+        fail "spares: $::env(SPARE_FLOP) has no pin $::env(SPARE_FLOP_CLOCK)"
+    }
+    $clock_pin connect [clock_net $clock]
+
+    # Rows of about SPARE_ROW_WIDTH, starting at the point and going north
+    set cursor 0
+    set tier 0
+    foreach inst [concat $members $ties] {
+        set width [[$inst getMaster] getWidth]
+        if {$cursor > 0 && $cursor + $width > $row_width} {
+            set cursor 0
+            incr tier
+        }
+        set px [expr {$gx - $row_width / 2 + $cursor}]
+        set px [expr {[$core xMin] + (($px - [$core xMin]) / $site_width) * $site_width}]
+        $inst setLocation $px [expr {$gy + $tier * $row_height}]
+        $inst setPlacementStatus PLACED
+        incr cursor $width
+        if {$inst ne $flop} {
+            $inst setDoNotTouch 1
+        }
+        incr spare_cells
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    puts $report [format "%5d  %8.1f  %8.1f  %s" $group [ord::dbu_to_microns $gx] [ord::dbu_to_microns $gy] $clock]
+    incr group
+}
+close $report
+set ::spare_groups $group
+puts "spares: $group groups, $spare_cells cells with their tie cells, [format %.0f $spare_area] um2"
