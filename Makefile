@@ -54,7 +54,7 @@ $(BUILD)/3_pdn.stamp: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),$(call values,TRACK_ENTRIES MACROS BUILD))
 
 $(BUILD)/4_1_global.stamp: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,$(BUILD)/3_pdn.odb flow/global_place.tcl $(FLOW_COMMON),$(call values,TRACK_ENTRIES MACROS BUILD))
+	$(call stamp,$(BUILD)/3_pdn.odb flow/global_place.tcl flow/spares.tcl $(FLOW_COMMON),$(call values,TRACK_ENTRIES MACROS BUILD))
 
 $(BUILD)/4_place.stamp: $(BUILD)/4_1_global.odb FORCE
 	$(call stamp,$(BUILD)/4_1_global.odb flow/detail_place.tcl flow/backend.tcl $(FLOW_COMMON),$(call values,TRACK_ENTRIES MACROS BUILD))
