@@ -176,7 +176,7 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.gds
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: cts grt route repair final gds layout-image check-clock-leaf check-repair-idle repair-idle-round
+.PHONY: cts grt route repair final gds layout-image check-clock-leaf check-repair-idle repair-idle-round check-spares check-spares-bad
 
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
@@ -190,6 +190,38 @@ layout-image: $(BUILD)/6_final.png
 check-clock-leaf: $(BUILD)/6_final.odb
 	ODB=$< $(OPENROAD) scripts/clock_leaf.tcl 2>&1 | grep -v "^\[INFO" | tee $(LOGS)/clock_leaf.log
 	@grep -q "^CLOCK LEAF PASS" $(LOGS)/clock_leaf.log
+
+# Spare cells (flow/spares.tcl) on a final database, the base's unless
+# SPARES_ODB names another (the ECO revision's); the check is seen to fail on
+# a copy broken in each of six ways (scripts/spares_break.tcl).
+SPARES_ODB ?= $(BUILD)/6_final.odb
+SPARES_BAD  = build/spares_bad
+SPARES_BAD_KINDS = output input clock reach hold place
+check-spares:
+	@mkdir -p $(LOGS)
+	ODB=$(SPARES_ODB) $(OPENROAD) scripts/check_spares.tcl 2>&1 | grep -v "^\[INFO" | tee $(LOGS)/check_spares.log
+	@grep -q "^SPARES PASS" $(LOGS)/check_spares.log
+
+check-spares-bad:
+	@rm -rf $(SPARES_BAD)
+	@mkdir -p $(SPARES_BAD)
+	@for kind in $(SPARES_BAD_KINDS); do \
+	    ( ODB=$(SPARES_ODB) OUT=$(SPARES_BAD)/$$kind.odb KIND=$$kind $(NOASLR) openroad -exit -no_init -threads 1 \
+	          scripts/spares_break.tcl > $(SPARES_BAD)/$$kind.break.log 2>&1 && \
+	      ODB=$(SPARES_BAD)/$$kind.odb $(NOASLR) openroad -exit -no_init -threads 1 scripts/check_spares.tcl \
+	          > $(SPARES_BAD)/$$kind.log 2>&1 ) & \
+	done; wait
+	@status=0; for kind in $(SPARES_BAD_KINDS); do \
+	    if ! grep -q "^BREAK DONE" $(SPARES_BAD)/$$kind.break.log; then \
+	        echo "$$kind: the broken copy was not written"; status=1; \
+	    elif grep -q "^SPARES FAIL" $(SPARES_BAD)/$$kind.log; then \
+	        echo "$$kind: $$(grep -m1 '^  ' $(SPARES_BAD)/$$kind.log | sed 's/^ *//')"; \
+	    else \
+	        echo "$$kind: the check did not fail"; status=1; \
+	    fi; done; \
+	rm -f $(SPARES_BAD)/*.odb; \
+	if [ $$status -eq 0 ]; then echo "SPARES BAD PASS: the check failed on all six broken copies"; \
+	else echo "SPARES BAD FAIL"; exit 1; fi
 
 # A repair round on the repaired database, in a folder of its own. That
 # database needs no more repair, so the round must change no cell and write

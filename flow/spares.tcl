@@ -100,32 +100,52 @@ for {set tier 0} {$tier < $tiers} {incr tier} {
 }
 set grid_groups [llength $spare_points]
 
-# Any cell still beyond the planning reach gets a group at its own place.
-proc beyond_reach {} {
-    foreach point $::spare_targets {
-        lassign $point x y
-        set near 0
-        foreach group $::spare_points {
-            if {hypot([lindex $group 0] - $x, [lindex $group 1] - $y) <= $::spare_reach} {
-                set near 1
-                break
+# Any cell still beyond the planning reach gets a group at its nearest row
+# point, until none is left. The groups' points are binned by the reach, so
+# that a cell looks at the nine bins around it only.
+set bins {}
+proc bin_key {x y} {
+    return "[expr {int(floor($x / double($::spare_reach)))}] [expr {int(floor($y / double($::spare_reach)))}]"
+}
+proc add_to_bins {point} {
+    dict lappend ::bins [bin_key {*}$point] $point
+}
+proc covered {x y} {
+    lassign [bin_key $x $y] bx by
+    for {set i -1} {$i <= 1} {incr i} {
+        for {set j -1} {$j <= 1} {incr j} {
+            set key "[expr {$bx + $i}] [expr {$by + $j}]"
+            if {![dict exists $::bins $key]} {
+                continue
+            }
+            foreach point [dict get $::bins $key] {
+                if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $::spare_reach} {
+                    return 1
+                }
             }
         }
-        if {!$near} {
-            return $point
-        }
     }
-    return ""
+    return 0
 }
-while {[set point [beyond_reach]] ne ""} {
-    lassign [nearest_row_point {*}$point] d px py
+foreach point $spare_points {
+    add_to_bins $point
+}
+# A cell that global placement left over a macro is judged at the nearest
+# row point, where legal placement will take it.
+set uncovered [lmap point $spare_targets {expr {[covered {*}$point] ? [continue] : $point}}]
+set uncovered [lmap point $uncovered {lrange [nearest_row_point {*}$point] 1 2}]
+set uncovered [lmap point $uncovered {expr {[covered {*}$point] ? [continue] : $point}}]
+while {[llength $uncovered]} {
+    lassign [nearest_row_point {*}[lindex $uncovered 0]] d px py
     lappend spare_points [list $px $py]
+    add_to_bins [list $px $py]
+    set uncovered [lmap point $uncovered {expr {[covered {*}$point] ? [continue] : $point}}]
     if {[llength $spare_points] > 4 * $grid_groups} {
         fail "spares: no cover within [ord::dbu_to_microns $spare_reach] um after [llength $spare_points] groups"
     }
 }
-puts "spares: $columns by $tiers tiles of [format %.0f [ord::dbu_to_microns $tile_x]] by\
- [format %.0f [ord::dbu_to_microns $tile_y]] um, $grid_groups groups on the grid,\
+puts "spares: $columns by $tiers tiles of [format %.0f [ord::dbu_to_microns [expr {int($tile_x)}]]] by\
+ [format %.0f [ord::dbu_to_microns [expr {int($tile_y)}]]] um, $grid_groups groups on the grid,\
  [expr {[llength $spare_points] - $grid_groups}] added"
 
 # Domains: the groups nearest the centre of a domain's registers take it.

@@ -46,10 +46,13 @@ fi
 # then the own checks on the final layout and netlist, whose comparison
 # with the frozen RTL runs over the workload run and the fringe-rule run,
 # and last a repair round on the repaired database, which must keep every
-# wire (flow/backend.mk, check-repair-idle)
+# wire (flow/backend.mk, check-repair-idle); the spare check runs on both
+# revisions, and is seen to fail on six broken copies of the base
 base_lane() {
     step signoff        signoff run signoff/ruidoso.toml -j $SIGNOFF_JOBS --record
     step clock-leaf     make check-clock-leaf
+    step spares         make check-spares
+    step spares-bad     make check-spares-bad
     step scan-shift     make scan-shift SCAN_NETLIST=$BUILD/6_final.odb
     step compare-rtl    make compare
     step compare-gates  make compare COMPARE_NETLIST=$BUILD/6_final.v
@@ -74,6 +77,7 @@ eco_lane() {
     step eco-build      make eco
     step eco-signoff    signoff run signoff/ruidoso_eco.toml -j $SIGNOFF_JOBS --record
     step eco-scan-shift make eco-scan-shift
+    step eco-spares     make check-spares SPARES_ODB=$ECO/6_final.odb LOGS=build/checks/eco_spares
     step eco-compare    make eco-compare
     step eco-gates      tests/compare/run.sh --reference build/eco/tree/rtl --netlist $ECO/6_final.v
     step eco-fringes    tests/compare/run.sh --reference build/eco/tree/rtl --netlist $ECO/6_final.v --run fringes
