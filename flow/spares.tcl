@@ -6,8 +6,9 @@
 # each tile of a grid over the core, so that every placed standard cell lies
 # within SPARE_PLAN_REACH of a group's point, and a group is added at any cell
 # that the grid leaves farther away. Its inputs are held by tie cells of its
-# own, at most SPARE_TIE_LOADS pins each: the flop's reset high, every other
-# input low. Outputs stay open. The flop's clock pin joins its domain's clock
+# own, at most SPARE_TIE_LOADS pins each: the flop's reset high, with the
+# last inputs in the group's order up to the tie cell's limit (the flop's
+# others, the buffer's and the multiplexer's), every other input low. Outputs stay open. The flop's clock pin joins its domain's clock
 # net here, so that the tree builder puts it on a leaf like any register: the
 # groups nearest the registers of a domain in SPARE_DOMAINS take that domain,
 # every other group clk_core. The flop stays out of the scan chains.
@@ -238,6 +239,13 @@ foreach point $spare_points {
             }
         }
     }
+    # The tie-high cell takes the last inputs in the group's order as well,
+    # up to its limit, so that the group needs one tie cell fewer.
+    while {[llength $high_pins] < $::env(SPARE_TIE_LOADS) &&
+           [llength $low_pins] % $::env(SPARE_TIE_LOADS) != 0} {
+        lappend high_pins [lindex $low_pins end]
+        set low_pins [lrange $low_pins 0 end-1]
+    }
     set ties {}
     set tie_index 0
     foreach {kind master port pins} [list high $tie_hi [lindex $::env(TIE_HI) 1] $high_pins \
@@ -276,26 +284,39 @@ foreach point $spare_points {
     }
     $clock_pin connect [clock_net $clock]
 
-    # Rows of about SPARE_ROW_WIDTH, starting at the point and going north
-    set cursor 0
-    set tier 0
+    # Rows of about SPARE_ROW_WIDTH, centred on the point, the middle row on
+    # the point's row
+    set tier_rows {{}}
+    set used 0
     foreach inst [concat $members $ties] {
         set width [[$inst getMaster] getWidth]
-        if {$cursor > 0 && $cursor + $width > $row_width} {
-            set cursor 0
-            incr tier
+        if {$used > 0 && $used + $width > $row_width} {
+            lappend tier_rows {}
+            set used 0
         }
-        set px [expr {$gx - $row_width / 2 + $cursor}]
+        lset tier_rows end [concat [lindex $tier_rows end] [list $inst]]
+        incr used $width
+    }
+    set tier [expr {-([llength $tier_rows] / 2)}]
+    foreach row_insts $tier_rows {
+        set width 0
+        foreach inst $row_insts {
+            incr width [[$inst getMaster] getWidth]
+        }
+        set px [expr {$gx - $width / 2}]
         set px [expr {[$core xMin] + (($px - [$core xMin]) / $site_width) * $site_width}]
-        $inst setLocation $px [expr {$gy + $tier * $row_height}]
-        $inst setPlacementStatus PLACED
-        incr cursor $width
-        if {$inst ne $flop} {
-            $inst setDoNotTouch 1
+        foreach inst $row_insts {
+            $inst setLocation $px [expr {$gy + $tier * $row_height}]
+            $inst setPlacementStatus PLACED
+            incr px [[$inst getMaster] getWidth]
+            if {$inst ne $flop} {
+                $inst setDoNotTouch 1
+            }
+            incr spare_cells
+            set master [$inst getMaster]
+            set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         }
-        incr spare_cells
-        set master [$inst getMaster]
-        set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        incr tier
     }
     puts $report [format "%5d  %8.1f  %8.1f  %s" $group [ord::dbu_to_microns $gx] [ord::dbu_to_microns $gy] $clock]
     incr group

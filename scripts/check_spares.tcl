@@ -48,6 +48,9 @@ proc driver_of {net} {
     }
     return ""
 }
+proc um {dbu} {
+    return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -303,7 +306,7 @@ foreach inst [$block getInsts] {
     if {$nearest eq "" || $nearest > $reach} {
         incr beyond
         if {$beyond <= 5} {
-            problem "[plain_name $inst] ([$master getName]) lies [expr {$nearest eq "" ? "more than $::env(SPARE_REACH)" : [format %.1f [ord::dbu_to_microns $nearest]]}] um from the nearest group"
+            problem "[plain_name $inst] ([$master getName]) lies [expr {$nearest eq "" ? "more than $::env(SPARE_REACH)" : [format %.1f [um $nearest]]}] um from the nearest group"
         }
         continue
     }
@@ -324,8 +327,8 @@ if {!$checked} {
 # ----------------------------------------------------------------------------
 set summary "[dict size $groups] groups, $cells spare cells and $ties tie cells, [format %.0f $area] um2;\
  flops on [join [lmap {clock names} $domains {string cat $clock ": " [llength $names]}] {, }];\
- $checked placed cells within [format %.1f [ord::dbu_to_microns $worst]] um of a group (farthest $worst_name,\
- limit $::env(SPARE_REACH)); farthest flop from its leaf driver [format %.1f [ord::dbu_to_microns $reach_max]] um"
+ $checked placed cells within [format %.1f [um $worst]] um of a group (farthest $worst_name,\
+ limit $::env(SPARE_REACH)); farthest flop from its leaf driver [format %.1f [um $reach_max]] um"
 if {[llength $problems]} {
     foreach text [lrange $problems 0 19] {
         puts "  $text"
