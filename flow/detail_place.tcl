@@ -98,7 +98,7 @@ if {[catch {check_placement -verbose} message]} {
 set spares_fixed 0
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
-        $inst setPlacementStatus FIXED
+        $inst setPlacementStatus FIRM
         incr spares_fixed
     }
 }

@@ -109,7 +109,7 @@ dict for {group members} $groups {
 # ----------------------------------------------------------------------------
 dict for {inst group} $spares {
     set name [plain_name $inst]
-    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "FIXED" && [$inst getPlacementStatus] ne "LOCKED"} {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
         problem "$name is [$inst getPlacementStatus], not fixed"
     }
     if {![$inst isDoNotTouch]} {
