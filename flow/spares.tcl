@@ -206,6 +206,7 @@ lappend cell_list $::env(SPARE_FLOP)
 
 set spare_cells 0
 set spare_area 0.0
+set spare_held {}
 set report [open $reports/spares.txt w]
 puts $report "group  x um      y um      flop clock"
 set group 0
@@ -310,7 +311,7 @@ foreach point $spare_points {
             $inst setPlacementStatus PLACED
             incr px [[$inst getMaster] getWidth]
             if {$inst ne $flop} {
-                $inst setDoNotTouch 1
+                lappend ::spare_held $inst
             }
             incr spare_cells
             set master [$inst getMaster]
@@ -322,5 +323,11 @@ foreach point $spare_points {
     incr group
 }
 close $report
+
+# Supply pins first: the global connection skips a cell held from repair.
+global_connect
+foreach inst $spare_held {
+    $inst setDoNotTouch 1
+}
 set ::spare_groups $group
 puts "spares: $group groups, $spare_cells cells with their tie cells, [format %.0f $spare_area] um2"
