@@ -17,7 +17,8 @@
 #     counted as SPARE_DOMAINS gives them and clk_core for the rest;
 #   - a placed standard cell, filler cells aside, lies farther than
 #     SPARE_REACH (um, centre to centre) from every group's centre.
-# A missing database, no spare at all, or an unread setting fails too.
+# A missing database, no spare at all, or an unread setting fails too. The
+# first 20 problems are listed, or all of them with SPARES_ALL set.
 
 foreach name {SPARE_CELLS SPARE_FLOP SPARE_FLOP_CLOCK SPARE_FLOP_RESET SPARE_REACH SPARE_TIE_LOADS SPARE_DOMAINS TIE_CELLS TIE_HI} {
     if {![info exists ::env($name)]} {
@@ -330,7 +331,7 @@ set summary "[dict size $groups] groups, $cells spare cells and $ties tie cells,
  $checked placed cells within [format %.1f [um $worst]] um of a group (farthest $worst_name,\
  limit $::env(SPARE_REACH)); farthest flop from its leaf driver [format %.1f [um $reach_max]] um"
 if {[llength $problems]} {
-    foreach text [lrange $problems 0 19] {
+    foreach text [lrange $problems 0 [expr {[info exists ::env(SPARES_ALL)] ? "end" : 19}]] {
         puts "  $text"
     }
     if {[llength $problems] > 20} {
