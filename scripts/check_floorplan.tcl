@@ -304,10 +304,16 @@ proc clock_root {inst} {
     return ""
 }
 
+# The spare flip-flops (flow/spares.tcl) stay out of the chains.
 set scan_flops {}
+set spare_flops {}
 foreach inst $cells {
     if {[$inst findITerm SCD] ne "NULL"} {
-        dict set scan_flops $inst 0
+        if {[string match spare_* [$inst getName]]} {
+            dict set spare_flops $inst 1
+        } else {
+            dict set scan_flops $inst 0
+        }
     }
 }
 
@@ -376,6 +382,10 @@ foreach {clock bits} [string map {: " "} $::env(SCAN_PORTS)] {
         set last_inst ""
         set roots {}
         while {$inst ne ""} {
+            if {[dict exists $spare_flops $inst]} {
+                check 0 "chain $bit runs through spare flip-flop [plain_name $inst]"
+                break
+            }
             if {[dict get $scan_flops $inst]} {
                 check 0 "[plain_name $inst] is in more than one chain"
                 break
