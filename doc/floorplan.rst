@@ -317,5 +317,52 @@ Pins                     each port on its edge, none beside a macro within 40 um
 Layers                   no signal pin, route or routing setting above Metal5
 TopMetal2                no shape
 Scan chains              8 chains by clock, each flip-flop on one chain, each chain on one clock,
-                         a synchronizer's first stage followed by its second
+                         a synchronizer's first stage followed by its second, no spare
+                         flip-flop (section 11) on a chain
 =======================  ======================================================================
+
+11 Spare cells
+==============
+
+The block carries spare cells so that a fix after the masks are made can be a metal-only change. They
+are made by the flow, by ``flow/spares.tcl`` at the end of global placement (after the scan chains are
+stitched), and not in the RTL, for three reasons. The groups are set on a grid over the placed core,
+which exists only after placement. Synthesis, the RTL comparisons and the sign-off's equivalence
+check read the netlist without them, so the frozen RTL and its checks stay as they were. And the
+tree builder must connect the spare flip-flops' clock pins, which it does for any register that is on
+its clock net when the tree is built, but not for a cell held from repair (the flops are held only
+from the end of the tree stage).
+
+A group holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one each of
+``sg13g2_and2_2``, ``sg13g2_or2_2``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
+``sg13g2_mux2_1`` and ``sg13g2_buf_4``, and one scan flip-flop with reset, ``sg13g2_sdfrbpq_1``: 15
+cells, and four tie cells of its own. The tie-high cell holds the flip-flop's reset inactive and seven
+more inputs (the flip-flop's others, the buffer's and the multiplexer's); three tie-low cells hold the
+other 22 inputs, at most eight pins each, the kit's fanout limit. Every output is open.
+
+The grid is the fewest tiles over the core whose centre lies within the planning reach, 138 um, of
+each corner of its tile: 14 by 9 tiles of 196 by 191 um. A tile with no placed cell gets no group, and
+a tile whose centre lies in a macro or its halo gets its group at the nearest row point. Any cell that
+the grid then leaves farther than the planning reach gets a group of its own at its nearest row point;
+none did in the first trial. The cells of a group are set in three rows centred on the group's point
+and legalized with the rest. From the end of detailed placement every spare is fixed, and every spare
+but the flip-flop is held from repair (dont_touch) from the moment it is made, the flip-flop from the
+end of the tree stage. The ECO stage's repair, which holds every cell outside its cone while it runs,
+gives the held cells their hold back afterwards.
+
+The flip-flops are clocked from the nearest leaf of their domain's tree: they join the domain's clock
+net before the tree is built, and the tree builder puts them on its leaves with the other registers.
+The two groups nearest the centre of the ``clk_axi`` registers (the register block) take ``clk_axi``,
+the two nearest the centre of the ``clk_pix`` registers (the pixel front end) take ``clk_pix``, and
+all others ``clk_core``. The spare flip-flops are on no scan chain: a chain through them would change
+the chains' lengths and order, which the tester's patterns and the shift checks follow, and a later
+metal change that uses a spare would have to cut it out of its chain again. Their scan inputs are tied
+like the data input.
+
+``make check-spares`` (``scripts/check_spares.tcl``) holds a final database to the rules: every group
+complete, every output open, every input but the clock held by one of the group's tie cells (at most
+eight pins each), every spare fixed and held, each spare flip-flop on a leaf of its domain's tree, with
+the domains counted as above, and every placed standard cell (filler cells aside) within 150 um of a
+group's centre. ``make check-spares-bad`` runs it on six copies of the base's final database, each
+broken in one of these ways (``scripts/spares_break.tcl``), and passes only if it fails on all six.
+Both run in ``make signoff``, the check on both revisions.

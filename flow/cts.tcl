@@ -619,6 +619,96 @@ puts "memory clocks: $memory_buffers delay cells, least lead [format %.3f [memor
  [format %.3f [memory_lead fast]] ns fast"
 
 # ----------------------------------------------------------------------------
+# Spare flip-flops on leaves
+# ----------------------------------------------------------------------------
+# The spare flip-flops joined their domain's clock net before the tree
+# (flow/spares.tcl). The builder put most on leaves, but one that stands
+# apart from other registers it left on an inner net of the tree, or on a
+# leaf far away: in the first trial 11 of 105 on inner nets, and 36 more
+# clock pins than before over CLOCK_SINK_REACH from their driver. Each spare
+# flip-flop that is not on a leaf of its domain's free-running tree (no clock
+# gate above it), or stands further from its leaf's driver than from another
+# such leaf's, moves to the nearest leaf with fewer than CTS_CLUSTER_SIZE
+# sinks. A leaf is a net that a tree buffer drives and that only register
+# clock pins read.
+proc is_leaf {net} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [llength [$net getBTerms]] || ![is_buffer_cell [$driver getInst]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && ([[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm Q] eq "NULL")} {
+            return 0
+        }
+    }
+    return 1
+}
+# The clock port above a net through buffers and inverters only, or nothing
+proc free_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" ||
+            ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm $::env(SPARE_FLOP_CLOCK)] ne "NULL"} {
+        lappend spare_flops $inst
+    }
+}
+set leaves {}
+foreach net [$block getNets] {
+    if {[is_leaf $net] && [set root [free_root $net]] ne ""} {
+        lassign [[driver_of $net] getAvgXY] found x y
+        dict lappend leaves $root [list $net $x $y]
+    }
+}
+set spares_moved 0
+foreach flop [sort_by_name $spare_flops] {
+    set pin [$flop findITerm $::env(SPARE_FLOP_CLOCK)]
+    set net [$pin getNet]
+    set root [free_root $net]
+    if {$root eq "" || ![dict exists $leaves $root]} {
+        fail "spare flip-flop [$flop getName] is clocked from no free-running tree"
+    }
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach leaf [dict get $leaves $root] {
+        lassign $leaf candidate lx ly
+        set d [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$candidate eq $net || [sink_count $candidate] < $::env(CTS_CLUSTER_SIZE)} {
+            if {$best eq "" || $d < [lindex $best 0]} {
+                set best [list $d $candidate]
+            }
+        }
+    }
+    if {$best eq ""} {
+        fail "no leaf of $root has room for spare flip-flop [$flop getName]"
+    }
+    set leaf [lindex $best 1]
+    if {$leaf ne $net} {
+        $pin disconnect
+        $pin connect $leaf
+        incr spares_moved
+    }
+}
+estimate_parasitics -placement
+puts "spare flip-flops: $spares_moved of [llength $spare_flops] moved to the nearest leaf"
+
+# ----------------------------------------------------------------------------
 # Far clock sinks
 # ----------------------------------------------------------------------------
 # A register that stands far from the rest of its leaf, such as a reset
@@ -729,6 +819,7 @@ lappend extra "read capture branches" $capture_buffers \
               "balance delay cells" $delay_cells \
               "free clock buffers resized" $free_buffers \
               "far clock sink buffers" $far_sinks \
+              "spare flip-flops moved to a leaf" $spares_moved \
               "clk_axi root delay cells" $axi_buffers "memory root delay cells" $memory_buffers \
               "memories clocked late" $late
 write_summary 4_cts $extra
