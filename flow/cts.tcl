@@ -622,15 +622,15 @@ puts "memory clocks: $memory_buffers delay cells, least lead [format %.3f [memor
 # Spare flip-flops on leaves
 # ----------------------------------------------------------------------------
 # The spare flip-flops joined their domain's clock net before the tree
-# (flow/spares.tcl). The builder put most on leaves, but one that stands
-# apart from other registers it left on an inner net of the tree, or on a
-# leaf far away: in the first trial 11 of 105 on inner nets, and 36 more
-# clock pins than before over CLOCK_SINK_REACH from their driver. Each spare
-# flip-flop that is not on a leaf of its domain's free-running tree (no clock
-# gate above it), or stands further from its leaf's driver than from another
-# such leaf's, moves to the nearest leaf with fewer than CTS_CLUSTER_SIZE
-# sinks. A leaf is a net that a tree buffer drives and that only register
-# clock pins read.
+# (flow/spares.tcl), so the builder put them in the free-running part of the
+# tree. That part is thin: in the first trial the builder left 11 of 105 on
+# inner nets, and 64 stood over 100 um from their driver, up to 489 um, with
+# clock slews up to 0.23 ns at the typical corner. Each spare flip-flop
+# therefore moves to the nearest leaf of its domain's tree, gated or not,
+# that has fewer than CTS_CLUSTER_SIZE sinks, by the distance from its clock
+# pin to the leaf's driver. A leaf is a net that a tree buffer drives and
+# that only register clock pins read. reports/spare_clocks.txt gives each
+# spare flip-flop's leaf and the clock gate above it, if any.
 proc is_leaf {net} {
     set driver [driver_of $net]
     if {$driver eq "" || [llength [$net getBTerms]] || ![is_buffer_cell [$driver getInst]]} {
@@ -643,20 +643,29 @@ proc is_leaf {net} {
     }
     return 1
 }
-# The clock port above a net through buffers and inverters only, or nothing
-proc free_root {net} {
+# The clock port above a net through buffers, inverters and clock gates,
+# with the gates passed, or nothing
+proc tree_root {net} {
+    set gates {}
     for {set depth 0} {$depth < 64} {incr depth} {
         if {[llength [$net getBTerms]]} {
-            return [[lindex [$net getBTerms] 0] getName]
+            return [list [[lindex [$net getBTerms] 0] getName] $gates]
         }
         set driver [driver_of $net]
         if {$driver eq ""} {
             return ""
         }
         set inst [$driver getInst]
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL" ||
-            ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        set kind [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $kind]} {
+            set input [$inst findITerm A]
+        } elseif {[regexp {^sg13g2_s?lgcp} $kind]} {
+            set input [$inst findITerm CLK]
+            lappend gates [string map {\\ {}} [$inst getName]]
+        } else {
+            return ""
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
             return ""
         }
         set net [$input getNet]
@@ -671,19 +680,22 @@ foreach inst [$block getInsts] {
 }
 set leaves {}
 foreach net [$block getNets] {
-    if {[is_leaf $net] && [set root [free_root $net]] ne ""} {
+    if {[is_leaf $net] && [set path [tree_root $net]] ne ""} {
         lassign [[driver_of $net] getAvgXY] found x y
-        dict lappend leaves $root [list $net $x $y]
+        dict lappend leaves [lindex $path 0] [list $net $x $y]
     }
 }
 set spares_moved 0
+set spare_report [open $reports/spare_clocks.txt w]
+puts $spare_report [format "%-24s %-8s %8s  %-44s %s" "flip-flop" clock "um" leaf "clock gate above the leaf"]
 foreach flop [sort_by_name $spare_flops] {
     set pin [$flop findITerm $::env(SPARE_FLOP_CLOCK)]
     set net [$pin getNet]
-    set root [free_root $net]
-    if {$root eq "" || ![dict exists $leaves $root]} {
-        fail "spare flip-flop [$flop getName] is clocked from no free-running tree"
+    set path [tree_root $net]
+    if {$path eq "" || ![dict exists $leaves [lindex $path 0]]} {
+        fail "spare flip-flop [$flop getName] is on no clock tree"
     }
+    set root [lindex $path 0]
     lassign [$pin getAvgXY] found x y
     set best ""
     foreach leaf [dict get $leaves $root] {
@@ -698,13 +710,17 @@ foreach flop [sort_by_name $spare_flops] {
     if {$best eq ""} {
         fail "no leaf of $root has room for spare flip-flop [$flop getName]"
     }
-    set leaf [lindex $best 1]
+    lassign $best d leaf
     if {$leaf ne $net} {
         $pin disconnect
         $pin connect $leaf
         incr spares_moved
     }
+    set gates [lindex [tree_root $leaf] 1]
+    puts $spare_report [format "%-24s %-8s %8.1f  %-44s %s" [$flop getName] $root [ord::dbu_to_microns $d] \
+        [string map {\\ {}} [$leaf getName]] [expr {[llength $gates] ? [join $gates] : "none"}]]
 }
+close $spare_report
 estimate_parasitics -placement
 puts "spare flip-flops: $spares_moved of [llength $spare_flops] moved to the nearest leaf"
 

@@ -12,8 +12,8 @@
 #     SPARE_TIE_LOADS pins or a pin that is not a spare's;
 #   - a spare is not fixed, or not held from repair (dont_touch);
 #   - a spare flop's clock net is not a leaf of a clock tree: a net that only
-#     register clock pins read, driven by a buffer whose chain of buffers and
-#     inverters leads back to a clock port (no clock gate), with the domains
+#     register clock pins read, driven by a buffer whose chain of buffers,
+#     inverters and clock gates leads back to a clock port, with the domains
 #     counted as SPARE_DOMAINS gives them and clk_core for the rest;
 #   - a placed standard cell, filler cells aside, lies farther than
 #     SPARE_REACH (um, centre to centre) from every group's centre.
@@ -173,9 +173,8 @@ dict for {inst group} $spares {
 # ----------------------------------------------------------------------------
 # Spare flops on clock leaves
 # ----------------------------------------------------------------------------
-# Up the chain from the leaf: each driver must be a buffer or an inverter,
-# until a clock port drives the net, so that the leaf is on the free-running
-# part of the tree, above every clock gate.
+# Up the chain from the leaf: each driver must be a buffer, an inverter or a
+# clock gate, until a clock port drives the net.
 proc clock_root {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {[llength [$net getBTerms]]} {
@@ -196,7 +195,7 @@ proc clock_root {net} {
         }
         set kind [[$inst getMaster] getName]
         if {$input eq "" || [$input getNet] eq "NULL" ||
-            ![regexp {^sg13g2_(buf|inv|dlygate)} $kind]} {
+            ![regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $kind]} {
             return ""
         }
         set net [$input getNet]
@@ -233,7 +232,7 @@ foreach flop $flops {
     }
     set root [clock_root $net]
     if {$root eq ""} {
-        problem "$name: clock net [plain_name $net] leads back to no clock port through buffers alone"
+        problem "$name: clock net [plain_name $net] leads back to no clock port"
         continue
     }
     dict lappend domains $root $name
