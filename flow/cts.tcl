@@ -621,16 +621,18 @@ puts "memory clocks: $memory_buffers delay cells, least lead [format %.3f [memor
 # ----------------------------------------------------------------------------
 # Spare flip-flops on leaves
 # ----------------------------------------------------------------------------
-# The spare flip-flops joined their domain's clock net before the tree
-# (flow/spares.tcl), so the builder put them in the free-running part of the
-# tree. That part is thin: in the first trial the builder left 11 of 105 on
-# inner nets, and 64 stood over 100 um from their driver, up to 489 um, with
-# clock slews up to 0.23 ns at the typical corner. Each spare flip-flop
-# therefore moves to the nearest leaf of its domain's tree, gated or not,
-# that has fewer than CTS_CLUSTER_SIZE sinks, by the distance from its clock
-# pin to the leaf's driver. A leaf is a net that a tree buffer drives and
-# that only register clock pins read. reports/spare_clocks.txt gives each
-# spare flip-flop's leaf and the clock gate above it, if any.
+# The spare flip-flops joined the clock net of the nearest register of their
+# domain before the tree (flow/spares.tcl), so the builder clustered them
+# with that register's neighbours. A spare flip-flop that it left on an
+# inner net of the tree (which drives tree buffers too) moves to the nearest
+# leaf of its domain's tree, gated or not, that has fewer than
+# CTS_CLUSTER_SIZE sinks, by the distance from its clock pin to the leaf's
+# driver. (Joined to the domain's root net instead, in a first trial, 11 of
+# 105 were left on inner nets and 64 over 100 um from their driver, up to
+# 489 um, since the free-running part of the tree is thin.) A leaf is a net
+# that a tree buffer drives and that only register clock pins read.
+# reports/spare_clocks.txt gives each spare flip-flop's leaf, its distance
+# from the leaf's driver and the clock gate above the leaf, if any.
 proc is_leaf {net} {
     set driver [driver_of $net]
     if {$driver eq "" || [llength [$net getBTerms]] || ![is_buffer_cell [$driver getInst]]} {
@@ -698,7 +700,11 @@ foreach flop [sort_by_name $spare_flops] {
     set root [lindex $path 0]
     lassign [$pin getAvgXY] found x y
     set best ""
-    foreach leaf [dict get $leaves $root] {
+    if {[is_leaf $net]} {
+        lassign [[driver_of $net] getAvgXY] found lx ly
+        set best [list [expr {abs($lx - $x) + abs($ly - $y)}] $net]
+    }
+    foreach leaf [expr {$best eq "" ? [dict get $leaves $root] : {}}] {
         lassign $leaf candidate lx ly
         set d [expr {abs($lx - $x) + abs($ly - $y)}]
         if {$candidate eq $net || [sink_count $candidate] < $::env(CTS_CLUSTER_SIZE)} {
@@ -722,7 +728,7 @@ foreach flop [sort_by_name $spare_flops] {
 }
 close $spare_report
 estimate_parasitics -placement
-puts "spare flip-flops: $spares_moved of [llength $spare_flops] moved to the nearest leaf"
+puts "spare flip-flops: $spares_moved of [llength $spare_flops] moved from an inner net to the nearest leaf"
 
 # ----------------------------------------------------------------------------
 # Far clock sinks
