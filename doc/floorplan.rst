@@ -327,11 +327,10 @@ Scan chains              8 chains by clock, each flip-flop on one chain, each ch
 The block carries spare cells so that a fix after the masks are made can be a metal-only change. They
 are made by the flow, by ``flow/spares.tcl`` at the end of global placement (after the scan chains are
 stitched), and not in the RTL, for three reasons. The groups are set on a grid over the placed core,
-which exists only after placement. Synthesis, the RTL comparisons and the sign-off's equivalence
-check read the netlist without them, so the frozen RTL and its checks stay as they were. And the
-tree builder must connect the spare flip-flops' clock pins, which it does for any register that is on
-its clock net when the tree is built, but not for a cell held from repair (the flops are held only
-from the end of the tree stage).
+which exists only after placement. Synthesis and the RTL comparisons read the netlist without them, so
+the frozen RTL and its checks stay as they were. And the tree builder must connect the spare
+flip-flops' clock pins, which it does for any register that is on a clock net when the tree is built,
+but not for a cell held from repair (the flip-flops are held only from the end of the tree stage).
 
 A group holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one each of
 ``sg13g2_and2_2``, ``sg13g2_or2_2``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
@@ -350,14 +349,21 @@ but the flip-flop is held from repair (dont_touch) from the moment it is made, t
 end of the tree stage. The ECO stage's repair, which holds every cell outside its cone while it runs,
 gives the held cells their hold back afterwards.
 
-The flip-flops are clocked from the nearest leaf of their domain's tree: they join the domain's clock
-net before the tree is built, and the tree builder puts them on its leaves with the other registers.
-The two groups nearest the centre of the ``clk_axi`` registers (the register block) take ``clk_axi``,
-the two nearest the centre of the ``clk_pix`` registers (the pixel front end) take ``clk_pix``, and
-all others ``clk_core``. The spare flip-flops are on no scan chain: a chain through them would change
-the chains' lengths and order, which the tester's patterns and the shift checks follow, and a later
-metal change that uses a spare would have to cut it out of its chain again. Their scan inputs are tied
-like the data input.
+The flip-flops are clocked from a leaf of their domain's tree beside them: before the tree is built,
+each joins the clock net of the nearest register of its domain (leaving out registers whose clock net
+also clocks a memory), and the tree builder clusters it with that register's neighbours onto a leaf,
+within its cluster diameter and the fanout limit of eight. A flip-flop that the builder leaves on an
+inner net of the tree moves to the nearest leaf with room after it. The leaf may lie below a clock gate,
+and the flip-flop then runs when that gate's unit runs; ``reports/spare_clocks.txt`` gives each spare
+flip-flop's leaf, its distance from the leaf's driver and the gate above it. Joined to the domain's root
+net instead, in a first trial, the builder put them in the free-running part of the tree, which is
+thin: 11 of 105 on inner nets and 64 farther than 100 um from their driver, up to 489 um. The two groups
+nearest the centre of the ``clk_axi`` registers (the register block) take ``clk_axi``, the two nearest
+the centre of the ``clk_pix`` registers (the pixel front end) take ``clk_pix``, and all others
+``clk_core``. The spare flip-flops are on no scan chain: a chain through them would change the chains'
+lengths and order, which the tester's patterns and the shift checks follow, and a later metal change
+that uses a spare would have to cut it out of its chain again. Their scan inputs are tied like the data
+input.
 
 ``make check-spares`` (``scripts/check_spares.tcl``) holds a final database to the rules: every group
 complete, every output open, every input but the clock held by one of the group's tie cells (at most
