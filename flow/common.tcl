@@ -127,11 +127,48 @@ proc fail {message} {
 # and count as unconstrained, so that check waits for the stitched netlist.
 # After it, the first flip-flop of each chain takes scan_in, whose paths the
 # functional constraints cut; the shift mode times them.
+proc spare_clock_lines {text} {
+    set lines [split $text "\n"]
+    set spares [lsearch -all -inline -regexp $lines {^\s*spare_\d+_\S+/CLK$}]
+    if {![llength $spares]} {
+        return $text
+    }
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^\s*spare_\d+_\S+/CLK$} $line]} {
+            set block [ord::get_db_block]
+            set inst [$block findInst [file dirname [string trim $line]]]
+            set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+            set held 0
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $::env(TIE_CELLS)} {
+                        set held 1
+                    }
+                }
+            }
+            if {$held} {
+                continue
+            }
+        }
+        lappend kept $line
+    }
+    # the count line that check_setup prints above the pins
+    set text [string trim [join $kept "\n"]]
+    if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.?$} $text]} {
+        return ""
+    }
+    return $text
+}
+
 proc check_constrained {stage {endpoints 1}} {
     set file "$::reports/${stage}_check_setup.txt"
     check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks > $file
     set found [string trim [read [set channel [open $file]]]]
     close $channel
+    # A spare flip-flop's clock pin is held by a tie cell until the tree
+    # stage connects it to a leaf (flow/spares.tcl), and is no clock miss.
+    set found [spare_clock_lines $found]
     if {$found ne ""} {
         puts $found
         fail "check_setup reports problems, see $file"

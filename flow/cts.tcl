@@ -621,16 +621,16 @@ puts "memory clocks: $memory_buffers delay cells, least lead [format %.3f [memor
 # ----------------------------------------------------------------------------
 # Spare flip-flops on leaves
 # ----------------------------------------------------------------------------
-# The spare flip-flops joined the clock net of the nearest register of their
-# domain before the tree (flow/spares.tcl), so the builder clustered them
-# with that register's neighbours. A spare flip-flop that it left on an
-# inner net of the tree (which drives tree buffers too) moves to the nearest
-# leaf of its domain's tree, gated or not, that has fewer than
-# CTS_CLUSTER_SIZE sinks, by the distance from its clock pin to the leaf's
-# driver. (Joined to the domain's root net instead, in a first trial, 11 of
-# 105 were left on inner nets and 64 over 100 um from their driver, up to
-# 489 um, since the free-running part of the tree is thin.) A leaf is a net
-# that a tree buffer drives and that only register clock pins read.
+# The spare flip-flops' clock pins were held by tie cells while the tree was
+# built (flow/spares.tcl). Each now joins the nearest leaf of its domain's
+# tree, gated or not, that has fewer than CTS_CLUSTER_SIZE sinks, by the
+# distance from its clock pin to the leaf's driver, and one that stands
+# further than SPARE_CLOCK_REACH from that driver gets a buffer of its own
+# beside it. (Joined to the domain's root net before the tree instead, in a
+# first trial, 11 of 105 were left on inner nets of the tree and 64 over
+# 100 um from their driver, up to 489 um; joined to the clock net of their
+# nearest register, a few were put on leaves over 700 um away.) A leaf is a
+# net that a tree buffer drives and that only register clock pins read.
 # reports/spare_clocks.txt gives each spare flip-flop's leaf, its distance
 # from the leaf's driver and the clock gate above the leaf, if any.
 proc is_leaf {net} {
@@ -687,48 +687,49 @@ foreach net [$block getNets] {
         dict lappend leaves [lindex $path 0] [list $net $x $y]
     }
 }
-set spares_moved 0
+set spare_buffers 0
 set spare_report [open $reports/spare_clocks.txt w]
 puts $spare_report [format "%-24s %-8s %8s  %-44s %s" "flip-flop" clock "um" leaf "clock gate above the leaf"]
 foreach flop [sort_by_name $spare_flops] {
     set pin [$flop findITerm $::env(SPARE_FLOP_CLOCK)]
-    set net [$pin getNet]
-    set path [tree_root $net]
-    if {$path eq "" || ![dict exists $leaves [lindex $path 0]]} {
-        fail "spare flip-flop [$flop getName] is on no clock tree"
+    set property [odb::dbStringProperty_find $flop spare_clock]
+    if {$property eq "NULL" || ![dict exists $leaves [set root [$property getValue]]]} {
+        fail "spare flip-flop [$flop getName] has no domain with leaves"
     }
-    set root [lindex $path 0]
     lassign [$pin getAvgXY] found x y
     set best ""
-    if {[is_leaf $net]} {
-        lassign [[driver_of $net] getAvgXY] found lx ly
-        set best [list [expr {abs($lx - $x) + abs($ly - $y)}] $net]
-    }
-    foreach leaf [expr {$best eq "" ? [dict get $leaves $root] : {}}] {
+    foreach leaf [dict get $leaves $root] {
         lassign $leaf candidate lx ly
         set d [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$candidate eq $net || [sink_count $candidate] < $::env(CTS_CLUSTER_SIZE)} {
-            if {$best eq "" || $d < [lindex $best 0]} {
-                set best [list $d $candidate]
-            }
+        if {[sink_count $candidate] < $::env(CTS_CLUSTER_SIZE) && ($best eq "" || $d < [lindex $best 0])} {
+            set best [list $d $candidate]
         }
     }
     if {$best eq ""} {
         fail "no leaf of $root has room for spare flip-flop [$flop getName]"
     }
     lassign $best d leaf
-    if {$leaf ne $net} {
+    set held [$pin getNet]
+    if {$held ne "NULL"} {
+        $held setDoNotTouch 0
         $pin disconnect
-        $pin connect $leaf
-        incr spares_moved
+        $held setDoNotTouch 1
     }
+    $pin connect $leaf
     set gates [lindex [tree_root $leaf] 1]
     puts $spare_report [format "%-24s %-8s %8.1f  %-44s %s" [$flop getName] $root [ord::dbu_to_microns $d] \
         [string map {\\ {}} [$leaf getName]] [expr {[llength $gates] ? [join $gates] : "none"}]]
+    if {$d > [ord::microns_to_dbu $::env(SPARE_CLOCK_REACH)]} {
+        insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -buffer_name clkspare \
+            -load_pins [get_pins "[$flop getName]/$::env(SPARE_FLOP_CLOCK)"] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr spare_buffers
+    }
 }
 close $spare_report
+detailed_placement
 estimate_parasitics -placement
-puts "spare flip-flops: $spares_moved of [llength $spare_flops] moved from an inner net to the nearest leaf"
+puts "spare flip-flops: [llength $spare_flops] on leaves, $spare_buffers with a buffer of their own"
 
 # ----------------------------------------------------------------------------
 # Far clock sinks
@@ -841,7 +842,7 @@ lappend extra "read capture branches" $capture_buffers \
               "balance delay cells" $delay_cells \
               "free clock buffers resized" $free_buffers \
               "far clock sink buffers" $far_sinks \
-              "spare flip-flops moved to a leaf" $spares_moved \
+              "spare flip-flop clock buffers" $spare_buffers \
               "clk_axi root delay cells" $axi_buffers "memory root delay cells" $memory_buffers \
               "memories clocked late" $late
 write_summary 4_cts $extra

@@ -118,8 +118,10 @@ export CAPTURE_FILL          = 0.6
 # planning reach from a group's point to every placed cell (the check holds
 # SPARE_REACH at the end, so the difference is the room for legal placement
 # and the cells added after global placement), the row width of a group, the
-# tie cell's fanout (the kit's limit of 8), and the groups nearest each
-# domain's registers that take that domain's clock (all others clk_core).
+# tie cell's fanout (the kit's limit of 8), the groups nearest each
+# domain's registers that take that domain's clock (all others clk_core),
+# and the distance from its leaf's driver beyond which a spare flip-flop
+# gets a clock buffer of its own (cts.tcl).
 export SPARE_CELLS           = sg13g2_inv_2:2 sg13g2_nand2_2:2 sg13g2_nor2_2:2 sg13g2_and2_2:1 sg13g2_or2_2:1 \
                                sg13g2_a21oi_1:1 sg13g2_o21ai_1:1 sg13g2_xor2_1:1 sg13g2_mux2_1:1 sg13g2_buf_4:1
 export SPARE_FLOP            = sg13g2_sdfrbpq_1
@@ -130,6 +132,7 @@ export SPARE_REACH           = 150
 export SPARE_ROW_WIDTH       = 24
 export SPARE_TIE_LOADS       = 8
 export SPARE_DOMAINS         = clk_axi:2 clk_pix:2
+export SPARE_CLOCK_REACH     = 100
 # Memory pins whose driver stands further away get a buffer in front, and
 # capture-register outputs that span further get one at the register.
 export MEMORY_PIN_DISTANCE   = 60

@@ -9,11 +9,11 @@
 # own, at most SPARE_TIE_LOADS pins each: the flop's reset high, with the
 # last inputs in the group's order up to the tie cell's limit (the flop's
 # others, the buffer's and the multiplexer's), every other input low.
-# Outputs stay open. The flop's clock pin joins the clock net of the nearest
-# register of its domain here, so that the tree builder puts it on a leaf
-# beside that register: the groups nearest the registers of a domain in
-# SPARE_DOMAINS take that domain, every other group clk_core. The flop stays
-# out of the scan chains.
+# Outputs stay open. The flop's clock pin is held by a tie cell too until
+# the tree exists; the tree stage then connects it to the nearest leaf of its domain
+# (cts.tcl): the groups nearest the registers of a domain in SPARE_DOMAINS
+# take that domain, every other group clk_core. The flop stays out of the
+# scan chains.
 #
 # The cells are named spare_<group>_<cell>_<n>, the tie cells
 # spare_<group>_tiehi / spare_<group>_tielo_<n> and their nets
@@ -182,54 +182,6 @@ foreach {clock count} [string map {: " "} $::env(SPARE_DOMAINS)] {
     }
 }
 
-# A spare flip-flop's clock pin joins the clock net of the nearest register
-# of its domain, before the tree is built: the tree builder then clusters it
-# with that register's neighbours onto a leaf of the same branch, gated or
-# not, within its cluster diameter and fanout limit. Registers whose clock
-# net also clocks a macro are left out, since the memory clocks leave the
-# tree while it is built.
-set domain_registers {}
-proc domain_registers {clock} {
-    if {[dict exists $::domain_registers $clock]} {
-        return [dict get $::domain_registers $clock]
-    }
-    set found {}
-    foreach register [all_registers -clock $clock -edge_triggered] {
-        set inst [sta::sta_to_db_inst $register]
-        set pin [$inst findITerm $::env(SPARE_FLOP_CLOCK)]
-        if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL"} {
-            continue
-        }
-        set on_macro 0
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                set on_macro 1
-                break
-            }
-        }
-        if {!$on_macro} {
-            lassign [$inst getLocation] x y
-            lappend found [list $x $y $net]
-        }
-    }
-    if {![llength $found]} {
-        fail "spares: no register on $clock to take its clock net from"
-    }
-    dict set ::domain_registers $clock $found
-    return $found
-}
-proc nearest_clock_net {clock x y} {
-    set best ""
-    foreach entry [domain_registers $clock] {
-        lassign $entry rx ry net
-        set d [expr {abs($rx - $x) + abs($ry - $y)}]
-        if {$best eq "" || $d < [lindex $best 0]} {
-            set best [list $d $net]
-        }
-    }
-    return [lindex $best 1]
-}
-
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
@@ -315,7 +267,6 @@ foreach point $spare_points {
             foreach iterm [lrange $pins $first [expr {$first + $::env(SPARE_TIE_LOADS) - 1}]] {
                 $iterm connect $net
             }
-            $net setDoNotTouch 1
             lappend ties $tie
         }
     }
@@ -327,7 +278,30 @@ foreach point $spare_points {
     if {$clock_pin eq "NULL"} {
         fail "spares: $::env(SPARE_FLOP) has no pin $::env(SPARE_FLOP_CLOCK)"
     }
-    $clock_pin connect [nearest_clock_net $clock $gx $gy]
+    # Until the tree stage connects it to a leaf (cts.tcl), the clock pin is
+    # held by the group's tie cell with the fewest loads, and the domain is
+    # kept on the flop as the property spare_clock.
+    set hold_net ""
+    foreach tie $ties {
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal] && ($hold_net eq "" ||
+                [llength [[$iterm getNet] getITerms]] < [llength [$hold_net getITerms]])} {
+                set hold_net [$iterm getNet]
+            }
+        }
+    }
+    if {[llength [$hold_net getITerms]] > $::env(SPARE_TIE_LOADS)} {
+        fail "spares: no room on [$hold_net getName] for the clock pin"
+    }
+    $clock_pin connect $hold_net
+    odb::dbStringProperty_create $flop spare_clock $clock
+    foreach tie $ties {
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
 
     # Rows of about SPARE_ROW_WIDTH, centred on the point, the middle row on
     # the point's row
