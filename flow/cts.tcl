@@ -688,6 +688,7 @@ foreach net [$block getNets] {
     }
 }
 set spare_buffers 0
+set far_spares {}
 set spare_report [open $reports/spare_clocks.txt w]
 puts $spare_report [format "%-24s %-8s %8s  %-44s %s" "flip-flop" clock "um" leaf "clock gate above the leaf"]
 foreach flop [sort_by_name $spare_flops] {
@@ -720,13 +721,20 @@ foreach flop [sort_by_name $spare_flops] {
     puts $spare_report [format "%-24s %-8s %8.1f  %-44s %s" [$flop getName] $root [ord::dbu_to_microns $d] \
         [string map {\\ {}} [$leaf getName]] [expr {[llength $gates] ? [join $gates] : "none"}]]
     if {$d > [ord::microns_to_dbu $::env(SPARE_CLOCK_REACH)]} {
-        insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -buffer_name clkspare \
-            -load_pins [get_pins "[$flop getName]/$::env(SPARE_FLOP_CLOCK)"] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        incr spare_buffers
+        lappend far_spares [list $flop $x $y]
     }
 }
 close $spare_report
+# The estimator loses track of nets edited outside the resizer (EST-0104),
+# so the buffers come after a new estimate.
+estimate_parasitics -placement
+foreach entry $far_spares {
+    lassign $entry flop x y
+    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -buffer_name clkspare \
+        -load_pins [get_pins "[$flop getName]/$::env(SPARE_FLOP_CLOCK)"] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr spare_buffers
+}
 detailed_placement
 estimate_parasitics -placement
 puts "spare flip-flops: [llength $spare_flops] on leaves, $spare_buffers with a buffer of their own"
