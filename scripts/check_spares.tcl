@@ -11,8 +11,9 @@
 #     (a TIE_CELLS cell named spare_*), or a tie cell holds more than
 #     SPARE_TIE_LOADS pins or a pin that is not a spare's;
 #   - a spare is not fixed, or not held from repair (dont_touch);
-#   - a spare flop's clock net is not a leaf of a clock tree: a net that only
-#     register clock pins read, driven by a buffer whose chain of buffers,
+#   - a spare flop's clock net is not a leaf of a clock tree: a net that
+#     register clock pins read (and at most tree buffers besides, such as a
+#     far spare flop's own clock buffer), driven by a buffer whose chain of buffers,
 #     inverters and clock gates leads back to a clock port, with the domains
 #     counted as SPARE_DOMAINS gives them and clk_core for the rest;
 #   - a placed standard cell, filler cells aside, lies farther than
@@ -217,17 +218,19 @@ foreach flop $flops {
         problem "$name is clocked from a port or an undriven net, not from a leaf"
         continue
     }
-    set leaf 1
+    set leaf [regexp {^sg13g2_(buf|inv|dlygate)} [[[$driver getInst] getMaster] getName]]
     foreach iterm [$net getITerms] {
         if {$iterm eq $driver} {
             continue
         }
-        if {[[$iterm getMTerm] getName] ne $::env(SPARE_FLOP_CLOCK) || [[$iterm getInst] findITerm Q] eq "NULL"} {
+        set kind [[[$iterm getInst] getMaster] getName]
+        if {!([[$iterm getMTerm] getName] eq $::env(SPARE_FLOP_CLOCK) && [[$iterm getInst] findITerm Q] ne "NULL") &&
+            ![regexp {^sg13g2_(buf|inv|dlygate)} $kind]} {
             set leaf 0
         }
     }
     if {!$leaf} {
-        problem "$name: clock net [plain_name $net] is read by more than register clock pins, so it is no leaf"
+        problem "$name: clock net [plain_name $net] is no leaf of a tree"
         continue
     }
     set root [clock_root $net]
