@@ -20,6 +20,12 @@ foreach name {ODB OUT KIND} {
 }
 read_db $::env(ODB)
 set block [ord::get_db_block]
+# the spares' tie nets are held from repair, and pins on them cannot move
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
 
 proc find {name} {
     set inst [$::block findInst $name]
