@@ -48,13 +48,13 @@ um (section 2.2). The floorplan rounds the width up to whole sites (0.48 um) and
 rows (3.78 um). The die adds a margin for the pins of 10.08 um (21 sites) on the west and east and
 11.34 um (three rows) on the south and north.
 
-=============  ========================  ===========
-Item           Size (um)                 Area (mm2)
-=============  ========================  ===========
-Core           2,750.40 x 1,719.90       4.730
-Die            2,770.56 x 1,742.58       4.828
+=============  ==========================  ===========
+Item           Size (um)                   Area (mm2)
+=============  ==========================  ===========
+Core           2,750.40 x 1,719.90         4.730
+Die            2,770.56 x 1,742.58         4.828
 Core origin    (10.08, 11.34) in the die
-=============  ========================  ===========
+=============  ==========================  ===========
 
 2.2 Fixing the outline
 ----------------------
@@ -343,32 +343,35 @@ The grid is the fewest tiles over the core whose centre lies within the planning
 each corner of its tile: 14 by 9 tiles of 196 by 191 um. A tile with no placed cell gets no group, and
 a tile whose centre lies in a macro or its halo gets its group at the nearest row point. Any cell that
 the grid then leaves farther than the planning reach gets a group of its own at its nearest row point;
-none did in the first trial. The cells of a group are set in three rows centred on the group's point
+none did in the first trials (runs record "Spare cells: first trials"). The cells of a group are set in three rows centred on the group's point
 and legalized with the rest. From the end of detailed placement every spare is fixed, and every spare
-but the flip-flop is held from repair (dont_touch) from the moment it is made, the flip-flop from the
-end of the tree stage. The ECO stage's repair, which holds every cell outside its cone while it runs,
+but the flip-flop is held from repair (dont_touch) from the moment it is made, after its supply pins are
+connected (the global connection skips held cells), the flip-flop from the end of the tree stage. The ECO stage's repair, which holds every cell outside its cone while it runs,
 gives the held cells their hold back afterwards.
 
-The flip-flops are clocked from a leaf of their domain's tree beside them: before the tree is built,
-each joins the clock net of the nearest register of its domain (leaving out registers whose clock net
-also clocks a memory), and the tree builder clusters it with that register's neighbours onto a leaf,
-within its cluster diameter and the fanout limit of eight. A flip-flop that the builder leaves on an
-inner net of the tree moves to the nearest leaf with room after it. The leaf may lie below a clock gate,
-and the flip-flop then runs when that gate's unit runs; ``reports/spare_clocks.txt`` gives each spare
-flip-flop's leaf, its distance from the leaf's driver and the gate above it. Joined to the domain's root
-net instead, in a first trial, the builder put them in the free-running part of the tree, which is
-thin: 11 of 105 on inner nets and 64 farther than 100 um from their driver, up to 489 um. The two groups
-nearest the centre of the ``clk_axi`` registers (the register block) take ``clk_axi``, the two nearest
-the centre of the ``clk_pix`` registers (the pixel front end) take ``clk_pix``, and all others
-``clk_core``. The spare flip-flops are on no scan chain: a chain through them would change the chains'
-lengths and order, which the tester's patterns and the shift checks follow, and a later metal change
-that uses a spare would have to cut it out of its chain again. Their scan inputs are tied like the data
-input.
+The flip-flops are clocked from the nearest leaf of their domain's tree. While the tree is built, a
+spare flip-flop's clock pin is held by the group's tie cell with the fewest loads, and its domain is kept
+on it as a property. After the tree, before its repairs, the tree stage (``flow/cts.tcl``) connects each
+to the nearest leaf of its domain's tree that has fewer than eight sinks (the fanout limit), by the
+distance from its clock pin to the leaf's driver, and a flip-flop more than 100 um from that driver
+(``SPARE_CLOCK_REACH``) gets a clock buffer of its own (``clkspare``) beside it. The leaf may lie below a
+clock gate, and the flip-flop then runs when that gate's unit runs; ``reports/spare_clocks.txt`` gives
+each spare flip-flop's leaf, its distance and the gate above it. Two other ways were tried first and
+left: joined to the domain's root net before the tree, the builder put the spares in the free-running
+part of the tree, which is thin (11 of 105 on inner nets, 64 over 100 um from their driver, up to
+489 um); joined to the clock net of their nearest register, it put a few on leaves over 700 um away. The
+two groups nearest the centre of the ``clk_axi`` registers (the register block) take ``clk_axi``, the
+two nearest the centre of the ``clk_pix`` registers (the pixel front end) take ``clk_pix``, and all
+others ``clk_core``. The spare flip-flops are on no scan chain: a chain through them would change the
+chains' lengths and order, which the tester's patterns and the shift checks follow, and a later metal
+change that uses a spare would have to cut it out of its chain again. Their scan inputs are tied like
+the data input.
 
 ``make check-spares`` (``scripts/check_spares.tcl``) holds a final database to the rules: every group
 complete, every output open, every input but the clock held by one of the group's tie cells (at most
-eight pins each), every spare fixed and held, each spare flip-flop on a leaf of its domain's tree, with
-the domains counted as above, and every placed standard cell (filler cells aside) within 150 um of a
+eight pins each), every spare fixed and held, each spare flip-flop on a leaf of its domain's tree (a net
+driven by a tree buffer that reads register clock pins and at most tree buffers besides, traced back to
+the domain's clock pin through buffers, inverters and clock gates), with the domains counted as above, and every placed standard cell (filler cells aside) within 150 um of a
 group's centre. ``make check-spares-bad`` runs it on six copies of the base's final database, each
 broken in one of these ways (``scripts/spares_break.tcl``), and passes only if it fails on all six.
 Both run in ``make signoff``, the check on both revisions.
