@@ -619,6 +619,127 @@ puts "memory clocks: $memory_buffers delay cells, least lead [format %.3f [memor
  [format %.3f [memory_lead fast]] ns fast"
 
 # ----------------------------------------------------------------------------
+# Spare flip-flops on leaves
+# ----------------------------------------------------------------------------
+# The spare flip-flops' clock pins were held by tie cells while the tree was
+# built (flow/spares.tcl). Each now joins the nearest leaf of its domain's
+# tree, gated or not, that has fewer than CTS_CLUSTER_SIZE sinks, by the
+# distance from its clock pin to the leaf's driver, and one that stands
+# further than SPARE_CLOCK_REACH from that driver gets a buffer of its own
+# beside it. (Joined to the domain's root net before the tree instead, in a
+# first trial, 11 of 105 were left on inner nets of the tree and 64 over
+# 100 um from their driver, up to 489 um; joined to the clock net of their
+# nearest register, a few were put on leaves over 700 um away.) A leaf is a
+# net that a tree buffer drives and that only register clock pins read.
+# reports/spare_clocks.txt gives each spare flip-flop's leaf, its distance
+# from the leaf's driver and the clock gate above the leaf, if any.
+proc is_leaf {net} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [llength [$net getBTerms]] || ![is_buffer_cell [$driver getInst]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && ([[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm Q] eq "NULL")} {
+            return 0
+        }
+    }
+    return 1
+}
+# The clock port above a net through buffers, inverters and clock gates,
+# with the gates passed, or nothing
+proc tree_root {net} {
+    set gates {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [list [[lindex [$net getBTerms] 0] getName] $gates]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set kind [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $kind]} {
+            set input [$inst findITerm A]
+        } elseif {[regexp {^sg13g2_s?lgcp} $kind]} {
+            set input [$inst findITerm CLK]
+            lappend gates [string map {\\ {}} [$inst getName]]
+        } else {
+            return ""
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm $::env(SPARE_FLOP_CLOCK)] ne "NULL"} {
+        lappend spare_flops $inst
+    }
+}
+set leaves {}
+foreach net [$block getNets] {
+    if {[is_leaf $net] && [set path [tree_root $net]] ne ""} {
+        lassign [[driver_of $net] getAvgXY] found x y
+        dict lappend leaves [lindex $path 0] [list $net $x $y]
+    }
+}
+set spare_buffers 0
+set far_spares {}
+set spare_report [open $reports/spare_clocks.txt w]
+puts $spare_report [format "%-24s %-8s %8s  %-44s %s" "flip-flop" clock "um" leaf "clock gate above the leaf"]
+foreach flop [sort_by_name $spare_flops] {
+    set pin [$flop findITerm $::env(SPARE_FLOP_CLOCK)]
+    set property [odb::dbStringProperty_find $flop spare_clock]
+    if {$property eq "NULL" || ![dict exists $leaves [set root [$property getValue]]]} {
+        fail "spare flip-flop [$flop getName] has no domain with leaves"
+    }
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach leaf [dict get $leaves $root] {
+        lassign $leaf candidate lx ly
+        set d [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {[sink_count $candidate] < $::env(CTS_CLUSTER_SIZE) && ($best eq "" || $d < [lindex $best 0])} {
+            set best [list $d $candidate]
+        }
+    }
+    if {$best eq ""} {
+        fail "no leaf of $root has room for spare flip-flop [$flop getName]"
+    }
+    lassign $best d leaf
+    set held [$pin getNet]
+    if {$held ne "NULL"} {
+        $held setDoNotTouch 0
+        $pin disconnect
+        $held setDoNotTouch 1
+    }
+    $pin connect $leaf
+    set gates [lindex [tree_root $leaf] 1]
+    puts $spare_report [format "%-24s %-8s %8.1f  %-44s %s" [$flop getName] $root [ord::dbu_to_microns $d] \
+        [string map {\\ {}} [$leaf getName]] [expr {[llength $gates] ? [join $gates] : "none"}]]
+    if {$d > [ord::microns_to_dbu $::env(SPARE_CLOCK_REACH)]} {
+        lappend far_spares [list $flop $x $y]
+    }
+}
+close $spare_report
+# The estimator loses track of nets edited outside the resizer (EST-0104),
+# so the buffers come after a new estimate.
+estimate_parasitics -placement
+foreach entry $far_spares {
+    lassign $entry flop x y
+    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -buffer_name clkspare \
+        -load_pins [get_pins "[$flop getName]/$::env(SPARE_FLOP_CLOCK)"] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr spare_buffers
+}
+detailed_placement
+estimate_parasitics -placement
+puts "spare flip-flops: [llength $spare_flops] on leaves, $spare_buffers with a buffer of their own"
+
+# ----------------------------------------------------------------------------
 # Far clock sinks
 # ----------------------------------------------------------------------------
 # A register that stands far from the rest of its leaf, such as a reset
@@ -729,11 +850,20 @@ lappend extra "read capture branches" $capture_buffers \
               "balance delay cells" $delay_cells \
               "free clock buffers resized" $free_buffers \
               "far clock sink buffers" $far_sinks \
+              "spare flip-flop clock buffers" $spare_buffers \
               "clk_axi root delay cells" $axi_buffers "memory root delay cells" $memory_buffers \
               "memories clocked late" $late
 write_summary 4_cts $extra
 
 if {$late} {
     fail "$late memories are clocked after their capture registers, see $reports/4_cts_macro_clocks.txt"
+}
+
+# The spare flip-flops are on their leaves now, and are held from repair
+# like the other spares (flow/spares.tcl).
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
 }
 write_stage 4_cts
