@@ -431,3 +431,72 @@ been placed and routed to in a chip, and the GDS has been opened but not run thr
 checks, which the block's sign-off covers. The failing cases of section 9.1 were run on the views of the
 routed block of the frozen RTL (flow files of d64d35b) and were not repeated on those of build A. No
 shift-mode model is written.
+
+10 Spare cells
+==============
+
+The block carries spare cells for a metal-only change after the masks are made. The floorplan notes
+("Ruidoso-LCI floorplan", section 11) give how the flow makes them; this section gives what the chip's
+team needs to use them.
+
+10.1 Contents
+-------------
+
+Each group holds 15 cells and four tie cells:
+
+======================  =====  ==================================================
+Cell                    Count  Use
+======================  =====  ==================================================
+``sg13g2_inv_2``        2      inverter
+``sg13g2_nand2_2``      2      two-input NAND
+``sg13g2_nor2_2``       2      two-input NOR
+``sg13g2_and2_2``       1      two-input AND
+``sg13g2_or2_2``        1      two-input OR
+``sg13g2_a21oi_1``      1      AND-OR-invert
+``sg13g2_o21ai_1``      1      OR-AND-invert
+``sg13g2_xor2_1``       1      exclusive OR
+``sg13g2_mux2_1``       1      two-input multiplexer
+``sg13g2_buf_4``        1      buffer
+``sg13g2_sdfrbpq_1``    1      scan flip-flop with active-low reset
+``sg13g2_tiehi``        1      holds the flip-flop's reset inactive and seven more inputs
+``sg13g2_tielo``        3      hold the other 22 inputs, at most eight each
+======================  =====  ==================================================
+
+A cell of group ``n`` is named ``spare_<n>_<cell>_<k>``, for example ``spare_42_nand2_2_1``, its tie
+cells ``spare_<n>_tiehi`` and ``spare_<n>_tielo_<k>``, and their nets ``spare_<n>_high`` and
+``spare_<n>_low_<k>``. Every output is open. The groups' positions, and the clock of each group's
+flip-flop, are listed in ``reports/spares.txt`` of the build.
+
+10.2 Grid
+---------
+
+In the trials of the flow that makes them (runs record "Spare cells: first trials"), the groups stood on
+a grid of 14 by 9 tiles of 196 by 191 um over the core, 105 groups, one group at each tile's
+centre where the tile holds standard cells, and at the nearest row outside the macro and its halo where
+the centre falls on a macro. Every placed standard cell is to lie within 150 um of a group's centre, which
+``make check-spares`` holds on both revisions' final databases. No release with spares has been built
+yet, so the positions of a released block are those of its build's ``reports/spares.txt``.
+
+10.3 Clocks
+-----------
+
+Every spare flip-flop is on the nearest leaf of its domain's tree that had room (the fanout limit of
+eight), with a clock buffer of its own beside it where that leaf's driver stands more than 100 um away:
+two beside the register block on ``clk_axi``, two beside the pixel front end on ``clk_pix``, all others on
+``clk_core``. A leaf may lie below a clock gate; the flip-flop then runs when that gate's unit runs.
+``reports/spare_clocks.txt`` of the build names each flip-flop's leaf and the gate above it. A change that
+uses a spare flip-flop needs no new clock wiring, but must use it in a unit whose clock gating suits it,
+or take one on a free-running leaf. The flip-flops are on no scan chain, and their scan inputs are tied,
+so a change that uses one leaves it out of the chains; the test patterns of the revision stay as they
+are.
+
+10.4 Using the spares
+---------------------
+
+A metal-only change cuts a spare's inputs from its tie nets and connects them, and its output, to the
+nets of the change. It may touch Metal1 to Metal5 and the vias between them (Via1 to Via4). The power
+grid's straps on Metal5 and TopMetal1 and the vias down to them (TopVia1) stay as drawn, as do the
+cells' front-end layers. The flow holds every spare fixed and out of repair through the repair rounds
+and the ECO stage, so that both revisions are to carry the full set where it was placed; that the ECO
+revision's comparison with the base in the sign-off command counts no spare as moved, resized or removed
+is to be shown by the first build of release 1.1.

@@ -136,4 +136,6 @@ ECO in that make            finish      +0.039     0.000     +0.061     +0.063  
 same, sign-off run          sign-off    +0.039     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
 release bars, base          sign-off    +0.204     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
 release bars, ECO           sign-off    +0.039     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
+spares, clock tree (kept)   cts         +0.106     0.000     +0.044     +0.044      n/a       n/a    1.154      spares_trial.rst
+same, global route          global      +0.002     0.000     +0.001     +0.043      0         n/a    1.164      spares_trial.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================

@@ -74,6 +74,17 @@ Changes since release 1.0 (bb3d2f3), each with its trial in the runs record "Tow
   second on the first's extraction, at a cone margin of 0.20 ns. On release 1.0's base that gave +0.1134
   ns at sign-off; on build A's base it gave +0.0386 ns (Open items).
 
+Since release 1.0.1, towards release 1.1: spare cells for metal-only changes after tapeout (floorplan
+notes, section 11; integration notes, section 10). The flow makes 105 groups of 15 spare cells and four
+tie cells each after global placement, on a grid that puts every placed cell within 150 um of a group,
+fixes them and holds them from repair, and connects each spare flip-flop to the nearest leaf of its
+domain's tree after the tree is built; `make check-spares` checks both revisions' final databases in
+`make signoff`, and `make check-spares-bad` shows it failing on six broken copies. This has been tried
+through global route only (runs record "Spare cells: first trials"): 24,957 um2 (2.2% of the routed
+standard-cell area), setup +0.002 ns and hold +0.001 ns after the global route's repair against
++0.063 and +0.043 ns without spares. Release 1.1 has not been built, so main's head, which makes the
+spares, has not been signed off; release 1.0.1 (e88c035) is the signed-off design.
+
 Before release 1.0.1, release 1.0 was signed off on bb3d2f3 by one fresh-clone `make signoff` (`21
 passed, 0 failed`, 3 h 28 min, runs record "Closure of the sign-off misses by class", section 14), with
 setup +0.1134 ns (base) and +0.0539 ns (ECO revision).
@@ -155,6 +166,13 @@ checks. Build B gave the same figures.
   c7836e7. Builds A and B of e88c035, on one host with different load beside them, agree at every
   stage database of both revisions and in every sign-off figure. Builds on another host, or at another
   thread count, have not been compared. The tools' own orderings were not looked into.
+- Spare cells (release 1.1, not yet built): their cost at sign-off (setup, hold, skew, idle power with
+  the spare flip-flops and their 40 clock buffers, final utilization) is not known; the margins after
+  global route were 61 ps of setup and 42 ps of hold thinner than without them, for a cause not looked
+  into. Whether the sign-off command's equivalence, structure and ECO comparison checks accept spares
+  with open outputs has not been run. 96 of 105 spare flip-flops sit on leaves below a clock gate (in the trial) and
+  run only with that gate's unit. The group area, 2.2% of the standard-cell area, is above the one to two
+  percent first expected.
 - The flow's own electrical report counts antenna diodes as fanout and the sign-off command does not.
   The third fresh-clone build's finish lists one pin at a fanout of 9 (a repair buffer whose net then got
   a diode) that sign-off passes, and the repair rounds' fanout repairs may answer such diodes.
@@ -213,8 +231,9 @@ signoff/ruidoso.toml` (every check, modes func and shift, all corners) and the p
 the final layout (record-register clock leaf, scan shift through all eight chains, cycle-for-cycle
 comparison against the frozen RTL for the RTL and the final netlist, the netlist also over the
 fringe-rule run, idle power, port and macro clock
-arrival, TopMetal2, four-state reset, floorplan, and a repair round on the repaired database that must
-change nothing and keep every wire, `make check-repair-idle`); then the functional ECO revision on the base's final
+arrival, TopMetal2, four-state reset, floorplan, spare cells and the spare check's failure on six broken
+copies, and a repair round on the repaired database that must change nothing and keep every wire, `make
+check-repair-idle`); then the functional ECO revision on the base's final
 database with its own sign-off run and checks, and `make handoff handoff-check` for the views of both
 revisions. Once the base is built, its sign-off run and checks go on beside the ECO revision's stage,
 sign-off run and checks (scripts/signoff.sh; each sign-off run takes seven jobs, the ECO stage eight flow
