@@ -14,7 +14,7 @@ reading of the plan added cases R2-1 to R2-5. A review of the frozen RTL added t
 lists the mutants that outlived every bench run in the sign-off mutant check and a history pointer bit
 that no run reached, one row each, and R3-6 to R3-8 are the faults that the rebuild of release 1.0
 showed in the flow and the ECO revision's thin setup margin. The plan of the functional ECO was reviewed on its own (R-ECO-1 to
-R-ECO-6). Each finding is listed below with the case that fails, its severity, the fix taken into the
+R-ECO-6). R4-1, the missing spare cells, was added after release 1.0.1. Each finding is listed below with the case that fails, its severity, the fix taken into the
 specification, and the test or run that covers it. A test named here that has not landed yet is marked
 (planned).
 
@@ -169,4 +169,10 @@ R-ECO-5  low       The ECO netlist has no scan chain report,   The ECO script wr
 R-ECO-6  low       The ECO plan miscounted the trimmed exact   Corrected.                                  None.
                    values and the first value at which the
                    limit differs from the base rule.
+R4-1     medium    The base has no spare cells, so a fix       Spare groups made by the flow after global  make check-spares on both revisions and
+                   after the masks are made would need new     placement on a grid over the core, every    make check-spares-bad (six broken copies)
+                   front-end masks, not metal only.            cell within 150 um of one; inputs tied,     in make signoff; trials through global
+                                                               outputs open, fixed and held from repair;   route (runs record "Spare cells: first
+                                                               flip-flops on the nearest leaf of their     trials"); the release 1.1 build
+                                                               domain's tree.                              (planned).
 =======  ========  ==========================================  ==========================================  ==========================================
