@@ -123,21 +123,16 @@ proc fail {message} {
     exit 1
 }
 
-# Before the chains are stitched, the scan inputs of the flip-flops are open
-# and count as unconstrained, so that check waits for the stitched netlist.
-# After it, the first flip-flop of each chain takes scan_in, whose paths the
-# functional constraints cut; the shift mode times them.
+# check_setup's report without the clock pins of spare flip-flops that a tie
+# cell still holds: the tree stage connects them to a leaf (flow/spares.tcl),
+# so before it they are no clock miss. The count line above the pins goes
+# too when nothing else is left.
 proc spare_clock_lines {text} {
-    set lines [split $text "\n"]
-    set spares [lsearch -all -inline -regexp $lines {^\s*spare_\d+_\S+/CLK$}]
-    if {![llength $spares]} {
-        return $text
-    }
+    set block [ord::get_db_block]
     set kept {}
-    foreach line $lines {
-        if {[regexp {^\s*spare_\d+_\S+/CLK$} $line]} {
-            set block [ord::get_db_block]
-            set inst [$block findInst [file dirname [string trim $line]]]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(spare_\d+_\S+)/CLK$} $line -> name]} {
+            set inst [$block findInst $name]
             set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
             set held 0
             if {$net ne "NULL"} {
@@ -153,7 +148,6 @@ proc spare_clock_lines {text} {
         }
         lappend kept $line
     }
-    # the count line that check_setup prints above the pins
     set text [string trim [join $kept "\n"]]
     if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.?$} $text]} {
         return ""
@@ -161,6 +155,10 @@ proc spare_clock_lines {text} {
     return $text
 }
 
+# Before the chains are stitched, the scan inputs of the flip-flops are open
+# and count as unconstrained, so that check waits for the stitched netlist.
+# After it, the first flip-flop of each chain takes scan_in, whose paths the
+# functional constraints cut; the shift mode times them.
 proc check_constrained {stage {endpoints 1}} {
     set file "$::reports/${stage}_check_setup.txt"
     check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks > $file

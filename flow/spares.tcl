@@ -208,14 +208,12 @@ puts $report "group  x um      y um      flop clock"
 set group 0
 foreach point $spare_points {
     lassign $point gx gy
-    set x $gx
-    set y $gy
     set members {}
     set counts {}
     foreach name $cell_list {
         set short [string map {sg13g2_ {}} $name]
         set n [expr {[dict exists $counts $short] ? [dict get $counts $short] : 0}]
-        dict set counts $short [expr {$n + 1}]
+        dict incr counts $short
         set inst [odb::dbInst_create $block [spare_master $name] "spare_${group}_${short}_$n"]
         lappend members $inst
     }
@@ -347,5 +345,4 @@ global_connect
 foreach inst $spare_held {
     $inst setDoNotTouch 1
 }
-set ::spare_groups $group
 puts "spares: $group groups, $spare_cells cells with their tie cells, [format %.0f $spare_area] um2"
