@@ -15,16 +15,16 @@ corner on two groups of paths between ``clk_axi`` and ``clk_core``, which are ti
 ``clk_core`` period between their edges. The sign-off timing of that run grouped its 152 failing endpoints
 as follows.
 
-========================================================  =========  =========
+=========================================================  =========  ==========
 Start and end                                              Endpoints  Worst (ns)
-========================================================  =========  =========
+=========================================================  =========  ==========
 ``cal_addr[*]`` (clk_axi) to ``g_cal[*].ax_rdata[*]``      117        -3.424
 ``u_history.ax_rdata[*]`` to ``s_axi_rdata[*]``            8          -2.574
 ``g_cal[*].ax_rdata[*]`` to ``s_axi_rdata[*]``             7          -1.360
 ``cal_addr[*]`` to the history macros' address pins        2          -1.513
 ``u_history.ax_ack`` to ``s_axi_rdata[*]``                 3          -0.442
 FFT read-out and transform paths, inside clk_core          15         -1.598
-========================================================  =========  =========
+=========================================================  =========  ==========
 
 The worst path (finish-stage report) leaves ``u_axi_regs.u_core_access.cal_addr[0]`` under the north
 edge, fans out through four buffers to the half select of all four calibration ports by the west edge,

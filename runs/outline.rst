@@ -18,15 +18,15 @@ Runs
 
 ``make grt`` at TRACK_ENTRIES 8 from synthesis, six threads to placement and eight after.
 
-====================  ===========  ===========  ===========  ===========  ==========
-Stage                 Setup WNS    Setup TNS    Hold WNS     Cell area    Overflow
-                      slow (ns)    slow (ns)    fast (ns)    (mm2)
-====================  ===========  ===========  ===========  ===========  ==========
-placement             +0.050       0.000        -0.091       1.007        n/a
-clock tree            +0.129       0.000        +0.041       1.104        n/a
-global route          +0.001       0.000        -0.229       1.119        3
-global route, M3 0.45 -0.285       -0.642       -0.290       1.119        0
-====================  ===========  ===========  ===========  ===========  ==========
+=======================  ===========  ===========  ===========  ===========  ==========
+Stage                    Setup WNS    Setup TNS    Hold WNS     Cell area    Overflow
+                         slow (ns)    slow (ns)    fast (ns)    (mm2)
+=======================  ===========  ===========  ===========  ===========  ==========
+placement                +0.050       0.000        -0.091       1.007        n/a
+clock tree               +0.129       0.000        +0.041       1.104        n/a
+global route             +0.001       0.000        -0.229       1.119        3
+global route, M3 0.45    -0.285       -0.642       -0.290       1.119        0
+=======================  ===========  ===========  ===========  ===========  ==========
 
 Placement and clock tree use placement parasitics, global route its own. Before its repair, the global
 route read setup WNS -3.159 ns and hold WNS -0.927 ns: the read capture cells of the calibration pairs
@@ -83,19 +83,19 @@ antenna rounds: 21,129 violations after the first pass, none at the end, 323 dio
 streamed (``make gds layout-image``, the finish reading the routed database). The finish stage's fresh
 extraction and the sign-off command's timing agree on setup to the picosecond:
 
-==================================  ================  ==========================================
-Figure                              Value             Source
-==================================  ================  ==========================================
-Placed cells, cell area             74,734, 1.120 mm2 finish report (without fill)
-Utilization                         51.8%             finish report
-Setup WNS / TNS, slow               -3.424 / -254.9   finish report
-Setup, func, slow                   -3.424 ns         signoff slack, 152 of 14,590 endpoints
-Hold WNS, fast                      -0.370 ns         finish report and signoff slack (14 endpoints)
-clk_core insertion / spread, slow   3.994 / 1.459 ns  finish report
-clk_axi insertion / spread, slow    4.261 / 0.407 ns  finish report
-Router violations                   0                 routing stage and signoff routing
-Filler cells                        143,930           finish report
-==================================  ================  ==========================================
+==================================  ==================  ==========================================
+Figure                              Value               Source
+==================================  ==================  ==========================================
+Placed cells, cell area             74,734, 1.120 mm2   finish report (without fill)
+Utilization                         51.8%               finish report
+Setup WNS / TNS, slow               -3.424 / -254.9     finish report
+Setup, func, slow                   -3.424 ns           signoff slack, 152 of 14,590 endpoints
+Hold WNS, fast                      -0.370 ns           finish report and signoff slack (14 endpoints)
+clk_core insertion / spread, slow   3.994 / 1.459 ns    finish report
+clk_axi insertion / spread, slow    4.261 / 0.407 ns    finish report
+Router violations                   0                   routing stage and signoff routing
+Filler cells                        143,930             finish report
+==================================  ==================  ==========================================
 
 The worst setup paths: ``u_axi_regs.u_core_access.cal_addr[0]`` (``clk_axi``) into the half select of
 ``g_cal[1].u_cal.ax_rdata`` (``clk_core``), -3.424 ns; ``u_history.ax_rdata`` into

@@ -20,24 +20,24 @@ Stages
 The table gives each stage's own figures: estimates up to global route, a fresh extraction of the
 routed database before the repair, and the finish stage's fresh extraction after it.
 
-=======================  =========  ========  ==========  ========  ============  ==========
-Stage                    Time (s)   WNS (ns)  TNS (ns)    Hold      Other         Area (mm2)
-=======================  =========  ========  ==========  ========  ============  ==========
-synthesis                77         n/a       n/a         n/a       56,484 logic  n/a
+=======================  =========  ========  ==========  ========  ==============  ==========
+Stage                    Time (s)   WNS (ns)  TNS (ns)    Hold      Other           Area (mm2)
+=======================  =========  ========  ==========  ========  ==============  ==========
+synthesis                77         n/a       n/a         n/a       56,484 logic    n/a
                                                                     cells
-placement                290        +0.324    0.000       -0.177                  1.025
-clock tree               684        +0.168    0.000       +0.041    125 chain     1.119
+placement                290        +0.324    0.000       -0.177                    1.025
+clock tree               684        +0.168    0.000       +0.041    125 chain       1.119
                                                                     links
 global route, first      1,003      -3.528    n/a         -0.502    overflow 0
 route, before repair
-global route, repaired              -0.451    -0.762      +0.025    overflow 0,   1.133
+global route, repaired              -0.451    -0.762      +0.025    overflow 0,     1.133
                                                                     335 diodes
 detailed route           2,379      +0.149    0.000       -0.026    0 violations,
                                                                     451 diodes
 repair after routing     777        n/a       n/a         n/a       141 cells,
                                                                     298 nets
-finish                   165        +0.282    0.000       +0.045    52.2%         1.136
-=======================  =========  ========  ==========  ========  ============  ==========
+finish                   165        +0.282    0.000       +0.045    52.2%           1.136
+=======================  =========  ========  ==========  ========  ==============  ==========
 
 The build reached GDS in 5,406 s. The repair stage read its figures on estimates for the nets that it
 changed (setup +0.282 ns, hold +0.060 ns); the finish stage's extraction agrees to the picosecond on
