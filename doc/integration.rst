@@ -442,7 +442,7 @@ team needs to use them.
 10.1 Contents
 -------------
 
-Each group holds 15 cells and four tie cells:
+Each group holds 14 cells and four tie cells:
 
 ======================  =====  ==================================================
 Cell                    Count  Use

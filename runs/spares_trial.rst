@@ -16,7 +16,7 @@ built: the figures below are placement and clock-tree estimates, not sign-off fi
 ``flow/spares.tcl`` at the end of global placement made 105 groups on a grid of 14 by 9 tiles of 196 by
 191 um (the other 21 of the 126 tiles hold no placed cell, being covered by macros and their halos,
 and got none); the cover pass found no cell beyond the planning
-reach of 138 um and added none. 105 groups of 15 cells and four tie cells each: 1,575 spare cells with
+reach of 138 um and added none. 105 groups of 14 cells and four tie cells each: 1,470 spare cells with
 their 420 tie cells, 1,890 cells and 24,957 um2, 2.2% of build A's routed standard-cell area (1.141
 mm2 without fill), above the one to two percent first expected.
 

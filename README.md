@@ -75,7 +75,7 @@ Changes since release 1.0 (bb3d2f3), each with its trial in the runs record "Tow
   ns at sign-off; on build A's base it gave +0.0386 ns (Open items).
 
 Since release 1.0.1, towards release 1.1: spare cells for metal-only changes after tapeout (floorplan
-notes, section 11; integration notes, section 10). The flow makes 105 groups of 15 spare cells and four
+notes, section 11; integration notes, section 10). The flow makes 105 groups of 14 spare cells and four
 tie cells each after global placement, on a grid that puts every placed cell within 150 um of a group,
 fixes them and holds them from repair, and connects each spare flip-flop to the nearest leaf of its
 domain's tree after the tree is built; `make check-spares` checks both revisions' final databases in
