@@ -334,7 +334,7 @@ but not for a cell held from repair (the flip-flops are held only from the end o
 
 A group holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one each of
 ``sg13g2_and2_2``, ``sg13g2_or2_2``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
-``sg13g2_mux2_1`` and ``sg13g2_buf_4``, and one scan flip-flop with reset, ``sg13g2_sdfrbpq_1``: 15
+``sg13g2_mux2_1`` and ``sg13g2_buf_4``, and one scan flip-flop with reset, ``sg13g2_sdfrbpq_1``: 14
 cells, and four tie cells of its own. The tie-high cell holds the flip-flop's reset inactive and seven
 more inputs (the flip-flop's others, the buffer's and the multiplexer's); three tie-low cells hold the
 other 22 inputs, at most eight pins each, the kit's fanout limit. Every output is open.
