@@ -63,6 +63,24 @@ proc route_diode_nets_globally {} {
 # ----------------------------------------------------------------------------
 # Nets routed again
 # ----------------------------------------------------------------------------
+# Connects a pin anew to its net, also where the cell or the net is held
+# (dont_touch, as every spare cell is, flow/spares.tcl): the database refuses
+# to disconnect a held cell's pin (ODB-0370), so the hold is lifted for the
+# reconnection and given back. The first repair round of the first release
+# 1.1 build stopped so on a spare flip-flop's clock pin, whose leaf net the
+# round routed again after moving the leaf's driver.
+proc reconnect_iterm {member net} {
+    set inst [$member getInst]
+    set held_inst [$inst isDoNotTouch]
+    set held_net [$net isDoNotTouch]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $member disconnect
+    $member connect $net
+    $inst setDoNotTouch $held_inst
+    $net setDoNotTouch $held_net
+}
+
 # Each net of the list loses its wire and its antenna diodes, and each of
 # its pins is connected anew, so that the global router marks it. Called
 # between global_route -start_incremental and -end_incremental. A diode
@@ -95,8 +113,7 @@ proc reroute_nets {nets {drop_diodes 1}} {
     }
     foreach net $nets {
         foreach member [$net getITerms] {
-            $member disconnect
-            $member connect $net
+            reconnect_iterm $member $net
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
