@@ -91,7 +91,7 @@ Group                              Place                                        
 ``u_fft_bank_1_*`` FFT set 1       south edge, centre band, two pairs           (874.56, 11.34)
 ``u_raw_0..1`` raw-line buffers    middle of the centre band, west side         (874.56, 589.68)
 ``u_fft_bank_0_*`` FFT set 0       north edge, centre band, two pairs           (874.56, 1,368.36)
-``u_hist_0..1`` history            north-east corner                            (2,343.84, 1,224.72)
+``u_hist_0..1`` history            north-east corner                            (2,343.84, 1,186.92)
 =================================  ===========================================  ===================
 
 Each group is placed for the unit that reads and writes it:
@@ -122,7 +122,11 @@ macro edge on the core boundary has no halo.
 
 The channels are listed below as placed. A pair's own channel holds its wrapper logic: the capture
 register, the arbiter and the request registers. It is the pair channel of 120 um, rounded up to whole
-rows, with about 40 um (ten rows) left between the two halos.
+rows, with about 40 um (ten rows) left between the two halos; the history pair's is 160 um, with about
+80 um (20 rows) between its halos. At 120 um the history channel's rows were full after the tree stage:
+its legalization moved 160 of the channel's cells more than 50 um in release 1.0.1, and with two spare
+groups there about 50 history registers across the lower macro, which the repair rounds after routing
+could not make good (runs record "Towards release 1.1", sections 3 to 5).
 
 =====================================================  ===========
 Channel                                                Width (um)
@@ -130,7 +134,7 @@ Channel                                                Width (um)
 Calibration pair, between its two macros               122.40
 FFT pair, between its two macros                       123.14
 Raw-line pair, between its two macros                  120.43
-History pair, between its two macros                   122.40
+History pair, between its two macros                   160.20
 Calibration pairs to the FFT sets                      80.00
 Between the two pairs of an FFT set                    80.16
 FFT set 1 to the raw-line pair                         217.64

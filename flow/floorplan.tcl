@@ -105,9 +105,11 @@ proc snap_down {y} {
 # A pair faces its pins across the channel that holds its wrapper logic: the
 # lower macro is mirrored so that its bottom-edge pins point up. A pair on the
 # north edge is stacked down from the core's top.
-proc place_pair {lower upper x edge} {
+proc place_pair {lower upper x edge {channel ""}} {
     lassign [macro_size $lower] width height
-    set channel $::env(PAIR_CHANNEL)
+    if {$channel eq ""} {
+        set channel $::env(PAIR_CHANNEL)
+    }
     if {$edge eq "north"} {
         set upper_y [snap_down [expr {$::core_y1 - $height}]]
         set lower_y [snap_down [expr {$upper_y - $channel - $height}]]
@@ -157,7 +159,7 @@ set raw_pair [place_pair [find_macro $raw_master {u_raw_0}] [find_macro $raw_mas
 # History pair in the north-east corner, beside the AXI registers
 lassign [macro_size [find_macro $hist_master {u_hist_0}]] hist_width
 set hist_pair [place_pair [find_macro $hist_master {u_hist_0}] [find_macro $hist_master {u_hist_1}] \
-    [expr {$core_x1 - $hist_width}] north]
+    [expr {$core_x1 - $hist_width}] north $::env(HIST_CHANNEL)]
 
 check_macros
 

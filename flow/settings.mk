@@ -67,6 +67,12 @@ export PLACE_SITE            = CoreSite
 # the read capture of both macros (placement record: read capture)
 export MACRO_HALO            = 40.0
 export PAIR_CHANNEL          = 120.0
+# The history pair's channel is wider: at 120 um its rows were full after the
+# tree stage, whose legalization moved 160 cells over 50 um in 1.0.1 build A
+# and, with two spare groups there, 264 (about 50 history registers across
+# the lower macro), which the repair rounds after routing could not recover
+# (runs record "Towards release 1.1", section 3). 160 um gives 80 um of rows.
+export HIST_CHANNEL          = 160.0
 export GROUP_CHANNEL         = 80.0
 
 # Pins by edge; a pin lies on no stretch of edge that a macro stands beside.
