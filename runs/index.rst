@@ -17,7 +17,8 @@ the stage summaries since the flow times both modes. The ECO repair probe row is
 estimate before routing, run by hand on the routed edit, and the release-bar rows are sign-off runs with
 --release on builds listed above. The first release 1.0.1 try stopped in its first repair round: its row
 gives that round's extracted figures before repair, and the row below it the same round run again after
-the fix, with the round's own estimate after repair.
+the fix, with the round's own estimate after repair. The first release 1.1 try stopped likewise: its
+row gives its first round's extracted figures before repair.
 
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================
 Run                         Stage       WNS (ns)   TNS (ns)  Hold (ns)  Shift hold  Overflow  DRC    Area, mm2  Record
@@ -138,4 +139,10 @@ release bars, base          sign-off    +0.204     0.000     +0.061     +0.061  
 release bars, ECO           sign-off    +0.039     0.000     +0.061     +0.061      0         0      1.141      release_1_0_1.rst
 spares, clock tree (kept)   cts         +0.106     0.000     +0.044     +0.044      n/a       n/a    1.154      spares_trial.rst
 same, global route          global      +0.002     0.000     +0.001     +0.043      0         n/a    1.164      spares_trial.rst
+first 1.1 try, e947180      repair      -0.077     -0.077    -0.044     n/a         0         0      n/a        release_1_1.rst
+resumed on 3991fc1          finish      -0.501     -3.547    +0.061     +0.061      0         0      1.166      release_1_1.rst
+probe, no channel groups    cts         +0.106     0.000     +0.044     +0.044      n/a       n/a    1.154      release_1_1.rst
+probe, footprints held      cts         +0.103     0.000     +0.042     +0.044      n/a       n/a    1.152      release_1_1.rst
+history channel 160 um      cts         +0.106     0.000     +0.044     +0.044      n/a       n/a    1.152      release_1_1.rst
+same, global route          global      +0.192     0.000     -0.083     -0.083      0         n/a    1.161      release_1_1.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================

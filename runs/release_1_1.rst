@@ -1,0 +1,202 @@
+.. ============================================================================
+.. release_1_1.rst : run record, the release 1.1 builds (spare cells)
+.. ============================================================================
+
+Towards release 1.1: the builds with spare cells
+================================================
+
+Release 1.1 adds spare cells for metal-only changes after the masks are made (floorplan notes, section
+11; integration notes, section 10). The trials of the flow that makes them went as far as global route
+(runs record "Spare cells: first trials"). This record gives the builds of ``make signoff`` with the
+spares, all at eight flow threads and seven sign-off jobs, on the 15-core host of the earlier builds.
+
+1 First build, stopped in the first repair round
+------------------------------------------------
+
+``make signoff`` in a fresh clone of e947180 on an empty build folder, started at 19:18. Up to detailed
+route every stage ended as in the trials, to the figure (the trials' global route too: setup +0.002 ns,
+hold +0.001 ns, overflow 0, 405 diodes), so the trials' four threads and the build's eight gave the same
+databases up to there:
+
+===============================  =========  ===========  ================================================
+Stage                            Time       Build A of   Result
+                                            1.0.1
+===============================  =========  ===========  ================================================
+synthesis                        74 s       98 s         same netlist as 1.0.1 (spares come later)
+floorplan, grid                  16 s       22 s
+global placement, scan, spares   149 s      165 s        105 spare groups
+detailed placement               118 s      138 s
+clock tree                       895 s      829 s        setup +0.106 ns, hold +0.044 ns; 40 spare clock
+                                                         buffers
+global route                     1,039 s    1,524 s      setup +0.002 ns, hold +0.001 ns, overflow 0,
+                                                         405 diodes
+detailed route                   1,938 s    2,296 s      0 violations, 0 antenna nets, 512 diodes
+===============================  =========  ===========  ================================================
+
+The first repair round read setup -0.077 ns and hold -0.044 ns (fast corner) on the routed extraction,
+moved one clock driver, and then stopped with ``[ERROR ODB-0370] Attempt to disconnect term CLK of
+dont_touch instance spare_85_sdfrbpq_1_0``: the round routes again every net of a cell that it changed,
+and connects each pin of such a net anew so that the global router marks it; the moved driver's net was
+the leaf of ``spare_85``'s flip-flop (``clknet_4_11_0_net33039``, reports/spare_clocks.txt), and the
+database refuses to disconnect a pin of a held cell. No trial had reached a repair round. The build
+stopped at 21:00 after 6,180 s with ``0 passed, 1 failed``.
+
+Fix (3991fc1): ``reconnect_iterm`` in flow/route_guard.tcl connects such a pin anew with the hold of its
+cell and of its net lifted for that and given back. The same procedure serves the ECO stage's routing.
+Tried in a scratch session on that build's routed database: a plain disconnect of
+``spare_85_sdfrbpq_1_0/CLK`` fails with ODB-0370, ``reconnect_iterm`` leaves it on its leaf with the
+cell held, and on the group's tie-high cell it leaves the tie cell and its net ``spare_85_high`` held.
+
+2 The build on the fix, resumed from the repair rounds
+------------------------------------------------------
+
+The first build's clone was brought to 3991fc1 and ``make signoff`` run again in it at 21:00. The stages
+are stamped by their inputs' content, and only the repair rounds' inputs had changed, so the build
+began at the first repair round on the same routed database; it is therefore not a fresh-clone build.
+The repair rounds (each read on the routed and extracted database at its start, and estimated after its
+changes on placement parasitics for the nets that it changed):
+
+===============  ==========================  ========================  ==========================
+Round            At its start (routed)       After it (estimated)      Changes
+===============  ==========================  ========================  ==========================
+first            setup -0.077, hold -0.044   setup +0.181, hold        101 cells, 207 nets, 61
+                                             +0.061                    diodes removed
+second           setup +0.156, hold +0.056   setup +0.197, hold        16 cells, 41 nets
+                                             +0.061
+third            setup -0.208, hold -0.013   setup +0.269, hold        10 cells, 22 nets
+                                             +0.061
+finish           setup -0.501 (TNS -3.547),
+                 hold +0.061
+===============  ==========================  ========================  ==========================
+
+(ns, setup at the slow corner, hold at the fast corner.) In build A of release 1.0.1 the rounds read
+-0.242, +0.095 and +0.204 at their starts and the finish +0.204. Here the second and third rounds each
+left a worse routed database than they found, and the finish, on a fresh extraction, read setup
+-0.501 ns and three clock sinks over the 150 ps slew limit (worst 0.191 ns at
+``u_history.write_unwrap[22]``); the rounds' clock-slew reports, read at each round's start, give none
+over the limit after detailed route, four (0.264 ns) after the first round and two after the second.
+The base's sign-off run of this database therefore cannot pass; the lanes were left to run for what the
+other checks say about the spares (section 4). No release bar was run.
+
+3 Cause: the channel between the history macros
+-----------------------------------------------
+
+Every failing path at the finish starts at ``scan_en`` and ends on the scan-enable pin of a history
+register (``u_history.u_hist_0.dout[24..27]``, ``u_history.write_unwrap[22..27]``): 4.4 ns of clock
+latency at the input and then 13 buffers of the scan-enable tree, whose last levels drive eight
+registers each on nets of 0.31 to 0.33 pF (slew 1.0 to 2.0 ns). Those registers stand in a column at
+x 2,668 to 2,750 um from y 1,157 to 1,493 um, on both sides of ``u_hist_0``'s macro (y 1,225 to 1,416),
+so each such net runs round the macro; the buffers that the second and third rounds added for the
+kit's fanout limit (``fanout34109`` to ``fanout34114``) lengthened the chain, and the estimates of their
+nets were 0.4 to 0.8 ns short of the routed figure. The clock sinks over the slew limit are history
+registers in the same column.
+
+The history pair's channel (x 2,344 to 2,761 um, y 1,416 to 1,539 um, between ``u_hist_0`` and
+``u_hist_1``) holds two spare groups, 95 and 96 (points at 2,465.8 and 2,662.3 um, y 1,459.1 um),
+475 um2 of spares. Counting the cells whose centre lies in that channel, and the history cells among
+them, stage by stage (scratch OpenROAD sessions on each stage database):
+
+===================  =====================  =====================  ======================
+Stage                1.0.1 build A: cells,  With spares: cells,    Below ``u_hist_0``
+                     history cells          history cells          (y 1,100 to 1,225 um):
+                                                                   history cells, A / spares
+===================  =====================  =====================  ======================
+global placement     654, 403               690, 403               14 / 14
+detailed placement   773, 419               809, 419               14 / 14
+clock tree           837, 432               817, 382               15 / 59
+global route         828, 417               801, 363               30 / 78
+finish               830, 415               804, 359               32 / 83
+===================  =====================  =====================  ======================
+
+Up to detailed placement the history logic stands as in build A. The tree stage adds 59 clock cells to
+the channel in both builds, and its legalization then has less room there by the spares' 475 um2; with
+spares it moved about 50 history cells out of the channel, most of them below ``u_hist_0``, across the
+macro from the rest of their logic. The repair rounds then worked on nets that run round the macro.
+The spare groups are made after global placement, so the global placer never saw them; in this channel,
+which is narrow (its rows between the macros' halos are about 40 um high) and full after the tree, the
+tree stage's legalization had to make the room.
+
+The other 103 groups stand in open rows; no other region was looked at in this way.
+
+How far cells moved at the tree stage (from detailed placement to the tree stage's database, by name,
+Manhattan distance of the cell centre), over the whole block:
+
+=====================================  ======  ======  =======  ==========================================
+Build                                  >20 um  >50 um  >100 um  Where the moves over 50 um came from
+=====================================  ======  ======  =======  ==========================================
+1.0.1 build A                          592     182     17       160 from the history channel, 10 from the
+                                                                raw-line pair's channel
+with spares (first build)              829     308     114      264 from the history channel, 29 from the
+                                                                raw-line pair's channel
+=====================================  ======  ======  =======  ==========================================
+
+So the history channel was already full after the tree in release 1.0.1, whose tree stage moved 160 of
+its cells more than 50 um; the spares there took the last room.
+
+4 Two probes at the tree stage
+------------------------------
+
+Both in scratch clones of 3991fc1 with the first build's synthesis, floorplan and grid, run to the tree
+stage at eight threads; neither change was committed.
+
+- Without the history channel's groups: the groups whose point lies in that channel were dropped, and
+  the cover pass was kept from adding them back. The channel then held, after the tree, 837 cells with
+  432 history cells and 15 history cells below ``u_hist_0``, exactly build A's figures, and the moves
+  over 100 um fell from 114 to 17, build A's count. This confirms the cause, but is no fix: the
+  channel's cells east of x 2,420 um are then over 150 um from every group.
+- Footprints held before global placement: every group's footprint (its three rows and one site on each
+  side) was held free by a hard placement blockage during global placement, and the groups made in
+  them afterwards, so that the placer would place the logic round them. The placer left 321 cells in
+  the footprints all the same, and after the tree the channel held only 264 history cells, with 180
+  below ``u_hist_0``: worse than without the blockages. Left. (With every tile that holds rows planned
+  before placement, this probe also made 114 groups, nine more than the 105 tiles with placed cells.)
+
+5 A wider history channel
+-------------------------
+
+The history channel was full after the tree stage already in release 1.0.1, and its groups are needed
+for the 150 um reach, so the channel was widened: ``HIST_CHANNEL`` of 160 um for the history pair
+(flow/settings.mk, flow/floorplan.tcl), the other pairs keeping the 120 um pair channel. The upper macro
+stays against the core's top edge and the lower one moves down by 37.80 um to y 1,186.92 um; the
+channel's rows between the halos go from 10 to 20. The outline, the pins and the other macros stay.
+
+Trial in a scratch clone of 3991fc1 with this change, from floorplan on the first build's synthesis,
+eight flow threads, beside the first build's sign-off lanes (run at a lower priority) and another
+four-thread run:
+
+=====================================  ==================  ==================  ==================
+Figure at the tree stage               1.0.1 build A       Spares, 120 um      Spares, 160 um
+=====================================  ==================  ==================  ==================
+setup / hold (ns)                      +0.162 / +0.042     +0.106 / +0.044     +0.106 / +0.044
+``clk_core`` spread, slow (ns)         2.480               2.615               2.326
+cells moved over 50 / 100 um           182 / 17            308 / 114           66 / 11
+of them from the history channel       160                 264                 0
+history cells below ``u_hist_0``       15                  59                  0
+=====================================  ==================  ==================  ==================
+
+The 160 um channel holds the history pair's logic and its two spare groups after the tree with no cell
+moved over 50 um from it. The moves over 50 um that are left come mostly from the raw-line pair's
+channel (51, against 29 with spares and 10 in build A), where a spare group stands too; two of them
+moved over 100 um, as in both other builds. The farthest move in all three is the tree stage's own
+placement of the FFT engine's clock gate (555 to 568 um).
+
+At global route (after its repair), against the same stage of the first 1.1 build and of 1.0.1 build A:
+
+=====================================  ==================  ==================  ==================
+Figure at global route                 1.0.1 build A       Spares, 120 um      Spares, 160 um
+=====================================  ==================  ==================  ==================
+setup WNS / TNS (ns)                   +0.063 / 0          +0.002 / 0          +0.192 / 0
+hold WNS / TNS, fast (ns)              +0.043 / 0          +0.001 / 0          -0.083 / -0.083
+overflow                               0                   0                   0
+antenna diodes                         417                 405                 385
+cell area (um2)                        1,139,449           1,164,255           1,161,446
+=====================================  ==================  ==================  ==================
+
+The worst setup paths now run inside the FFT transform and the CORDIC (+0.192 ns and more); the
+history's scan-enable paths are no longer among them. One hold miss is left after the global route's
+repair, -0.083 ns at the fast corner on a scan-shift connection inside the FFT transform
+(``upper_re[1][8]`` to the scan input of ``req_din[103]``, no gate between them); the first build's
+first repair round after routing, which repairs hold to a margin of 0.06 ns, repaired its 43 hold
+misses from -0.044 ns to +0.061 ns (the round's own estimate), so this one is left to the repair
+rounds. Why the global route's own hold repair left it
+was not looked into.

@@ -79,11 +79,23 @@ notes, section 11; integration notes, section 10). The flow makes 105 groups of 
 tie cells each after global placement, on a grid that puts every placed cell within 150 um of a group,
 fixes them and holds them from repair, and connects each spare flip-flop to the nearest leaf of its
 domain's tree after the tree is built; `make check-spares` checks both revisions' final databases in
-`make signoff`, and `make check-spares-bad` shows it failing on six broken copies. This has been tried
-through global route only (runs record "Spare cells: first trials"): 24,957 um2 (2.2% of the routed
-standard-cell area), setup +0.002 ns and hold +0.001 ns after the global route's repair against
-+0.063 and +0.043 ns without spares. Release 1.1 has not been built, so main's head, which makes the
-spares, has not been signed off; release 1.0.1 (e88c035) is the signed-off design.
+`make signoff`, and `make check-spares-bad` shows it failing on six broken copies. Release 1.1 has not
+been built, and main's head is not signed off; release 1.0.1 (e88c035) is the signed-off design. The
+builds so far (runs record "Towards release 1.1"):
+
+- The first fresh-clone `make signoff` with spares (e947180) stopped in its first repair round: the
+  database refused to reconnect a held spare flip-flop's clock pin on a leaf net that the round routed
+  again (ODB-0370). Fixed in 3991fc1 (`reconnect_iterm`, flow/route_guard.tcl).
+- Resumed on 3991fc1 in the same clone from the repair rounds (not a fresh clone), the base reached GDS
+  at setup -0.501 ns with three clock sinks over the 150 ps slew limit, all on history registers. The
+  history pair's channel was already full after the tree stage in release 1.0.1; its two spare groups
+  took the last room, and the tree stage's legalization moved about 50 history registers across the
+  lower history macro, which the repair rounds after routing could not make good. The sign-off lanes of
+  that build ran on for what the other checks say about the spares.
+- The history pair's channel is now 160 um (`HIST_CHANNEL`; the other pairs keep 120 um). Tried from
+  floorplan on the same synthesis: after the tree no cell moved over 50 um out of the history channel
+  (264 before), and global route read setup +0.192 ns (+0.002 ns before, +0.063 ns in 1.0.1 build A),
+  overflow 0, with one hold miss of -0.083 ns left to the repair rounds after routing.
 
 Before release 1.0.1, release 1.0 was signed off on bb3d2f3 by one fresh-clone `make signoff` (`21
 passed, 0 failed`, 3 h 28 min, runs record "Closure of the sign-off misses by class", section 14), with
@@ -167,12 +179,14 @@ checks. Build B gave the same figures.
   stage database of both revisions and in every sign-off figure. Builds on another host, or at another
   thread count, have not been compared. The tools' own orderings were not looked into.
 - Spare cells (release 1.1, not yet built): their cost at sign-off (setup, hold, skew, idle power with
-  the spare flip-flops and their 40 clock buffers, final utilization) is not known; the margins after
-  global route were 61 ps of setup and 42 ps of hold thinner than without them, for a cause not looked
-  into. Whether the sign-off command's equivalence, structure and ECO comparison checks accept spares
-  with open outputs has not been run. 96 of 105 spare flip-flops sit on leaves below a clock gate (in the trial) and
-  run only with that gate's unit. The group area, 2.2% of the standard-cell area, is above the one to two
-  percent first expected.
+  the spare flip-flops and their 40 clock buffers, final utilization) is not known, and no build with
+  spares and the 160 um history channel has been routed or signed off. Whether the sign-off command's
+  equivalence, structure and ECO comparison checks accept spares with open outputs has not yet been
+  seen in a finished run. 96 of 105 spare flip-flops sit on leaves below a clock gate and run only with
+  that gate's unit. The group area, 2.2% of the standard-cell area, is above the one to two percent
+  first expected. The raw-line pair's channel also holds a spare group, and its cells moved over 50 um
+  at the tree stage 51 times in the 160 um trial (10 in 1.0.1 build A); it was not widened. The density
+  figures of the integration notes are still those of an earlier GDS.
 - The flow's own electrical report counts antenna diodes as fanout and the sign-off command does not.
   The third fresh-clone build's finish lists one pin at a fanout of 9 (a repair buffer whose net then got
   a diode) that sign-off passes, and the repair rounds' fanout repairs may answer such diodes.
