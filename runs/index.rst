@@ -145,4 +145,5 @@ probe, no channel groups    cts         +0.106     0.000     +0.044     +0.044  
 probe, footprints held      cts         +0.103     0.000     +0.042     +0.044      n/a       n/a    1.152      release_1_1.rst
 history channel 160 um      cts         +0.106     0.000     +0.044     +0.044      n/a       n/a    1.152      release_1_1.rst
 same, global route          global      +0.192     0.000     -0.083     -0.083      0         n/a    1.161      release_1_1.rst
+same, to GDS                finish      +0.260     0.000     +0.061     +0.061      0         0      1.163      release_1_1.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================

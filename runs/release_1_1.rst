@@ -200,3 +200,32 @@ first repair round after routing, which repairs hold to a margin of 0.06 ns, rep
 misses from -0.044 ns to +0.061 ns (the round's own estimate), so this one is left to the repair
 rounds. Why the global route's own hold repair left it
 was not looked into.
+
+The trial went on to GDS (same clone, eight threads). Its repair rounds read setup -0.010, +0.260 and
++0.260 ns and hold -0.088, -0.006 and +0.061 ns at their starts, and the finish, on a fresh extraction,
+setup +0.260 ns, hold +0.061 ns (both modes), 1,162,856 um2 of cells, utilization 52.8%, and no clock
+sink over the 150 ps slew limit (worst 0.131 ns). No sign-off run or own check was run on it.
+
+6 The sign-off lanes of the resumed build
+-----------------------------------------
+
+The resumed build of section 2 (120 um channel) ran its lanes to the end: ``18 passed, 7 failed``.
+What they say about the spares, read from its logs:
+
+- Base sign-off: ``SIGNOFF FAIL ruidoso: 26 passed; failed: clocks, electrical`` (setup +0.281 ns in
+  the sign-off's own timing, hold +0.061 ns). The equiv, rtl, gatesim, structure, drc
+  and lvs checks passed with the spares in the netlist. The ECO revision: ``SIGNOFF FAIL ruidoso_eco:
+  27 passed; failed: clocks, electrical``, setup +0.067 ns; its frozen check passed.
+- ``make check-spares`` failed on both revisions: ``spare_85_sdfrbpq_1_0: clock net
+  clknet_4_11_0_net33039 is no leaf of a tree`` (the leaf whose driver the first repair round moved,
+  section 1); the other 104 flip-flops, the ties, the open outputs and the reach (137.6 um) passed.
+  Why the check no longer finds that net a leaf was not looked into.
+- ``make scan-shift`` failed on both revisions: ``105 scan flip-flops of the netlist are on no chain,
+  first spare_0_sdfrbpq_1_0``. The shift check counts every scan flip-flop and does not know the
+  spares, which are kept off the chains by design; it must learn them.
+- ``make check-repair-idle`` failed: its idle round changed three cells, so it judged nothing.
+- The spares' own failing copies (``check-spares-bad``), both RTL comparisons, the fringe runs, idle
+  power, port clock, TopMetal2, four-state, floorplan and the hand-off passed.
+
+These three own checks and the two sign-off misses were left for the next build; none has been tried
+on the 160 um trial.

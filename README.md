@@ -95,7 +95,15 @@ builds so far (runs record "Towards release 1.1"):
 - The history pair's channel is now 160 um (`HIST_CHANNEL`; the other pairs keep 120 um). Tried from
   floorplan on the same synthesis: after the tree no cell moved over 50 um out of the history channel
   (264 before), and global route read setup +0.192 ns (+0.002 ns before, +0.063 ns in 1.0.1 build A),
-  overflow 0, with one hold miss of -0.083 ns left to the repair rounds after routing.
+  overflow 0, with one hold miss of -0.083 ns left to the repair rounds after routing. Taken to GDS,
+  its finish read setup +0.260 ns, hold +0.061 ns and no clock sink over the slew limit; no sign-off
+  run or own check was run on it.
+- The resumed build's lanes (120 um channel) ended `18 passed, 7 failed`: both sign-off runs failed
+  clocks and electrical (the equivalence, gate simulation, drc and lvs checks passed with the spares,
+  and the ECO revision's frozen check too); `make check-spares` failed on one spare flip-flop whose
+  leaf's driver a repair round had moved; `make scan-shift` failed because it counts the 105 spare
+  flip-flops, kept off the chains by design, as unchained; `make check-repair-idle` failed (its round
+  changed three cells). These are open for the next build.
 
 Before release 1.0.1, release 1.0 was signed off on bb3d2f3 by one fresh-clone `make signoff` (`21
 passed, 0 failed`, 3 h 28 min, runs record "Closure of the sign-off misses by class", section 14), with
