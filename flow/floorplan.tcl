@@ -104,7 +104,8 @@ proc snap_down {y} {
 
 # A pair faces its pins across the channel that holds its wrapper logic: the
 # lower macro is mirrored so that its bottom-edge pins point up. A pair on the
-# north edge is stacked down from the core's top.
+# north edge is stacked down from the core's top. The channel is PAIR_CHANNEL
+# wide unless the caller gives its own width (the history pair's HIST_CHANNEL).
 proc place_pair {lower upper x edge {channel ""}} {
     lassign [macro_size $lower] width height
     if {$channel eq ""} {

@@ -12,8 +12,9 @@
 #     SPARE_TIE_LOADS pins or a pin that is not a spare's;
 #   - a spare is not fixed, or not held from repair (dont_touch);
 #   - a spare flop's clock net is not a leaf of a clock tree: a net that
-#     register clock pins read (and at most tree buffers besides, such as a
-#     far spare flop's own clock buffer), driven by a buffer whose chain of buffers,
+#     register clock pins read (and at most tree buffers and antenna diodes
+#     besides, such as a far spare flop's own clock buffer or the diodes that
+#     antenna repair puts on a long leaf), driven by a buffer whose chain of buffers,
 #     inverters and clock gates leads back to a clock port, with the domains
 #     counted as SPARE_DOMAINS gives them and clk_core for the rest;
 #   - a placed standard cell, filler cells aside, lies farther than
@@ -225,7 +226,7 @@ foreach flop $flops {
         }
         set kind [[[$iterm getInst] getMaster] getName]
         if {!([[$iterm getMTerm] getName] eq $::env(SPARE_FLOP_CLOCK) && [[$iterm getInst] findITerm Q] ne "NULL") &&
-            ![regexp {^sg13g2_(buf|inv|dlygate)} $kind]} {
+            ![regexp {^sg13g2_(buf|inv|dlygate|antennanp$)} $kind]} {
             set leaf 0
         }
     }

@@ -3,7 +3,12 @@
 # chains.py : scan chain report into the shift harness
 # ============================================================================
 """Read the flow's scan chain report, hold it against the netlist's scan
-flip-flops and write the include file of tests/scan/scan_tb.sv."""
+flip-flops and write the include file of tests/scan/scan_tb.sv.
+
+Every scan flip-flop of the netlist stands on exactly one chain, except the
+spare flip-flops (spare_<group>_..., flow/spares.tcl): they are kept off the
+chains, with every input but the clock tied, and are counted apart. A name
+outside that pattern that is on no chain fails."""
 
 import argparse
 import re
@@ -11,6 +16,7 @@ import sys
 
 PORTS = 8
 SCAN_CELL = re.compile(r"^\s*(sg13g2_sdf\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+SPARE = re.compile(r"^spare_\d+_")
 
 
 def fail(message):
@@ -73,7 +79,8 @@ def main():
             if name in seen:
                 fail(f"chain {index}: {name} stands on the report twice")
             seen.add(name)
-    missing = sorted(set(flops) - seen)
+    spares = sorted(name for name in flops if SPARE.match(name) and name not in seen)
+    missing = sorted(set(flops) - seen - set(spares))
     if missing:
         fail(f"{len(missing)} scan flip-flops of the netlist are on no chain, first {missing[0]}")
 
@@ -108,7 +115,8 @@ def main():
         output.write("\n".join(lines))
 
     total = sum(chain["length"] for chain in chains.values())
-    print(f"report: {PORTS} chains, {total} flip-flops, every scan flip-flop of the netlist on one chain")
+    print(f"report: {PORTS} chains, {total} flip-flops, every scan flip-flop of the netlist on one chain"
+          f" but {len(spares)} spare flip-flops, which are on none")
 
 
 if __name__ == "__main__":
