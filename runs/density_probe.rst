@@ -50,3 +50,30 @@ over the whole die, decides the global and windowed densities. The block leaves 
 (doc/integration.rst). No fill was tried here; the effect of metal fill on the block's timing was not
 estimated. The ECO revision's GDS was not run; it differs from the base only in a few hundred cells
 and their wires.
+
+Release 1.1
+-----------
+
+The same runner and options (``run_drc.py --density_only --density_thr=4 --topcell=ruidoso``) on the
+base's final GDS of the release 1.1 build (the fresh-clone ``make signoff`` of f9972d3, runs record
+"Towards release 1.1", section 9), started once that build's base lane had ended, beside its ECO lane
+and release bars. It took 23 minutes and ended with violations of the same 13 rules:
+
+============  ===========  ============  ==========
+Layer         Density (%)  Minimum (%)   Maximum (%)
+============  ===========  ============  ==========
+Activ         29.15        35.00         55.00
+GatPoly       19.84        15.00
+Metal1        24.06        35.00         60.00
+Metal2        15.60        35.00         60.00
+Metal3        22.17        35.00         60.00
+Metal4        17.69        35.00         60.00
+Metal5         6.17        35.00         60.00
+TopMetal1     13.01        25.00         70.00
+TopMetal2      0.00        25.00         70.00
+============  ===========  ============  ==========
+
+Markers by rule: the global minima AFil.g, M1.j to M5.j, TM1.c and TM2.c (one each), and the windowed
+rules M1Fil.h (15), M2Fil.h (24), M3Fil.h (17), M4Fil.h (22) and M5Fil.h (24); against 64df450's GDS
+only M3Fil.h changed (16 to 17), and the global densities differ by at most 0.13 points (Metal1). The
+reading above stands. The ECO revision's GDS was not run.

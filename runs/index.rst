@@ -18,7 +18,9 @@ estimate before routing, run by hand on the routed edit, and the release-bar row
 --release on builds listed above. The first release 1.0.1 try stopped in its first repair round: its row
 gives that round's extracted figures before repair, and the row below it the same round run again after
 the fix, with the round's own estimate after repair. The first release 1.1 try stopped likewise: its
-row gives its first round's extracted figures before repair.
+row gives its first round's extracted figures before repair. The 160 um trial's sign-off run failed its
+rtl check once (and its record check against release 1.0.1's figures); the same rtl check passed when run
+again alone.
 
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================
 Run                         Stage       WNS (ns)   TNS (ns)  Hold (ns)  Shift hold  Overflow  DRC    Area, mm2  Record
@@ -146,4 +148,11 @@ probe, footprints held      cts         +0.103     0.000     +0.042     +0.044  
 history channel 160 um      cts         +0.106     0.000     +0.044     +0.044      n/a       n/a    1.152      release_1_1.rst
 same, global route          global      +0.192     0.000     -0.083     -0.083      0         n/a    1.161      release_1_1.rst
 same, to GDS                finish      +0.260     0.000     +0.061     +0.061      0         0      1.163      release_1_1.rst
+160 um trial, sign-off run  sign-off    +0.260     0.000     +0.061     +0.061      0         0      1.163      release_1_1.rst
+release 1.1, f9972d3        finish      +0.260     0.000     +0.061     +0.061      0         0      1.163      release_1_1.rst
+same, sign-off run          sign-off    +0.260     0.000     +0.061     +0.061      0         0      1.163      release_1_1.rst
+ECO in that make            finish      +0.211     0.000     +0.061     +0.061      0         0      1.163      release_1_1.rst
+same, sign-off run          sign-off    +0.211     0.000     +0.061     +0.061      0         0      1.163      release_1_1.rst
+release bars, base          sign-off    +0.260     0.000     +0.061     +0.061      0         0      1.163      release_1_1.rst
+release bars, ECO           sign-off    +0.211     0.000     +0.061     +0.061      0         0      1.163      release_1_1.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================

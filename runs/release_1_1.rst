@@ -158,7 +158,10 @@ The history channel was full after the tree stage already in release 1.0.1, and 
 for the 150 um reach, so the channel was widened: ``HIST_CHANNEL`` of 160 um for the history pair
 (flow/settings.mk, flow/floorplan.tcl), the other pairs keeping the 120 um pair channel. The upper macro
 stays against the core's top edge and the lower one moves down by 37.80 um to y 1,186.92 um; the
-channel's rows between the halos go from 10 to 20. The outline, the pins and the other macros stay.
+channel's rows between the halos go from 10 to 20. The outline and the other macros stay. The east
+pins (``rec_valid`` and ``rec_data``), whose stretch is placed below the history pair, move with the
+lower macro: 18.90 um down, to y 531.72 to 666.12 um (read from the release build's hand-off pin list,
+section 9). The change's commit message said the pins stay; that was wrong.
 
 Trial in a scratch clone of 3991fc1 with this change, from floorplan on the first build's synthesis,
 eight flow threads, beside the first build's sign-off lanes (run at a lower priority) and another
@@ -229,3 +232,132 @@ What they say about the spares, read from its logs:
 
 These three own checks and the two sign-off misses were left for the next build; none has been tried
 on the 160 um trial.
+
+7 The three own checks mended, tried on the 160 um trial
+---------------------------------------------------------
+
+Read on the resumed build's databases and logs (section 6), then mended in f9972d3:
+
+- ``make check-spares``: the leaf net of ``spare_85_sdfrbpq_1_0`` carried, besides the clock pins of
+  four registers of the fourth calibration wrapper and of the spare, and one spare clock buffer, two
+  antenna diodes
+  (``sg13g2_antennanp``) that antenna repair had put on it after the first repair round moved its
+  driver; the check took any other load as a sign of no leaf. It now takes antenna diodes on a leaf as
+  part of it. On the resumed build's final database it then passes (105 groups, reach 137.6 um).
+- ``make scan-shift``: tests/scan/chains.py counts the spare flip-flops (named ``spare_<group>_...``)
+  that are on no chain apart, and fails as before on any other scan flip-flop that is on no chain. A new
+  unit case (tests/unit/run_scan_chains.sh, part of the unit tests in ``make ci``) runs it on one good
+  and three bad inputs: a functional flip-flop off the chains, and two names that only resemble a
+  spare's; the three fail, the good one passes.
+- ``make check-repair-idle``: its idle round in the resumed build moved one clock driver and resized
+  two loaded drivers, answering the clock slew misses of that build's history registers (three sinks
+  over 0.150 ns, section 2), which the rounds before it had left. The check is not changed.
+
+On the 160 um trial's final database (section 5), with the mended scripts, read from a scratch run of
+each: ``make check-spares`` passed (``104 groups, 1456 spare cells and 416 tie cells, 24719 um2``,
+flip-flops on ``clk_core`` 100, ``clk_pix`` 2, ``clk_axi`` 2, every placed cell within 137.4 um of a
+group); the scan shift simulation passed (``SCAN PASS chains=8``, 7,094 flip-flops on the chains, 104
+spares on none); the idle repair round, replayed by hand on a copy of its repaired database at four
+threads, changed no cell, routed no net again, and the two databases' routing digests were equal
+(77,272 nets, 491 diodes, 2,612,857 wire entries). The trial has 104 groups, not 105: the wider
+channel changes the free rows and so the grid's tiles.
+
+8 A sign-off run on the 160 um trial
+------------------------------------
+
+``signoff run signoff/ruidoso.toml -j 4`` on the trial's final files (its scratch clone; four jobs,
+beside the release build's eight flow threads) ended ``SIGNOFF FAIL ruidoso (not signed off): 27
+passed; failed: rtl, record``. Slack, clocks, electrical, equiv, structure, gatesim, drc, lvs, power
+and ir passed: setup +0.2600 ns (slow corner), hold +0.0615 ns (fast corner), clock slew 130.9 ps at the
+typical corner, 0 of 7,198 register clock pins over 150 ps, port skew within its limits, placed cell
+area 1,162,856 um2, utilization 52.76%.
+
+- record: ``excepted_endpoints: 5790, recorded as 5798``, the count of endpoints under exceptions
+  against release 1.0.1 build A's figures in runs/signoff.csv, which the check holds exactly. A
+  ``make signoff`` renews that file by its own ``--record`` runs; this run did not.
+- rtl: ``88 of 7059 registers' next states differ from the RTL: u_fft_engine.u_transform.big, ...``,
+  with ``3 registers of the RTL have no partner: ...big[0], ...upper[0][17], ...big[1]`` and ``2
+  registers of the final netlist have no partner: ...big[0], ...big[1]`` (rtl/points.txt lists the 88).
+  Synthesis merges ``upper[0][17]``, the sign bit of ``upper[0]``, into bit 16, which it always
+  equals; in the passing runs of release 1.0.1 and of the first 1.1 build the check handled that merge
+  and listed neither register. The same check on the same files, run alone (``--only rtl -j 7``,
+  381 s), passed: ``6651 of 7068 registers' next states proved equal to the RTL``, ``0 differences
+  from the RTL in 64 random runs of 20000 cycles``, the same 417 points on random runs as in release
+  1.0.1 build A. A third run of it alone, from a copy of the configuration with an added ``[[retimed]]``
+  entry for ``upper[0][17]``, passed with the same figures; that entry was not adopted. The final
+  netlist is proved equal to the synthesized one by the equiv check of the failing run itself, and the
+  synthesized netlist is byte for byte release 1.0.1's. The sign-off command's rtl check thus gave two
+  verdicts on the same files; the full run's 2,957 s to the check's end, against 381 s alone, point at
+  load, but the cause inside the command was not looked into.
+
+9 Release 1.1: the fresh-clone build of f9972d3
+-----------------------------------------------
+
+``make signoff`` in a fresh clone of f9972d3 on an empty build folder, eight flow threads and seven
+sign-off jobs, started at 02:59 and ended ``25 passed, 0 failed`` after 13,126 s. Its steps, from the
+build's results file:
+
+================  =======  ==========================================================================
+Step              Time     Result
+================  =======  ==========================================================================
+build             7,109 s  synthesis to GDS and layout picture; finish setup +0.260 ns, hold +0.061 ns
+signoff           2,856 s  ``SIGNOFF PASS ruidoso: 28 passed``
+spares            7 s      ``SPARES PASS: 104 groups, 1456 spare cells and 416 tie cells, 24719 um2``,
+                           76,668 placed cells within 137.4 um of a group
+spares-bad        13 s     ``SPARES BAD PASS: the check failed on all six broken copies``
+scan-shift        204 s    8 chains, 7,094 flip-flops, 104 spare flip-flops on none, ``SCAN PASS``
+idle-power        507 s    12.38% (7.012 of 56.648 mW), limit 15%
+repair-idle       263 s    ``REPAIR IDLE PASS: no cell changed, every wire and diode as read``
+eco-build         1,841 s  ECO stage on the base's final database
+eco-signoff       2,764 s  ``SIGNOFF PASS ruidoso_eco: 29 passed``
+eco-scan-shift    202 s    8 chains, 7,095 flip-flops, 104 spare flip-flops on none, ``SCAN PASS``
+eco-spares        6 s      ``SPARES PASS``, 76,699 placed cells within 137.4 um of a group
+eco-idle-power    488 s    12.38% (7.012 of 56.648 mW)
+handoff           378 s    hand-off views of both revisions and their check
+================  =======  ==========================================================================
+
+The other steps (clock leaf, both RTL comparisons of each revision, the fringe runs, port clock,
+TopMetal2, four-state, floorplan, the ECO revision's tree) passed as well. The base's stage databases
+repeat those of the 160 um trial (section 5): global route read the same figures, and the final
+netlist and final DEF have the same SHA-256 as the trial's. The repair rounds read setup -0.010,
++0.260 and +0.260 ns and hold -0.088, -0.006 and +0.061 ns at their starts; the first round's guard
+routed one net without wires (``net33991``) on its pins' box.
+
+The base's sign-off against release 1.0.1 build A (both from their ``--record`` runs):
+
+====================================  ==================  ==================
+Figure                                1.0.1 build A       1.1
+====================================  ==================  ==================
+setup, slow corner (ns)               +0.2038             +0.2600
+hold, fast corner (ns)                +0.0615             +0.0615
+register clock pins of the tree       7,112               7,216
+clock slew, typical corner (ps)       120.5               130.9
+``clk_core`` arrival spread (ns)      2.180               2.163
+worst port skew (ns)                  0.310               0.452
+workload power (mW)                   26.35               26.60
+clock power (mW)                      11.88               12.00
+placed standard cells                 76,827              78,540
+placed cell area (um2)                1,140,804           1,162,856
+utilization (%)                       52.29               52.76
+endpoints under exceptions            5,798               5,790
+====================================  ==================  ==================
+
+The worst port skew is the shift mode's ``clk_core`` at the slow corner (limit 1.5 ns); in the
+functional mode the worst is ``clk_axi``'s 0.231 ns against 0.511 ns. The ECO revision read setup
++0.2109 ns (build A: +0.0386 ns) and hold +0.0615 ns; its frozen check passed with 174 cells added,
+143 removed, 0 resized and 0 moved. In that check's own listings of its start and final databases
+(build/signoff/ruidoso_eco/frozen, start.txt and final.txt for place and orientation, start.v and
+final.v for connections), all 1,872 spare and tie cells stand with the same cell, place, orientation
+and connections; this was read by a short script over those files, not by a check of the project.
+
+Release bars on the same build: ``signoff run signoff/ruidoso.toml -j 4 --release``, started once the
+base's sign-off run had passed and run beside the ECO lane, took 2,237 s and ended ``SIGNOFF PASS
+ruidoso: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``, with its record check 21
+of 21. ``signoff run signoff/ruidoso_eco.toml -j 7 --release``, after ``make signoff`` ended,
+took 1,631 s and ended ``SIGNOFF PASS ruidoso_eco: 30 passed; not applicable: lock, rebuilt,
+levels, faults``, with its record check 21 of 21.
+
+The layout picture of the README is this build's base (build/ruidoso/6_final.png), and runs/signoff.csv
+holds the figures of its two ``--record`` runs. runs/build_1_1 is its record (scripts/build_record.sh):
+routing digests of every stage database, file hashes, stage summaries and times, worst paths. The kit's
+density rules on this build's base GDS are in the runs record "Density rules on the final GDS".
