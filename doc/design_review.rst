@@ -143,8 +143,9 @@ R3-8     medium    The ECO revision's setup margin read        New gates placed 
                    +0.001 to +0.203 ns over trials and +0.054  readers, long new nets buffered beside      record "Towards release 1.0.1", section
                    ns in release 1.0, through a weak new gate  their driver, and a second repair round on  5); ECO sign-off of the two release 1.0.1
                    driving a long net.                         the first's extraction at a cone margin of  builds A and B (sections 7 and 8): +0.0386
-                                                                                                           ns in both, below the +0.10 ns aim (open).
-                                                               0.20 ns.
+                                                                                                           ns in both, below the +0.10 ns aim; release
+                                                               0.20 ns.                                    1.1 build (runs record "Towards release
+                                                                                                           1.1", section 9): +0.2109 ns.
 R-ECO-1  high      The routed base keeps 6 of the 32 bits of   The floorplan stage holds the 48 nets       The floorplan stage fails unless it finds
                    S and no bit of n, so the ECO script        dont-touch while it removes synthesis       all 48 nets; the finish stage reports
                    cannot find its nets by name.               buffers. The later repairs rename some      how many are left (38 in the fresh-clone
@@ -171,8 +172,9 @@ R-ECO-6  low       The ECO plan miscounted the trimmed exact   Corrected.       
                    limit differs from the base rule.
 R4-1     medium    The base has no spare cells, so a fix       Spare groups made by the flow after global  make check-spares on both revisions and
                    after the masks are made would need new     placement on a grid over the core, every    make check-spares-bad (six broken copies)
-                   front-end masks, not metal only.            cell within 150 um of one; inputs tied,     in make signoff; trials through global
-                                                               outputs open, fixed and held from repair;   route (runs record "Spare cells: first
-                                                               flip-flops on the nearest leaf of their     trials"); the release 1.1 build
-                                                               domain's tree.                              (planned).
+                   front-end masks, not metal only.            cell within 150 um of one; inputs tied,     in make signoff; release 1.1 build (fresh
+                                                               outputs open, fixed and held from repair;   clone of f9972d3): 104 groups, both
+                                                               flip-flops on the nearest leaf of their     revisions SIGNOFF PASS, ECO frozen check
+                                                               domain's tree, off the scan chains.         passed (runs record "Towards release
+                                                                                                           1.1", section 9).
 =======  ========  ==========================================  ==========================================  ==========================================

@@ -182,13 +182,15 @@ Metal3, pins on the north and south edges on Metal4. The stretches are listed be
 Edge     Ports                                                  Pins   Stretch (um)
 =======  =====================================================  =====  ======================
 West     ``clk_pix``, ``rst_pix_n``, ``pix_*``                  23     y 847.56 to 893.76
-East     ``rec_valid``, ``rec_data[63:0]``                      65     y 550.62 to 685.02
+East     ``rec_valid``, ``rec_data[63:0]``                      65     y 531.72 to 666.12
 North    ``clk_axi``, ``rst_axi_n``, ``s_axi_*``, ``irq``       117    x 1,926.72 to 2,205.12
 South    ``clk_core``, ``rst_core_n``, ``scan_*``               20     x 1,829.28 to 1,874.88
 =======  =====================================================  =====  ======================
 
 The west pins sit between the calibration pairs, the east pins below the history pair, the north pins
-between FFT set 0 and the history pair, and the south pins just east of FFT set 1.
+between FFT set 0 and the history pair, and the south pins just east of FFT set 1. The east stretch
+follows the lower history macro, so the 160 um history channel of release 1.1 moved it 18.90 um down
+from release 1.0.1's y 550.62 to 685.02.
 
 6 Routing layers
 ================
@@ -374,7 +376,8 @@ the data input.
 ``make check-spares`` (``scripts/check_spares.tcl``) holds a final database to the rules: every group
 complete, every output open, every input but the clock held by one of the group's tie cells (at most
 eight pins each), every spare fixed and held, each spare flip-flop on a leaf of its domain's tree (a net
-driven by a tree buffer that reads register clock pins and at most tree buffers besides, traced back to
+driven by a tree buffer that reads register clock pins and at most tree buffers and antenna diodes
+besides, traced back to
 the domain's clock pin through buffers, inverters and clock gates), with the domains counted as above, and every placed standard cell (filler cells aside) within 150 um of a
 group's centre. ``make check-spares-bad`` runs it on six copies of the base's final database, each
 broken in one of these ways (``scripts/spares_break.tcl``), and passes only if it fails on all six.

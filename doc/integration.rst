@@ -18,11 +18,12 @@ Two revisions are delivered: the base revision and the functional ECO revision. 
 revision by the folder of views that it reads (section 8).
 
 The figures in these notes come from ``make handoff`` and ``make handoff-check`` within the fresh-clone
-``make signoff`` of e88c035, build A of release 1.0.1 (run record "Towards release 1.0.1: repair rounds,
-route repeat and ECO margin", section 7). The views of both revisions were built from the databases of
-that make, and both databases passed sign-off. A figure given once holds for both revisions, and where
-they differ the ECO revision's figure is given as well. The few figures that come from other runs name
-their run where they are given.
+``make signoff`` of f9972d3, the build of release 1.1 (run record "Towards release 1.1", section 9). The
+views of the base revision and of the ECO revision were built from the databases of that make, and both
+databases passed sign-off. A figure given once holds for both revisions, and where they differ the ECO
+revision's figure is given as well. Where a figure that matters to the chip differs from release 1.0.1
+(the fresh-clone ``make signoff`` of e88c035, build A), the text says so. The few figures that come from
+other runs name their run where they are given.
 
 2 Outline and pins
 ==================
@@ -55,7 +56,7 @@ Edge     Layer    Stretch (um)                 Pins   Pitch     Order
 =======  =======  ===========================  =====  ========  =================================================
 West     Metal3   y 847.56 to 893.76           23     2.1 um    ``clk_pix``, ``rst_pix_n``, ``pix_chan``,
                                                                 ``pix_data``, ``pix_eol``, ``pix_sol``, ``pix_valid``
-East     Metal3   y 550.62 to 685.02           65     2.1 um    ``rec_data[0]`` to ``rec_data[63]``, ``rec_valid``
+East     Metal3   y 531.72 to 666.12           65     2.1 um    ``rec_data[0]`` to ``rec_data[63]``, ``rec_valid``
 North    Metal4   x 1,926.72 to 2,205.12       117    2.4 um    ``clk_axi``, ``rst_axi_n``, the ``s_axi_*`` ports in
                                                                 alphabetical order, ``irq``
 South    Metal4   x 1,829.28 to 1,874.88       20     2.4 um    ``clk_core``, ``rst_core_n``, ``scan_mode``,
@@ -65,6 +66,11 @@ South    Metal4   x 1,829.28 to 1,874.88       20     2.4 um    ``clk_core``, ``
 The exact position of every pin is in ``pins.txt`` beside the views. The pins follow the data flow of the
 block: pixels enter on the west edge, records leave on the east edge, and the register port is on the
 north edge under the history macros.
+
+In release 1.1 the east pins lie 18.90 um lower than in release 1.0.1, and the pins of the other edges
+are where they were. The record port is centred on the stretch of the east edge below the history
+macros, and the lower history macro moved down by 37.80 um when the channel between the two was widened
+to 160 um ("Ruidoso-LCI floorplan", section 4.2).
 
 2.3 Supply pins
 ---------------
@@ -91,12 +97,12 @@ pins adds to it and must be budgeted by the chip.
 --------------------
 
 The block draws no metal or active fill; its rows hold filler cells only. The kit's density rules, run
-on the base's final GDS of the fresh-clone build of 64df450 alone (run record "Density rules on the
-final GDS"), put every layer from Activ to TopMetal2 under its global minimum (Activ 29%, Metal1 to
-Metal5 6 to 24%, TopMetal1 13%, TopMetal2 0%, against 35% and 25%), and the windowed fill rules of
-Metal1 to Metal5 fail in 15 to 24 windows each. These rules were not run on the GDS of build A. The
-chip's fill, drawn over the whole die including the block, must bring these to the kit's limits. The
-effect of that fill on the block's timing was not estimated.
+by themselves on the base's final GDS of release 1.1 (run record "Density rules on the final GDS", section on
+release 1.1), put every layer from Activ to TopMetal2 under its global minimum (Activ 29.15%, Metal1 to
+Metal5 6.17 to 24.06%, TopMetal1 13.01%, TopMetal2 0%, against 35% and 25%), and the windowed fill rules
+of Metal1 to Metal5 fail in 15 to 24 windows each; GatPoly (19.84%, minimum 15%) passes. The ECO
+revision's GDS was not run. The chip's fill, drawn over the whole die including the block, must bring
+these to the kit's limits. The effect of that fill on the block's timing was not estimated.
 
 3 Clocks
 ========
@@ -133,12 +139,14 @@ figures of the base revision's models are listed below in ns.
 ==========  ==================  ==================  ==================
 Clock       slow, min / max     typical, min / max  fast, min / max
 ==========  ==================  ==================  ==================
-clk_core    2.458 / 4.621       1.537 / 2.941       1.029 / 2.010
-clk_axi     4.033 / 4.553       2.521 / 2.866       1.706 / 1.951
-clk_pix     0.774 / 0.802       0.488 / 0.505       0.336 / 0.347
+clk_core    2.502 / 4.645       1.568 / 2.971       1.051 / 2.070
+clk_axi     4.071 / 4.731       2.541 / 2.968       1.715 / 2.005
+clk_pix     0.766 / 0.815       0.484 / 0.514       0.334 / 0.352
 ==========  ==================  ==================  ==================
 
-The ECO revision's models give exactly the same figures, for the falling edge as well.
+The ECO revision's models give exactly the same figures, for the falling edge as well. Against release
+1.0.1 the latest insertion delay of ``clk_axi`` grew by 0.18 ns at the slow corner and by 0.10 ns at the
+typical one, and every other figure moved by at most 0.06 ns.
 
 4 Resets
 ========
@@ -197,40 +205,43 @@ pin. Each input delay has the reference pin's mean arrival added, and each outpu
 away. The mean is the midpoint of the early and late arrival at the reference pin, measured on the
 routed block with its extracted parasitics, at each corner in a session of its own, as sign-off reads
 them. The arrivals of the base revision in the functional mode are listed below in ns. Those of the shift
-mode are the same. The ECO revision's arrivals are the same too, although those of ``clk_core`` are taken
-at reference pins of their own.
+mode are the same. The ECO revision's arrivals are the same too, except that of ``clk_core`` at the slow
+corner, which reads 4.350 ns, and its ``clk_core`` arrivals at the typical and fast corners are taken at
+reference pins of their own. Against release 1.0.1 the slow-corner arrivals are 0.10 ns later for
+``clk_core`` and 0.08 ns later for ``clk_axi``. The hand-off constraints of the two releases therefore
+differ, and each must be used with the views of its own release.
 
 ==========  =======  =======  =======
 Clock       slow     typical  fast
 ==========  =======  =======  =======
-clk_core    4.246    2.628    1.722
-clk_axi     4.479    2.789    1.869
-clk_pix     0.989    0.615    0.408
+clk_core    4.349    2.701    1.771
+clk_axi     4.557    2.835    1.893
+clk_pix     0.974    0.607    0.403
 ==========  =======  =======  =======
 
-At the slow corner, for example, a pixel input may change up to 8.0 + 0.989 = 8.989 ns after the rising
+At the slow corner, for example, a pixel input may change up to 8.0 + 0.974 = 8.974 ns after the rising
 edge of ``clk_pix`` at the block's pin. The arrivals move with the corner, so the constraints are written
 once for each mode and corner.
 
 OpenSTA times a reference pin at its late arrival for maximum delays and its early arrival for minimum
 delays, while the numbers above are midpoints. At the inputs the hand-off constraints are therefore less
 pessimistic than the block's own by half the spread between early and late arrival at the reference pin,
-0.21 ns for ``clk_core`` at the slow corner and 0.09 ns at the fast one. At the outputs they are more
+0.22 ns for ``clk_core`` at the slow corner and 0.09 ns at the fast one. At the outputs they are more
 pessimistic by the same amount, so the worst hold of the views (section 9.2) is below the figure of the
 block's own sign-off. On the routed block of the frozen RTL (flow files of d64d35b), shift-mode hold at
 the fast corner read -0.253 ns at ``scan_in[3]`` with the block's own constraints and -0.146 ns with the
-hand-off constraints. On the views of build A the hand-off constraints read +0.293 ns there in both
+hand-off constraints. On the views of release 1.1 the hand-off constraints read +0.401 ns there in both
 revisions.
 
 6 Scan
 ======
 
-Every flip-flop of the block is a scan flip-flop on one of eight chains, and no chain mixes clock
-domains. In the shift mode ``scan_en`` and ``scan_mode`` are high, every clock runs at 20 MHz, every clock
-gate inside the block is open and the reset synchronizers pass their pins through, so the resets must be
-held high while shifting. In the functional mode both scan controls must be held low. Chain k enters on
-``scan_in[k]`` and leaves on ``scan_out[k]``. The chains of the base revision are listed below with their
-lengths from its chain report.
+Every flip-flop of the block except the spare flip-flops (section 10) is a scan flip-flop on one of
+eight chains, and no chain mixes clock domains. In the shift mode ``scan_en`` and ``scan_mode`` are high,
+every clock runs at 20 MHz, every clock gate inside the block is open and the reset synchronizers pass
+their pins through, so the resets must be held high while shifting. In the functional mode both scan
+controls must be held low. Chain k enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. The chains of
+the base revision are listed below with their lengths from its chain report.
 
 =========  ==========  ==============
 Chains     Clock       Flip-flops
@@ -319,9 +330,9 @@ The model has these limits, which the chip must allow for:
 
 - The writer sets the block's 5% derates aside, so the arcs hold no on-chip variation inside the block.
   A chip derate scales the clock-to-output arcs but not the setup and hold arcs, and the input checks
-  read up to 0.31 ns better than the netlist at the slow corner and 0.12 ns at the fast one (section 9.2).
+  read up to 0.33 ns better than the netlist at the slow corner and 0.12 ns at the fast one (section 9.2).
 - Each clock-to-output arc is the latest path to the pin at its corner, with no earlier arc for hold.
-  At the fast corner the model's output hold agrees with the netlist within 0.014 ns.
+  At the fast corner the model's output hold agrees with the netlist within 0.016 ns.
 - ``scan_en``, ``scan_mode`` and the scan ports have no arcs, since scan is off in the functional mode. Scan
   timing at the chip uses the netlist with the shift constraints.
 
@@ -355,24 +366,25 @@ Pins with no arc are allowed only where they are known: ``rec_data[5]`` (the ref
 ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` (not read), and in the base revision ``rec_data[1]``. A pin
 on that list that has an arc fails the check, and so does a timed pin without one, so the ECO revision's
 views fail if record bit 1 is not timed. In the ECO revision's views ``rec_data[1]`` is timed, and through
-the netlist it reads setup +2.996 ns at the slow corner and hold +0.230 ns at the fast corner. The check
+the netlist it reads setup +3.375 ns at the slow corner and hold +0.108 ns at the fast corner. The check
 was seen to fail on the views of the routed block of the frozen RTL (flow files of d64d35b) built as if
 they were the ECO revision, on ``rec_data[1]``, and on a copy of those views whose slow model lacked the
 pin ``pix_sol``.
 
 When both revisions are present, the check first requires the ECO revision's pins (``pins.txt``) and
-outline to equal those of the base revision. The two revisions of build A passed it. It was seen to fail
-on a copy of the views of the routed block of the frozen RTL (flow files of d64d35b) in which
+outline to equal those of the base revision. The two revisions of release 1.1 passed it. It was seen to
+fail on a copy of the views of the routed block of the frozen RTL (flow files of d64d35b) in which
 ``rec_data[0]`` had moved by one pin pitch.
 
-The SPEF leaves drivers of the netlist without parasitics only where they have no load, 72 in the base
-revision and 56 in the ECO revision. In both revisions they are the four unread address bits, the 32
-read-data pins of port A of the two-port macros, which the block does not use, 16 buffers that keep the
-tracker's net ``n`` by name, three clock delay buffers of ``clk_core`` without sinks
-(``delaybuf_4_clk_core``, ``delaybuf_29_clk_core`` and ``delaybuf_55_clk_core``), and one fanout buffer
-on bit 6 of the AXI calibration write data (``fanout34044``) whose output drives nothing. Why that buffer
-was left without a load was not looked into. In the base revision 16 more buffers, which keep bits [15:0]
-of the tracker's net ``S`` by name for the ECO, have no load. The ECO revision's logic reads them.
+The SPEF leaves drivers of the netlist without parasitics only where they have no load, 1,527 in the
+base revision and 1,511 in the ECO revision. In both revisions they are the 1,456 open outputs of the
+spare cells (section 10), the four unread address bits, the 32 read-data pins of port A of the two-port
+macros, which the block does not use, 16 buffers that keep the tracker's net ``n`` by name, two clock
+cells of ``clk_core`` without sinks (the delay buffer ``delaybuf_4_clk_core`` and the balancing delay
+cell ``clkbalance33155``), and one fanout buffer on bit 29 of the fourth calibration memory's read data
+(``fanout34043``) whose output drives nothing. Why that buffer was left without a load was not looked
+into. In the base revision 16 more buffers, which keep bits [15:0] of the tracker's net ``S`` by name for
+the ECO, have no load. The ECO revision's logic reads them.
 
 9.2 Timing through the views
 ----------------------------
@@ -385,14 +397,14 @@ model's inputs read better because it holds no on-chip variation (section 8.3).
 Corner    Ports                   Setup,      Setup,      Hold,       Hold,
                                   model       netlist     model       netlist
 ========  ======================  ==========  ==========  ==========  ==========
-slow      pixel inputs            10.215      10.196      0.400       0.286
-slow      AXI inputs              5.313       5.035       0.775       0.463
-slow      AXI outputs, ``irq``    7.491       7.434       0.158       0.219
-slow      record outputs          2.245       2.173       0.596       0.669
-fast      pixel inputs            10.937      10.918      0.119       0.082
-fast      AXI inputs              7.509       7.386       0.273       0.157
-fast      AXI outputs, ``irq``    8.313       8.305       0.042       0.053
-fast      record outputs          3.595       3.615       0.195       0.181
+slow      pixel inputs            10.208      10.190      0.430       0.317
+slow      AXI inputs              5.345       5.071       0.841       0.510
+slow      AXI outputs, ``irq``    7.436       7.383       0.151       0.207
+slow      record outputs          3.057       2.993       0.296       0.372
+fast      pixel inputs            10.937      10.918      0.129       0.092
+fast      AXI inputs              7.509       7.387       0.282       0.158
+fast      AXI outputs, ``irq``    8.301       8.294       0.029       0.039
+fast      record outputs          3.929       3.954       0.094       0.078
 ========  ======================  ==========  ==========  ==========  ==========
 
 The ECO revision's figures are the same as these, except at the record outputs, which are listed below.
@@ -401,9 +413,13 @@ The ECO revision's figures are the same as these, except at the record outputs, 
 Corner    Ports                   Setup,      Setup,      Hold,       Hold,
                                   model       netlist     model       netlist
 ========  ======================  ==========  ==========  ==========  ==========
-slow      record outputs          2.341       2.270       0.606       0.678
-fast      record outputs          3.625       3.645       0.198       0.184
+slow      record outputs          3.058       2.994       0.298       0.374
+fast      record outputs          3.930       3.955       0.095       0.079
 ========  ======================  ==========  ==========  ==========  ==========
+
+Against release 1.0.1 the record outputs of the base revision gained 0.82 ns of setup through the
+netlist at the slow corner, and their hold fell by 0.30 ns there and by 0.10 ns at the fast corner. Why
+they moved was not looked into.
 
 The whole netlist with the hand-off constraints reads as listed below, in ns, together with the number
 of ports that the check found timed.
@@ -411,17 +427,18 @@ of ports that the check found timed.
 =======  =====================  ==========  ==========
 Mode     Figure                 Base        ECO
 =======  =====================  ==========  ==========
-func     setup, slow            0.204       0.039
-func     hold, fast             0.053       0.053
+func     setup, slow            0.260       0.211
+func     hold, fast             0.039       0.039
 func     timed ports            205         206
-shift    setup, slow            0.933       0.933
-shift    hold, fast             0.053       0.053
+shift    setup, slow            1.269       1.269
+shift    hold, fast             0.039       0.039
 shift    timed ports            221         222
 =======  =====================  ==========  ==========
 
 The functional setup of each revision equals that of its sign-off run. The worst shift-mode setup path
 starts at ``rst_core_n`` in both revisions, and the worst hold in both modes ends at the output
-``s_axi_awready``. The ECO revision times one port more, ``rec_data[1]``.
+``s_axi_awready``, where it is 0.014 ns lower than in release 1.0.1. The ECO revision times one port
+more, ``rec_data[1]``.
 
 9.3 Not checked
 ---------------
@@ -429,7 +446,7 @@ starts at ``rst_core_n`` in both revisions, and the worst hold in both modes end
 The views of both revisions were built and checked. The abstract has been read by OpenROAD but has not
 been placed and routed to in a chip, and the GDS has been opened but not run through DRC or LVS by these
 checks, which the block's sign-off covers. The failing cases of section 9.1 were run on the views of the
-routed block of the frozen RTL (flow files of d64d35b) and were not repeated on those of build A. No
+routed block of the frozen RTL (flow files of d64d35b) and were not repeated on those of release 1.1. No
 shift-mode model is written.
 
 10 Spare cells
@@ -470,25 +487,36 @@ flip-flop, are listed in ``reports/spares.txt`` of the build.
 10.2 Grid
 ---------
 
-In the trials of the flow that makes them (runs record "Spare cells: first trials"), the groups stood on
-a grid of 14 by 9 tiles of 196 by 191 um over the core, 105 groups, one group at each tile's
-centre where the tile holds standard cells, and at the nearest row outside the macro and its halo where
-the centre falls on a macro. Every placed standard cell is to lie within 150 um of a group's centre, which
-``make check-spares`` holds on both revisions' final databases. No release with spares has been built
-yet, so the positions of a released block are those of its build's ``reports/spares.txt``.
+In release 1.1 (the fresh-clone build of f9972d3, runs record "Towards release 1.1", section 9) the
+groups stand on a grid of 14 by 9 tiles of 196 by 191 um over the core: 104 groups, one at each tile's
+centre where the tile holds standard cells, and at the nearest free row outside the macro and its halo
+where the centre falls on a macro. The 104 groups hold 1,456 spare cells and 416 tie cells, 24,719 um2,
+2.1% of the block's 1,162,856 um2 of placed standard cells. Every placed standard cell lies within
+137.4 um of a group's centre, against the 150 um that ``make check-spares`` holds on both revisions'
+final databases. The groups' positions, centre to centre, and the clock of each group's flip-flop are
+listed in ``reports/spares.txt`` of the build (flow/spares.tcl writes it), and release 1.1's list is kept
+with its build record (runs/build_1_1, spares.txt and spare_clocks.txt); a rebuild from the same
+commit places them again in the same positions (the 160 um trial of section 5 of that record and the
+release build, of the same flow, wrote the same final DEF).
 
 10.3 Clocks
 -----------
 
 Every spare flip-flop is on the nearest leaf of its domain's tree that had room (the fanout limit of
-eight), with a clock buffer of its own beside it where that leaf's driver stands more than 100 um away:
-two beside the register block on ``clk_axi``, two beside the pixel front end on ``clk_pix``, all others on
-``clk_core``. A leaf may lie below a clock gate; the flip-flop then runs when that gate's unit runs.
-``reports/spare_clocks.txt`` of the build names each flip-flop's leaf and the gate above it. A change that
-uses a spare flip-flop needs no new clock wiring, but must use it in a unit whose clock gating suits it,
-or take one on a free-running leaf. The flip-flops are on no scan chain, and their scan inputs are tied,
-so a change that uses one leaves it out of the chains; the test patterns of the revision stay as they
-are.
+eight), with a clock buffer of its own beside it where that leaf's driver stands more than 100 um away
+(41 such buffers in release 1.1): two beside the register block on ``clk_axi``, two beside the pixel
+front end on ``clk_pix``, the other 100 on ``clk_core``. A leaf may lie below a clock gate; the
+flip-flop then runs when that gate's unit runs. In release 1.1, 96 of the 104 flip-flops are below a
+gate (the FFT engine's three gates 53, the calibration wrappers' 15, the peak picker's 9, the input
+stage's, the history's and the tracker's 5 each, the resampler's 3, the raw-line buffer's 1) and eight are on
+free-running leaves (two each on ``clk_pix`` and ``clk_axi``, four on ``clk_core``).
+``reports/spare_clocks.txt`` of the build names each flip-flop's leaf as the tree stage left it, its
+distance to the leaf's driver and the gate above it; a later repair round may move a leaf's driver, and
+``make check-spares`` reads the leaves again on the final database. A change that uses a spare
+flip-flop needs no new clock wiring, but must use it in a unit whose clock gating suits it, or take one
+on a free-running leaf. The flip-flops are on no scan chain, and their scan inputs are tied, so a change
+that uses one leaves it out of the chains; the test patterns of the revision stay as they are. The scan
+shift simulation of ``make signoff`` counts them apart (tests/scan/chains.py).
 
 10.4 Using the spares
 ---------------------
@@ -497,6 +525,8 @@ A metal-only change cuts a spare's inputs from its tie nets and connects them, a
 nets of the change. It may touch Metal1 to Metal5 and the vias between them (Via1 to Via4). The power
 grid's straps on Metal5 and TopMetal1 and the vias down to them (TopVia1) stay as drawn, as do the
 cells' front-end layers. The flow holds every spare fixed and out of repair through the repair rounds
-and the ECO stage, so that both revisions are to carry the full set where it was placed; that the ECO
-revision's comparison with the base in the sign-off command counts no spare as moved, resized or removed
-is to be shown by the first build of release 1.1.
+and the ECO stage, so both revisions carry the full set where it was placed. In release 1.1 the ECO
+revision's frozen check in the sign-off command passed with no cell moved or resized, and in that check's
+listings of its start and final databases the 1,872 spare and tie cells have the same cell, place,
+orientation and connections (run record "Towards release 1.1", section 9). No metal-only change has
+been made on the spares yet.

@@ -318,6 +318,13 @@ routing, so the +0.10 ns aim is missed on this base: the worst path runs through
 adder and then the new logic, ``eco_16`` to ``eco_83``, with a fan-out and a long-net buffer on it
 (runs/build_a, worst_paths.txt).
 
+In the build of release 1.1 (fresh-clone make signoff of f9972d3, runs record "Towards release 1.1",
+section 9) the same ECO stage, on a base with spare cells and a wider history channel, added 174 cells
+as the sign-off counts them, moved none, resized none and removed 143, and left every spare cell as it
+stood. The revision's sign-off run ended ``SIGNOFF PASS ruidoso_eco: 29 passed``, with setup +0.2109
+ns, hold +0.0615 ns and clock slew 130.9 ps, so the +0.10 ns aim is met on that base. The stage itself
+did not change, so the margin follows the base's placement.
+
 Before that, on the signed-off base of 64df450, the ECO stage of 7c5e959 added 183 cells and
 moved none, and the whole sign-off run of the revision (``signoff run signoff/ruidoso_eco.toml -j 7
 --record``) ended ``SIGNOFF PASS ruidoso_eco: 29 passed; not applicable: lock, rebuilt, levels, faults,

@@ -11,9 +11,8 @@ project's own Yosys and OpenROAD scripts. It is sized at `TRACK_ENTRIES = 8`, so
 
 ![Routed block](doc/layout.png)
 
-The picture is the routed and filled base block of build A of release 1.0.1, the fresh-clone `make
-signoff` of e88c035 (runs record "Towards release 1.0.1", section 7), streamed to GDS and drawn by
-flow/snapshot.py:
+The picture is the routed and filled base block of release 1.1, the fresh-clone `make signoff` of
+f9972d3 (runs record "Towards release 1.1", section 9), streamed to GDS and drawn by flow/snapshot.py:
 the calibration pairs in the west corners, the two FFT sets on the north and south edges of the centre
 band with the raw-line pair between them, the history pair in the north-east corner, and the TopMetal1
 supply straps over everything.
@@ -24,6 +23,77 @@ doc/design_review.rst. Run records are in runs/. The functional ECO revision is 
 eco/README.rst.
 
 ## Status
+
+Release 1.1 is the design and scripts of f9972d3: release 1.0.1 with spare cells for metal-only changes
+after the masks are made. One `make signoff` in a fresh clone of f9972d3 on an empty build folder,
+eight flow threads and seven sign-off jobs, ended `25 passed, 0 failed` after 13,126 s (runs record "Towards release 1.1",
+section 9):
+
+- Base: `signoff run signoff/ruidoso.toml -j 7 --record` ended `SIGNOFF PASS ruidoso: 28 passed`,
+  setup +0.2600 ns at the slow corner, hold +0.0615 ns at the fast corner, clock slew 130.9 ps at the
+  typical corner. ECO revision: `SIGNOFF PASS ruidoso_eco: 29 passed`, setup +0.2109 ns, hold +0.0615
+  ns; its frozen check passed with 174 cells added, 0 moved and 0 resized. Every own check of both
+  lanes passed, among them the spare check on both revisions, its failure on six broken copies, the
+  scan shift simulation of both revisions (the 104 spare flip-flops counted apart, off the chains),
+  the repair round on the repaired database that must change nothing, and the hand-off check.
+- Release bars on the same build: `signoff run signoff/ruidoso.toml -j 4 --release` ended `SIGNOFF
+  PASS ruidoso: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`, and
+  `signoff run signoff/ruidoso_eco.toml -j 7 --release` ended `SIGNOFF PASS ruidoso_eco: 30 passed;
+  not applicable: lock, rebuilt, levels, faults`.
+- The spares: 104 groups of 14 spare cells and four tie cells (1,456 and 416 cells, 24,719 um2, 2.1% of
+  the 1,162,856 um2 of placed standard cells), on a grid of 14 by 9 tiles of 196 by 191 um; every placed
+  standard cell within 137.4 um of a group (the check's limit 150 um). Spare flip-flops: 100 on
+  `clk_core`, two on `clk_pix` beside the pixel front end, two on `clk_axi` beside the register block,
+  each on the nearest leaf of its domain's tree (41 with a clock buffer of their own), 96 of them below
+  a clock gate; none is on a scan chain (integration notes, section 10; floorplan notes, section 11).
+  In the ECO revision's frozen check's own listings of its start and final databases, the 1,872 spare
+  and tie cells have the same cell, place, orientation and connections.
+- runs/signoff.csv holds this build's `--record` figures; runs/build_1_1 its record (routing digests of
+  every stage, file hashes, summaries, stage times, worst paths). The layout picture is this build's
+  base. Release 1.0.1's two builds agreed, so no second 1.1 build was run; the 160 um trial of the same
+  flow content in a scratch clone (runs record "Towards release 1.1", section 5) wrote the same final
+  netlist and DEF as this build.
+
+The spares' cost, release 1.1 against release 1.0.1 build A, each from its build's sign-off runs and
+own checks:
+
+| Figure | 1.0.1 build A | 1.1 | Run |
+|---|---|---|---|
+| Setup, slow corner (base / ECO) | +0.2038 / +0.0386 ns | +0.2600 / +0.2109 ns | signoff slack |
+| Hold, fast corner (base / ECO) | +0.0615 / +0.0615 ns | +0.0615 / +0.0615 ns | signoff slack |
+| Register clock pins of the tree | 7,112 | 7,216 | signoff clocks |
+| Clock slew, typical corner | 120.5 ps | 130.9 ps | signoff clocks |
+| `clk_core` arrival spread, slow corner | 2.180 ns | 2.163 ns | signoff clocks |
+| Worst port skew (limit 1.5 ns in shift, 0.51 ns on `clk_axi` in func) | 0.310 ns | 0.452 ns (func `clk_axi` 0.231 ns) | signoff clocks |
+| Idle power (limit 15%) | 12.11% (6.824 of 56.330 mW) | 12.38% (7.012 of 56.648 mW) | own idle-power check, base |
+| Workload power | 26.35 mW | 26.60 mW | signoff power |
+| Placed standard-cell area | 1,140,804 um2 | 1,162,856 um2 | signoff placement |
+| Utilization (outline and die area unchanged) | 52.29% | 52.76% | signoff placement |
+
+Setup is better than in 1.0.1, not worse. The history pair's channel was widened to 160 um for the
+spares (below), which took the history's scan-enable paths out of the worst. The ECO revision's worst
+path still starts at `u_tracker.loop_offset[0]`, now ending at `u_tracker.record_fields[60]` with
++0.2109 ns (runs/build_1_1, worst_paths.txt); why the same ECO stage gains 0.17 ns on this base was not
+looked into. Neither gain is a property of the spares as such.
+
+What changed since release 1.0.1 (e88c035), each with its run in the runs record "Towards release 1.1":
+
+- Spare cells (flow/spares.tcl after global placement; the tree stage hangs each spare flip-flop on a
+  leaf; `make check-spares` on both revisions' final databases and `make check-spares-bad`, in `make
+  signoff`).
+- Repair rounds connect a pin of a held cell or net anew with its hold lifted for that and given back
+  (3991fc1): the first 1.1 build had stopped on ODB-0370 at a spare flip-flop's clock pin.
+- The history pair's channel is 160 um (45dda16; the other pairs keep 120 um): at 120 um the spares took
+  the channel's last room, and the first 1.1 build, resumed on the fix, missed setup by 0.501 ns with
+  three clock sinks over the slew limit. The lower history macro moved 37.80 um down, and with it the
+  65 east pins (`rec_valid`, `rec_data`), 18.90 um down to y 531.72 to 666.12 um: a chip built on
+  release 1.0.1's views must route the record port anew for 1.1 (integration notes, section 2.2).
+- Own checks with the spares (f9972d3): the scan shift check counts the spare flip-flops apart (with a
+  unit case that fails on three bad inputs), and the spare check takes antenna diodes on a leaf as part
+  of it.
+
+Release 1.0.1 stays buildable from e88c035, and its figures stay in the runs record "Towards release
+1.0.1" and in runs/build_a (its runs/signoff.csv is that commit's).
 
 Release 1.0.1 is the design and scripts of e88c035. Two `make signoff` runs, each in a fresh clone of
 e88c035 on an empty build folder of its own, eight flow threads and seven sign-off jobs, both ended `22
@@ -74,36 +144,10 @@ Changes since release 1.0 (bb3d2f3), each with its trial in the runs record "Tow
   second on the first's extraction, at a cone margin of 0.20 ns. On release 1.0's base that gave +0.1134
   ns at sign-off; on build A's base it gave +0.0386 ns (Open items).
 
-Since release 1.0.1, towards release 1.1: spare cells for metal-only changes after tapeout (floorplan
-notes, section 11; integration notes, section 10). The flow makes 105 groups of 14 spare cells and four
-tie cells each after global placement, on a grid that puts every placed cell within 150 um of a group,
-fixes them and holds them from repair, and connects each spare flip-flop to the nearest leaf of its
-domain's tree after the tree is built; `make check-spares` checks both revisions' final databases in
-`make signoff`, and `make check-spares-bad` shows it failing on six broken copies. Release 1.1 has not
-been built, and main's head is not signed off; release 1.0.1 (e88c035) is the signed-off design. The
-builds so far (runs record "Towards release 1.1"):
-
-- The first fresh-clone `make signoff` with spares (e947180) stopped in its first repair round: the
-  database refused to reconnect a held spare flip-flop's clock pin on a leaf net that the round routed
-  again (ODB-0370). Fixed in 3991fc1 (`reconnect_iterm`, flow/route_guard.tcl).
-- Resumed on 3991fc1 in the same clone from the repair rounds (not a fresh clone), the base reached GDS
-  at setup -0.501 ns with three clock sinks over the 150 ps slew limit, all on history registers. The
-  history pair's channel was already full after the tree stage in release 1.0.1; its two spare groups
-  took the last room, and the tree stage's legalization moved about 50 history registers across the
-  lower history macro, which the repair rounds after routing could not make good. The sign-off lanes of
-  that build ran on for what the other checks say about the spares.
-- The history pair's channel is now 160 um (`HIST_CHANNEL`; the other pairs keep 120 um). Tried from
-  floorplan on the same synthesis: after the tree no cell moved over 50 um out of the history channel
-  (264 before), and global route read setup +0.192 ns (+0.002 ns before, +0.063 ns in 1.0.1 build A),
-  overflow 0, with one hold miss of -0.083 ns left to the repair rounds after routing. Taken to GDS,
-  its finish read setup +0.260 ns, hold +0.061 ns and no clock sink over the slew limit; no sign-off
-  run or own check was run on it.
-- The resumed build's lanes (120 um channel) ended `18 passed, 7 failed`: both sign-off runs failed
-  clocks and electrical (the equivalence, gate simulation, drc and lvs checks passed with the spares,
-  and the ECO revision's frozen check too); `make check-spares` failed on one spare flip-flop whose
-  leaf's driver a repair round had moved; `make scan-shift` failed because it counts the 105 spare
-  flip-flops, kept off the chains by design, as unchained; `make check-repair-idle` failed (its round
-  changed three cells). These are open for the next build.
+The builds on the way to release 1.1 (the first build, stopped in its first repair round; the build
+resumed on the fix with the 120 um history channel, setup -0.501 ns; the 160 um trial and its sign-off
+run, in which the sign-off command's rtl check once failed and then passed twice on the same files) are
+in the runs record "Towards release 1.1", sections 1 to 8.
 
 Before release 1.0.1, release 1.0 was signed off on bb3d2f3 by one fresh-clone `make signoff` (`21
 passed, 0 failed`, 3 h 28 min, runs record "Closure of the sign-off misses by class", section 14), with
@@ -112,28 +156,28 @@ setup +0.1134 ns (base) and +0.0539 ns (ECO revision).
 
 ## Targets against results
 
-Both columns come from build A of release 1.0.1: `make signoff` in a fresh clone of e88c035 and its
-sign-off runs (runs record "Towards release 1.0.1", section 7), idle power from the same build's own
-checks. Build B gave the same figures.
+Both columns come from the release 1.1 build: `make signoff` in a fresh clone of f9972d3 and its sign-off
+runs (runs record "Towards release 1.1", section 9), idle power from the same build's own checks.
+Release 1.0.1's figures are in the runs record "Towards release 1.0.1", section 7.
 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
 | Sustained line rate | at most 1,200 core cycles per line | 1,199.6 | 1,199.6 | signoff bench, workload run |
 | Record latency | fixed | 2,657 core cycles from the line's last pixel, every line | 2,657 | signoff bench, workload run |
-| Core clock, slow corner with OCV | 8.51 ns, setup met | WNS +0.204 ns, TNS 0 | WNS +0.039 ns, TNS 0 | signoff slack, both modes |
+| Core clock, slow corner with OCV | 8.51 ns, setup met | WNS +0.260 ns, TNS 0 | WNS +0.211 ns, TNS 0 | signoff slack, both modes |
 | Hold, all corners, both modes | met | WNS +0.061 ns | WNS +0.061 ns | signoff slack |
 | Recovery and removal | met | met in both modes | met in both modes | signoff slack |
-| Clock slew | at most 150 ps at the typical corner | 120.5 ps | 120.5 ps | signoff clocks |
+| Clock slew | at most 150 ps at the typical corner | 130.9 ps | 130.9 ps | signoff clocks |
 | Electrical | within the kit's and macros' limits | met | met | signoff electrical |
 | Die area | at most 4,830,000 um2 | 4,827,922 um2 | 4,827,922 um2 | signoff goals |
-| Utilization | 52% | 52.3% (cells without fill and macros over the core) | 52.3% | finish |
-| Routed standard-cell area | | 1.141 mm2 without fill | 1.141 mm2 | finish |
+| Utilization | 52% | 52.8% (cells without fill and macros over the core) | 52.8% | signoff placement |
+| Routed standard-cell area | | 1.163 mm2 without fill, of it 0.025 mm2 spare groups | 1.163 mm2 | signoff placement |
 | Logic cells | about 32,000 estimated, ceiling 64,000 | 56,468 | 56,456 | signoff size |
-| ECO cells added and moved | at most 250 and 500 | | 175 (177 with antenna diodes) and 0 | signoff goals, frozen |
+| ECO cells added and moved | at most 250 and 500 | | 174 and 0 | signoff goals, frozen |
 | Coverage | 90% lines and branches | 99.4% lines, 98.1% branches | 99.4% lines, 98.1% branches | signoff coverage |
 | Mutants | 85% of 30, 70% of 20 control | 97% (29 of 30), 85% (17 of 20) | 97%, 85% | signoff mutants |
 | Routing | no violation | 0 router violations, 0 antenna nets, DRC and LVS pass | same | route, signoff drc and lvs |
-| Idle power | at most 15% of full load | 12.11% (6.824 of 56.330 mW) | 12.11% (6.824 of 56.329 mW) | scripts/idle_power.py on the final netlist |
+| Idle power | at most 15% of full load | 12.38% (7.012 of 56.648 mW) | 12.38% (7.012 of 56.648 mW) | scripts/idle_power.py on the final netlist |
 | Envelope estimator error | at most 0.2 fringe at 32 fringes per bin | 0.031 fringe | same model | model test |
 
 ## Open items
@@ -143,11 +187,12 @@ checks. Build B gave the same figures.
   pins of antenna diodes on reset nets, which follow the router: two by-hand builds read 5,806 against
   5,798 and 5,808 against 5,800 and failed only that check (runs record "Closure of the sign-off misses
   by class", section 13). Builds A and B of release 1.0.1 read 5,798 and 5,800 (base and ECO
-  revision) alike. A rebuild on another host whose detailed route differs could still fail the release
+  revision) alike, the release 1.1 build 5,790 and 5,792. A rebuild on another host whose detailed route differs could still fail the release
   bars in the same way, though its `make signoff`, which records its own figures, passes; builds on a
   second host have not been run.
 - The guard for nets without wires (flow/route_guard.tcl) ran in all five repair rounds of both
-  release 1.0.1 builds (three base, two ECO) and found none. In release 1.0's build the ECO repair's
+  release 1.0.1 builds (three base, two ECO) and found none. In the release 1.1 build the base's first
+  round routed one, `net33991`, on its pins' box (the global router had given it no guide). In release 1.0's build the ECO repair's
   call routed one, `net34130`. Over all runs it has routed one net in each of three ECO stages, none in
   two by-hand ECO trials, and one in the by-hand base rerun. Its failure branch, a net still
   without a wire after its route, has not been seen to fire. It finds only nets with no wire at all: a
@@ -163,21 +208,17 @@ checks. Build B gave the same figures.
   52be66c's build first appeared after the first round and grew in each later round (2.83, 2.92, then
   3.03 ns at the finish). The slew and capacitance sections act on the extraction at the start of each
   round only.
-- ECO setup margin, against an aim of +0.10 ns: release 1.0.1 reads +0.0386 ns at sign-off in both
-  builds, a miss of 61 ps that does not hold the release (both revisions sign off). The worst path runs
-  from `u_tracker.loop_offset[0]` through 36 gates of the base's loop-offset adder (5.2 ns) and then
-  the ECO's logic (`eco_16` to `eco_83`, a fan-out buffer and a long-net buffer, 2.5 ns) to
-  `u_tracker.hw_position[27]`; the ECO's second repair round had estimated +0.204 ns on placement
-  estimates, so routing and extraction took 0.165 ns from it (runs/build_a, worst_paths.txt). Next fix to
-  try: size the ECO cells of this path (`eco_76`, `eco_82`, `eco_83`) and place `eco_long_3` nearer its
-  load before the second round, or run that round on the routed extraction. Earlier: release 1.0 read +0.0539 ns at sign-off, through `eco_94`, an `sg13g2_xor2_1`
-  (the kit's only size of that gate) driving 0.061 pF at 0.81 ns of slew; its finish had read +0.001 to
-  +0.203 ns over earlier trials. With the ECO changes above, one trial on release 1.0's base read +0.113
-  ns at the finish and +0.1134 ns at sign-off, the base's own worst; one round alone read +0.034 ns at
-  the old cone margin and +0.084 ns at 0.20 ns, so routing still moves the cone's paths by up to 0.08 ns
-  from a round's view, and the second round is what brings the margin on that base; on build A's base
-  it did not. The repair still strings buffers in series on
-  some bases and removes them by name afterwards (none in these trials).
+- ECO setup margin, against an aim of +0.10 ns: release 1.1 reads +0.2109 ns at sign-off, release
+  1.0.1 read +0.0386 ns in both its builds (a miss of 61 ps that did not hold that release), release
+  1.0 +0.0539 ns. The ECO stage is the same in 1.0.1 and 1.1; what changed is the base it patches, so
+  the margin is a property of the base's placement and not one that the ECO stage guarantees. On
+  1.0.1's base the worst path ran from `u_tracker.loop_offset[0]` through 36 gates of the base's
+  loop-offset adder (5.2 ns) and then the ECO's logic (`eco_16` to `eco_83`, a fan-out buffer and a
+  long-net buffer, 2.5 ns) to `u_tracker.hw_position[27]`; the ECO's second repair round had estimated
+  +0.204 ns on placement estimates, so routing and extraction took 0.165 ns from it (runs/build_a,
+  worst_paths.txt). A change of the ECO stage that sizes that path's cells on the routed extraction was
+  tried in a scratch clone on 1.0.1's base and not merged; its figures were not checked. The repair
+  still strings buffers in series on some bases and removes them by name afterwards.
 - Repeatability: from one database, detailed and global routing each repeated three times, with and
   without address-space randomisation. The earlier builds' differences (570, 584, 532, 535, 527 and
   564 antenna diodes after detailed routing, sign-off setup from +0.1134 to +0.2341 ns, one slew miss
@@ -185,16 +226,25 @@ checks. Build B gave the same figures.
   capture buffers' names moving with the address space, found at detailed placement and fixed in
   c7836e7. Builds A and B of e88c035, on one host with different load beside them, agree at every
   stage database of both revisions and in every sign-off figure. Builds on another host, or at another
-  thread count, have not been compared. The tools' own orderings were not looked into.
-- Spare cells (release 1.1, not yet built): their cost at sign-off (setup, hold, skew, idle power with
-  the spare flip-flops and their 40 clock buffers, final utilization) is not known, and no build with
-  spares and the 160 um history channel has been routed or signed off. Whether the sign-off command's
-  equivalence, structure and ECO comparison checks accept spares with open outputs has not yet been
-  seen in a finished run. 96 of 105 spare flip-flops sit on leaves below a clock gate and run only with
-  that gate's unit. The group area, 2.2% of the standard-cell area, is above the one to two percent
-  first expected. The raw-line pair's channel also holds a spare group, and its cells moved over 50 um
-  at the tree stage 51 times in the 160 um trial (10 in 1.0.1 build A); it was not widened. The density
-  figures of the integration notes are still those of an earlier GDS.
+  thread count, have not been compared. The tools' own orderings were not looked into. For release
+  1.1 one fresh-clone build was run; the 160 um trial, a scratch clone with the same flow content at the
+  same eight threads, wrote the same final netlist and DEF (their routing digests were not compared).
+- Spare cells: 96 of the 104 spare flip-flops sit on leaves below a clock gate and run only with that
+  gate's unit (integration notes, section 10.3). The group area, 2.1% of the standard-cell area, is
+  above the one to two percent first expected. The raw-line pair's channel holds a spare group too, and
+  its cells moved over 50 um at the tree stage 51 times in the 160 um trial (10 in 1.0.1 build A); it
+  was not widened. reports/spare_clocks.txt gives the leaves as the tree stage left them; a repair
+  round that moves a leaf's driver is seen only by `make check-spares` on the final database. No
+  metal-only change has been made on the spares, so their use is described (integration notes,
+  section 10.4), not shown.
+- The sign-off command's rtl check gave two verdicts on the same final files: in one full sign-off run
+  of the 160 um trial (four jobs, beside the release build) it failed, reporting 88 registers' next
+  states as different from the RTL after it had left `upper[0][17]` of the FFT transform, a register that
+  synthesis merges into its equal bit 16, without a partner; run alone twice on the same files it
+  passed, as it did in the release build's two sign-off runs and both release bars (runs record
+  "Towards release 1.1", section 8). The final netlist was proved equal to the synthesized one in the
+  failing run, and the synthesized netlist is byte for byte release 1.0.1's. The cause inside the
+  command was not looked into; a rebuild's sign-off run may fail this check without a design change.
 - The flow's own electrical report counts antenna diodes as fanout and the sign-off command does not.
   The third fresh-clone build's finish lists one pin at a fanout of 9 (a repair buffer whose net then got
   a diode) that sign-off passes, and the repair rounds' fanout repairs may answer such diodes.
@@ -222,9 +272,15 @@ checks. Build B gave the same figures.
   (`s_axi_araddr[1:0]`, `s_axi_awaddr[1:0]`). These ports have no load and no timing path. The figure is
   the port's slack property as OpenSTA reports it there, the negated input delay; the check does not
   judge these slacks, and the cause was not looked into further.
+- Release 1.1's hand-off views read hold +0.039 ns at `s_axi_awready` (fast corner, hand-off
+  constraints; 0.053 ns in release 1.0.1), and the record outputs' hold fell from 0.181 to 0.078 ns at
+  the fast corner while their setup gained 0.82 ns at the slow one (integration notes, section 9.2);
+  why was not looked into. The hand-off netlist check's logs of release 1.1 carry 1,456 warnings that
+  an object 'NULL' is not found, as many as the spare cells' open outputs; the check passes, and the
+  warnings were not looked into further.
 - The hand-off Liberty models hold no on-chip variation, and the chip-readable SDC counts port budgets
   from mean arrivals (integration notes).
-- The block draws no metal or active fill. The kit's density rules, run once on the base's final GDS
+- The block draws no metal or active fill. The kit's density rules, run on release 1.1's base GDS
   outside the sign-off command (whose drc leaves them out), put Activ, Metal1 to Metal5, TopMetal1 and
   TopMetal2 under their global minima (29%, 6 to 24%, 13% and 0%, against 35% and 25%), and the windowed
   fill rules of Metal1 to Metal5 fail (runs record "Density rules on the final GDS"). The chip's fill
@@ -259,14 +315,14 @@ check-repair-idle`); then the functional ECO revision on the base's final
 database with its own sign-off run and checks, and `make handoff handoff-check` for the views of both
 revisions. Once the base is built, its sign-off run and checks go on beside the ECO revision's stage,
 sign-off run and checks (scripts/signoff.sh; each sign-off run takes seven jobs, the ECO stage eight flow
-threads). Build A of release 1.0.1 took 4 h 1 min: the base build 2 h 16 min, the ECO stage 37 min, the
-sign-off runs 42 and 45 minutes (each lasts as long as its DRC check), the lanes' own checks 22 and 17
-minutes and the hand-off 6 minutes; build B took 3 h 38 min on the same host. The ECO lane is the
+threads). The release 1.1 build took 3 h 39 min: the base build 1 h 58 min, the ECO stage 31 min, the
+sign-off runs 48 and 46 minutes, the lanes' own checks 23 and 17 minutes and the hand-off 6 minutes;
+build A of release 1.0.1 took 4 h 1 min and build B 3 h 38 min on the same host. The ECO lane is the
 critical one. What would bring a release build well under that, not acted on: the build step at 14
 threads, a third repair round only when the second leaves a violation, and the ECO lane's checks and
 the hand-off run side by side once the base lane has freed its cores (runs record "Towards release
 1.0.1", section 7). The release bars (`signoff run signoff/NAME.toml --release`, for ruidoso and
 ruidoso_eco) are not part of make signoff; they are run on its build afterwards, or beside its later
 steps once each sign-off run has passed, and compare the figures that its `--record` runs wrote to
-runs/signoff.csv; in build A they took 28 and 31 minutes. Earlier two-lane passes (52be66c, a903e83,
-bb3d2f3, in earlier sessions) took 4 h 50 min, 3 h 40 min and 3 h 28 min.
+runs/signoff.csv; in build A they took 28 and 31 minutes, in the release 1.1 build 37 and 27 minutes. Earlier
+two-lane passes (52be66c, a903e83, bb3d2f3) took 4 h 50 min, 3 h 40 min and 3 h 28 min.
