@@ -22,7 +22,7 @@
 # A missing database, no spare at all, or an unread setting fails too. The
 # first 20 problems are listed, or all of them with SPARES_ALL set.
 
-foreach name {SPARE_CELLS SPARE_FLOP SPARE_FLOP_CLOCK SPARE_FLOP_RESET SPARE_REACH SPARE_TIE_LOADS SPARE_DOMAINS TIE_CELLS TIE_HI} {
+foreach name {SPARE_CELLS SPARE_FLOP SPARE_FLOP_CLOCK SPARE_FLOP_RESET SPARE_REACH SPARE_TIE_LOADS SPARE_DOMAINS TIE_CELLS TIE_HI DIODE_CELL} {
     if {![info exists ::env($name)]} {
         puts "SPARES FAIL: setting $name is not given"
         exit 1
@@ -226,7 +226,7 @@ foreach flop $flops {
         }
         set kind [[[$iterm getInst] getMaster] getName]
         if {!([[$iterm getMTerm] getName] eq $::env(SPARE_FLOP_CLOCK) && [[$iterm getInst] findITerm Q] ne "NULL") &&
-            ![regexp {^sg13g2_(buf|inv|dlygate|antennanp$)} $kind]} {
+            ![regexp {^sg13g2_(buf|inv|dlygate)} $kind] && $kind ne $::env(DIODE_CELL)} {
             set leaf 0
         }
     }
