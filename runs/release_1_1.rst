@@ -240,8 +240,7 @@ Read on the resumed build's databases and logs (section 6), then mended in f9972
 
 - ``make check-spares``: the leaf net of ``spare_85_sdfrbpq_1_0`` carried, besides the clock pins of
   four registers of the fourth calibration wrapper and of the spare, and one spare clock buffer, two
-  antenna diodes
-  (``sg13g2_antennanp``) that antenna repair had put on it after the first repair round moved its
+  antenna diodes (``sg13g2_antennanp``) that antenna repair had put on it after the first repair round moved its
   driver; the check took any other load as a sign of no leaf. It now takes antenna diodes on a leaf as
   part of it. On the resumed build's final database it then passes (105 groups, reach 137.6 um).
 - ``make scan-shift``: tests/scan/chains.py counts the spare flip-flops (named ``spare_<group>_...``)
@@ -259,8 +258,8 @@ flip-flops on ``clk_core`` 100, ``clk_pix`` 2, ``clk_axi`` 2, every placed cell 
 group); the scan shift simulation passed (``SCAN PASS chains=8``, 7,094 flip-flops on the chains, 104
 spares on none); the idle repair round, replayed by hand on a copy of its repaired database at four
 threads, changed no cell, routed no net again, and the two databases' routing digests were equal
-(77,272 nets, 491 diodes, 2,612,857 wire entries). The trial has 104 groups, not 105: the wider
-channel changes the free rows and so the grid's tiles.
+(77,272 nets, 491 diodes, 2,612,857 wire entries). The trial has 104 groups, not 105, on the same 14
+by 9 tiles of 196 by 191 um; which tile lost its group with the wider channel was not looked into.
 
 8 A sign-off run on the 160 um trial
 ------------------------------------

@@ -25,8 +25,10 @@ eco/README.rst.
 ## Status
 
 Release 1.1 is the design and scripts of f9972d3: release 1.0.1 with spare cells for metal-only changes
-after the masks are made. The commits after it on main change records and documents only, so the
-figures below hold for main's head. One `make signoff` in a fresh clone of f9972d3 on an empty build folder,
+after the masks are made. The commits after it on main change records and documents, and one makes the
+spare check name the antenna-diode cell by the flow's `DIODE_CELL` setting instead of spelling it out;
+on release 1.1's two final databases the check gives the same verdicts, and it still fails on the six
+broken copies. The figures below therefore hold for main's head, whose flow is f9972d3's. One `make signoff` in a fresh clone of f9972d3 on an empty build folder,
 eight flow threads and seven sign-off jobs, ended `25 passed, 0 failed` after 13,126 s (runs record "Towards release 1.1",
 section 9):
 
