@@ -5,7 +5,8 @@ module axi_regs #(
     parameter int TRACK_ENTRIES = 16
 ) (
     input  logic                         clk,             // clk_axi
-    input  logic                         rst_n,           // rst_axi_n synchronized
+    input  logic                         rst_n,           // rst_axi_n synchronized, clears at a clock edge
+    input  logic                         port_rst_n,      // low with rst_axi_n at once, gates the handshake outputs
     input  logic                         core_ready,      // core out of reset, synchronized into clk_axi
     // AXI4-Lite
     input  logic [15:0]                  s_axi_awaddr,
@@ -59,6 +60,29 @@ module axi_regs #(
     localparam logic [31:0] ID_VALUE   = 32'h5255_0001;
     localparam logic [1:0]  OKAY       = 2'b00;
     localparam logic [1:0]  SLVERR     = 2'b10;
+
+    // ------------------------------------------------------------------------
+    // Handshake outputs
+    // ------------------------------------------------------------------------
+    // The registers below are cleared by rst_n at a clock edge, so that every
+    // register of clk_axi and clk_core that reads them sees the clear at a
+    // clock edge. The handshake outputs also fall at once with rst_axi_n
+    // (interface specification, section 10.2); port_rst_n rises one edge
+    // before rst_n, so each output follows its register again from the edge
+    // at which the register leaves reset.
+    logic aw_ready;
+    logic w_ready;
+    logic b_valid;
+    logic ar_ready;
+    logic r_valid;
+    logic irq_q;
+
+    assign s_axi_awready = aw_ready & port_rst_n;
+    assign s_axi_wready  = w_ready & port_rst_n;
+    assign s_axi_bvalid  = b_valid & port_rst_n;
+    assign s_axi_arready = ar_ready & port_rst_n;
+    assign s_axi_rvalid  = r_valid & port_rst_n;
+    assign irq           = irq_q & port_rst_n;
 
     // ------------------------------------------------------------------------
     // Address decode
@@ -181,9 +205,9 @@ module axi_regs #(
     logic         write_commit;
     logic         write_core_done;
 
-    assign aw_take = s_axi_awready & s_axi_awvalid;
-    assign w_take  = s_axi_wready & s_axi_wvalid;
-    assign b_done  = s_axi_bvalid & s_axi_bready;
+    assign aw_take = aw_ready & s_axi_awvalid;
+    assign w_take  = w_ready & s_axi_wvalid;
+    assign b_done  = b_valid & s_axi_bready;
 
     assign aw_held_next = (aw_held | aw_take) & !b_done;
     assign w_held_next  = (w_held | w_take) & !b_done;
@@ -193,8 +217,8 @@ module axi_regs #(
         if (!rst_n) begin
             aw_held       <= 1'b0;
             w_held        <= 1'b0;
-            s_axi_awready <= 1'b0;
-            s_axi_wready  <= 1'b0;
+            aw_ready      <= 1'b0;
+            w_ready       <= 1'b0;
             write_word    <= '0;
             write_data    <= '0;
             write_strobe  <= '0;
@@ -209,8 +233,8 @@ module axi_regs #(
 
             aw_held       <= aw_held_next;
             w_held        <= w_held_next;
-            s_axi_awready <= !aw_held_next;
-            s_axi_wready  <= !w_held_next;
+            aw_ready      <= !aw_held_next;
+            w_ready       <= !w_held_next;
         end
     end
 
@@ -227,7 +251,7 @@ module axi_regs #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_state  <= WRITE_IDLE;
-            s_axi_bvalid <= 1'b0;
+            b_valid      <= 1'b0;
             s_axi_bresp  <= OKAY;
         end else begin
             case (write_state)
@@ -236,7 +260,7 @@ module axi_regs #(
                         write_state <= WRITE_CORE;
                     end else if (write_execute) begin
                         s_axi_bresp  <= write_error ? SLVERR : OKAY;
-                        s_axi_bvalid <= 1'b1;
+                        b_valid      <= 1'b1;
                         write_state  <= WRITE_RESPONSE;
                     end
                 end
@@ -244,14 +268,14 @@ module axi_regs #(
                 WRITE_CORE: begin
                     if (write_core_done) begin
                         s_axi_bresp  <= core_error ? SLVERR : OKAY;
-                        s_axi_bvalid <= 1'b1;
+                        b_valid      <= 1'b1;
                         write_state  <= WRITE_RESPONSE;
                     end
                 end
 
                 WRITE_RESPONSE: begin
                     if (s_axi_bready) begin
-                        s_axi_bvalid <= 1'b0;
+                        b_valid      <= 1'b0;
                         write_state  <= WRITE_IDLE;
                     end
                 end
@@ -287,17 +311,17 @@ module axi_regs #(
         if (!rst_n) begin
             read_state    <= READ_IDLE;
             read_word     <= '0;
-            s_axi_arready <= 1'b0;
-            s_axi_rvalid  <= 1'b0;
+            ar_ready      <= 1'b0;
+            r_valid       <= 1'b0;
             s_axi_rresp   <= OKAY;
             s_axi_rdata   <= '0;
         end else begin
             case (read_state)
                 READ_IDLE: begin
-                    s_axi_arready <= 1'b1;
-                    if (s_axi_arready && s_axi_arvalid) begin
+                    ar_ready      <= 1'b1;
+                    if (ar_ready && s_axi_arvalid) begin
                         read_word     <= s_axi_araddr[15:2];
-                        s_axi_arready <= 1'b0;
+                        ar_ready      <= 1'b0;
                         read_state    <= READ_EXECUTE;
                     end
                 end
@@ -306,7 +330,7 @@ module axi_regs #(
                     if (read_error) begin
                         s_axi_rdata  <= '0;
                         s_axi_rresp  <= SLVERR;
-                        s_axi_rvalid <= 1'b1;
+                        r_valid      <= 1'b1;
                         read_state   <= READ_RESPONSE;
                     end else if ((read_location == LOC_CAL_LOW) || (read_location == LOC_CAL_HIGH)
                                  || (read_location == LOC_HIST)) begin
@@ -314,7 +338,7 @@ module axi_regs #(
                     end else begin
                         s_axi_rdata  <= read_value;
                         s_axi_rresp  <= OKAY;
-                        s_axi_rvalid <= 1'b1;
+                        r_valid      <= 1'b1;
                         read_state   <= READ_RESPONSE;
                     end
                 end
@@ -323,15 +347,15 @@ module axi_regs #(
                     if (read_core_done) begin
                         s_axi_rdata  <= core_error ? '0 : core_rdata;
                         s_axi_rresp  <= core_error ? SLVERR : OKAY;
-                        s_axi_rvalid <= 1'b1;
+                        r_valid      <= 1'b1;
                         read_state   <= READ_RESPONSE;
                     end
                 end
 
                 READ_RESPONSE: begin
                     if (s_axi_rready) begin
-                        s_axi_rvalid  <= 1'b0;
-                        s_axi_arready <= 1'b1;
+                        r_valid       <= 1'b0;
+                        ar_ready      <= 1'b1;
                         read_state    <= READ_IDLE;
                     end
                 end
@@ -413,13 +437,13 @@ module axi_regs #(
         if (!rst_n) begin
             status      <= '0;
             irq_enable  <= '0;
-            irq         <= 1'b0;
+            irq_q       <= 1'b0;
             drop_count  <= '0;
             frame_count <= '0;
         end else begin
             status     <= status_next;
             irq_enable <= irq_enable_next;
-            irq        <= |(status_next & irq_enable_next);
+            irq_q      <= |(status_next & irq_enable_next);
 
             if (evt_drop && drop_count != 16'hFFFF) begin
                 drop_count <= drop_count + 16'd1;

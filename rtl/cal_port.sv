@@ -4,7 +4,7 @@
 module cal_port (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        axi_rst_n,       // AXI reset synchronized into clk_core
+    input  logic        axi_rst_n,       // register port reset, from clk_axi (timed with clk_core)
     input  logic        scan_mode,
     // input stage, highest priority, data two cycles after the request
     input  logic        is_req,
@@ -110,8 +110,10 @@ module cal_port (
     // ------------------------------------------------------------------------
     // AXI access
     // ------------------------------------------------------------------------
-    // The AXI reset clears the handshake asynchronously, so an access still
-    // waiting for a free cycle never reaches the macro.
+    // The register port's reset clears the handshake at the clk_axi edge at
+    // which it clears the write data, so an access still waiting for a free
+    // cycle never reaches the macro, and a commit made before that edge
+    // writes the whole word.
     assign ax_rst_n = rst_n & axi_rst_n;
 
     always_ff @(posedge gclk or negedge ax_rst_n) begin

@@ -6,7 +6,7 @@ module history #(
 ) (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic         axi_rst_n,       // AXI reset synchronized into clk_core
+    input  logic         axi_rst_n,       // register port reset, from clk_axi (timed with clk_core)
     input  logic         scan_mode,
     // writes from the tracker
     input  logic         hw_en,
@@ -117,7 +117,8 @@ module history #(
     // AXI read
     // ------------------------------------------------------------------------
     // Tracker writes take the macros first, so a read waits for the end of
-    // the burst, at most R cycles. The AXI reset clears only this handshake.
+    // the burst, at most R cycles. The register port's reset clears only this
+    // handshake.
     logic        read_rst_n;
     logic        read_issue;
     logic        read_select;

@@ -48,20 +48,44 @@ module ruidoso #(
     // ------------------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------------------
-    // Both FIFO sides are cleared by either reset, each released in its own clock.
+    // Every domain samples its resets at its own clock edges (reset_sync), so
+    // a clear never reaches a register of another timed domain between clock
+    // edges. Each reset pin has its own synchronizer in each domain, and a
+    // domain cleared by two pins takes the AND of their synchronized copies.
+    // Both FIFO sides are cleared by either reset, each in its own clock; the
+    // pixel side's synchronizers have three stages, so that the FIFO's read
+    // side is always in reset before the write pointer returns to 0. Only
+    // the register port's handshake outputs fall with rst_axi_n at once
+    // (axi_regs).
     logic pix_rst_n;
+    logic pix_pin_rst_n;
+    logic pix_core_rst_n;
     logic core_rst_n;
     logic fifo_rd_rst_n;
+    logic core_pix_rst_n;
+    logic axi_port_rst_n;
     logic axi_rst_n;
-    logic axi_rst_core_n;
     logic core_ready;
 
-    reset_sync u_pix_rst (
+    reset_sync #(
+        .STAGES (3)
+    ) u_pix_rst (
         .clk       (clk_pix),
-        .rst_in_n  (rst_pix_n & rst_core_n),
+        .rst_in_n  (rst_pix_n),
         .scan_mode (scan_mode),
-        .rst_out_n (pix_rst_n)
+        .rst_out_n (pix_pin_rst_n)
     );
+
+    reset_sync #(
+        .STAGES (3)
+    ) u_pix_core_rst (
+        .clk       (clk_pix),
+        .rst_in_n  (rst_core_n),
+        .scan_mode (scan_mode),
+        .rst_out_n (pix_core_rst_n)
+    );
+
+    assign pix_rst_n = pix_pin_rst_n & pix_core_rst_n;
 
     reset_sync u_core_rst (
         .clk       (clk_core),
@@ -72,23 +96,23 @@ module ruidoso #(
 
     reset_sync u_fifo_rd_rst (
         .clk       (clk_core),
-        .rst_in_n  (rst_core_n & rst_pix_n),
+        .rst_in_n  (rst_pix_n),
         .scan_mode (scan_mode),
-        .rst_out_n (fifo_rd_rst_n)
+        .rst_out_n (core_pix_rst_n)
     );
 
-    reset_sync u_axi_rst (
-        .clk       (clk_axi),
-        .rst_in_n  (rst_axi_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (axi_rst_n)
-    );
+    assign fifo_rd_rst_n = core_rst_n & core_pix_rst_n;
 
-    reset_sync u_axi_rst_core (
-        .clk       (clk_core),
-        .rst_in_n  (rst_axi_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (axi_rst_core_n)
+    // The register port's registers and the core side of its calibration and
+    // history accesses clear at the same clk_axi edge (clk_axi is timed with
+    // clk_core), so a table commit sees its write data unchanged until the
+    // access is cancelled.
+    reset_sync_port u_axi_rst (
+        .clk        (clk_axi),
+        .rst_in_n   (rst_axi_n),
+        .scan_mode  (scan_mode),
+        .port_rst_n (axi_port_rst_n),
+        .rst_out_n  (axi_rst_n)
     );
 
     reset_sync u_core_ready (
@@ -239,7 +263,7 @@ module ruidoso #(
         cal_port u_cal (
             .clk       (clk_core),
             .rst_n     (core_rst_n),
-            .axi_rst_n (axi_rst_core_n),
+            .axi_rst_n (axi_rst_n),
             .scan_mode (scan_mode),
             .is_req    (is_cal_req[c]),
             .is_addr   (is_cal_addr),
@@ -454,7 +478,7 @@ module ruidoso #(
     ) u_history (
         .clk         (clk_core),
         .rst_n       (core_rst_n),
-        .axi_rst_n   (axi_rst_core_n),
+        .axi_rst_n   (axi_rst_n),
         .scan_mode   (scan_mode),
         .hw_en       (hw_en),
         .hw_chan     (hw_chan),
@@ -479,6 +503,7 @@ module ruidoso #(
     ) u_axi_regs (
         .clk           (clk_axi),
         .rst_n         (axi_rst_n),
+        .port_rst_n    (axi_port_rst_n),
         .core_ready    (core_ready),
         .s_axi_awaddr  (s_axi_awaddr),
         .s_axi_awvalid (s_axi_awvalid),

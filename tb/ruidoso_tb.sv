@@ -689,10 +689,12 @@ module ruidoso_tb;
     logic [31:0] history_kept [2];
 
     // The slave decodes an access at the first edge after its handshake and
-    // raises the core request at the third. An access that sees CORE_READY
-    // low at its decode edge is refused there, one that sees it low before
-    // the request is ended at the third edge, and a later one at the first
-    // edge that sees it low, unless the acknowledge came first.
+    // raises the core request at the third. CORE_READY falls at the second
+    // edge that sees rst_core_n low, so the first edge that sees it low is
+    // two after the first that sees the pin low. An access that sees
+    // CORE_READY low at its decode edge is refused there, one that sees it
+    // low before the request is ended at the third edge, and a later one at
+    // the first edge that sees it low, unless the acknowledge came first.
     task automatic access_reset(input int kind, input int offset);
         logic [31:0] data;
         logic [31:0] kept;
@@ -704,6 +706,7 @@ module ruidoso_tb;
         int          fall;
         int          answer;
         int          expected;
+        int          ready_low;
         string       what;
         write = (kind == 1);
         addr  = (kind == 2) ? (offset[0] ? A_HIST_P : A_HIST_U) : A_CAL + 4;
@@ -736,7 +739,8 @@ module ruidoso_tb;
         join
         repeat (4) @(posedge clk_axi);
 
-        expected = (fall == 1) ? 1 : (fall <= 3) ? 3 : fall;
+        ready_low = (fall == 0) ? 0 : fall + 2;
+        expected  = (ready_low == 1) ? 1 : (ready_low <= 3) ? 3 : ready_low;
         if (!done) begin
             fail($sformatf("%s with rst_core_n %0d core cycles after its handshake not answered", what, offset));
         end else if (resp === SLVERR) begin
@@ -745,8 +749,8 @@ module ruidoso_tb;
                                what, fall, answer, expected));
             if (!write && data !== 32'h0) fail($sformatf("%s refused with data %08h", what, data));
         end else if (resp === OKAY) begin
-            if (fall >= 1 && fall <= 3)
-                fail($sformatf("%s with rst_core_n seen at edge %0d before its request answered OKAY", what, fall));
+            if (ready_low >= 1 && ready_low <= 3)
+                fail($sformatf("%s with CORE_READY low at edge %0d before its request answered OKAY", what, ready_low));
             if (!write && data !== kept) fail($sformatf("%s answered %08h", what, data));
         end else begin
             fail($sformatf("%s with rst_core_n %0d core cycles after its handshake answered %0d", what, offset, resp));

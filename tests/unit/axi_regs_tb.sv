@@ -42,19 +42,18 @@ module axi_regs_tb;
         end
     end
 
-    reset_sync u_axi_rst (
-        .clk       (clk_axi),
-        .rst_in_n  (rst_axi_n),
-        .scan_mode (1'b0),
-        .rst_out_n (axi_rst_n)
+    logic axi_port_rst_n;
+
+    reset_sync_port u_axi_rst (
+        .clk        (clk_axi),
+        .rst_in_n   (rst_axi_n),
+        .scan_mode  (1'b0),
+        .port_rst_n (axi_port_rst_n),
+        .rst_out_n  (axi_rst_n)
     );
 
-    reset_sync u_axi_rst_core (
-        .clk       (clk_core),
-        .rst_in_n  (rst_axi_n),
-        .scan_mode (1'b0),
-        .rst_out_n (axi_rst_core_n)
-    );
+    // the core side of the accesses is cleared by the register port's reset
+    assign axi_rst_core_n = axi_rst_n;
 
     reset_sync u_core_rst (
         .clk       (clk_core),
@@ -119,6 +118,7 @@ module axi_regs_tb;
     ) u_dut (
         .clk           (clk_axi),
         .rst_n         (axi_rst_n),
+        .port_rst_n    (axi_port_rst_n),
         .core_ready    (core_ready),
         .s_axi_awaddr  (s_axi_awaddr),
         .s_axi_awvalid (s_axi_awvalid),
@@ -1051,11 +1051,16 @@ module axi_regs_tb;
         rst_axi_n = 1'b0;
         bfm_abort = 1'b1;
         #1;
-        if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid
-            || cal_req != 0 || hist_req) begin
-            fail("slave outputs not cleared at once by the AXI reset");
+        if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid || irq) begin
+            fail("slave handshake outputs not cleared at once by the AXI reset");
         end
-        #(8 * 17.02 - 1);
+        // the requests to the core fall at the first clk_axi edge after the pin
+        @(posedge clk_axi);
+        #1;
+        if (cal_req != 0 || hist_req) begin
+            fail("core requests not cleared at the first clk_axi edge after the AXI reset");
+        end
+        #(7 * 17.02 - 1);
         rst_axi_n = 1'b1;
     endtask
 

@@ -61,12 +61,30 @@ module front_tb;
         tick <= tick + 1;
     end
 
-    reset_sync u_pix_rst (
+    // as in ruidoso.sv
+    logic pix_pin_rst_n;
+    logic pix_core_rst_n;
+    logic core_pix_rst_n;
+
+    reset_sync #(
+        .STAGES (3)
+    ) u_pix_rst (
         .clk       (clk_pix),
-        .rst_in_n  (rst_pix_n & rst_core_n),
+        .rst_in_n  (rst_pix_n),
         .scan_mode (1'b0),
-        .rst_out_n (pix_rst_n)
+        .rst_out_n (pix_pin_rst_n)
     );
+
+    reset_sync #(
+        .STAGES (3)
+    ) u_pix_core_rst (
+        .clk       (clk_pix),
+        .rst_in_n  (rst_core_n),
+        .scan_mode (1'b0),
+        .rst_out_n (pix_core_rst_n)
+    );
+
+    assign pix_rst_n = pix_pin_rst_n & pix_core_rst_n;
 
     reset_sync u_core_rst (
         .clk       (clk_core),
@@ -77,10 +95,12 @@ module front_tb;
 
     reset_sync u_fifo_rd_rst (
         .clk       (clk_core),
-        .rst_in_n  (rst_core_n & rst_pix_n),
+        .rst_in_n  (rst_pix_n),
         .scan_mode (1'b0),
-        .rst_out_n (fifo_rd_rst_n)
+        .rst_out_n (core_pix_rst_n)
     );
+
+    assign fifo_rd_rst_n = core_rst_n & core_pix_rst_n;
 
     logic [11:0] now;
 

@@ -10,12 +10,14 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
 
 from model.front import LINE_PIXELS, condition, condition_sample, frame  # noqa: E402
 
-# A pulse of rst_pix_n that starts with entry k loses entries k-2 .. k+5: the
+# A pulse of rst_pix_n that starts with entry k loses entries k-2 .. k+6: the
 # word in the port register, the word still crossing the FIFO pointer
-# synchronizer, four entries in reset and two more while the reset
-# synchronizer releases.
+# synchronizer, four entries in reset and three more while the pixel side's
+# three-stage reset synchronizer releases. Entry k-2 is made idle, because
+# whether the FIFO's read side takes that word before its own synchronized
+# clear depends on the phase between the two clocks.
 LOST_BEFORE = 2
-LOST_AFTER = 6
+LOST_AFTER = 7
 
 # Configuration changes are kept this many clk_pix cycles away from a line
 # start, so that the start sees them on the same side in the model and in
@@ -80,6 +82,8 @@ class Stimulus:
 
     def reset_pulse(self):
         """rst_pix_n low for four cycles from the next entry on."""
+        if len(self.entries) >= 2:
+            self.entries[-2] = (0, 0, 0) + self.entries[-2][3:]
         self.reset_next = 1
 
     # ------------------------------------------------------------------------
