@@ -28,7 +28,7 @@ step() {
 
 unit_tests() {
     local script
-    for script in tests/unit/run_*.sh tests/fourstate/run.sh tests/formal/run.sh; do
+    for script in tests/unit/run_*.sh tests/fourstate/run.sh tests/formal/run.sh tests/rdc/run.sh; do
         echo "== $script"
         bash "$script" || return 1
     done

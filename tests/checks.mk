@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : port comparison and scan shift simulation
+# checks.mk : port comparison, scan shift and reset crossings
 # ============================================================================
 
 .PHONY: compare scan-shift
@@ -25,3 +25,17 @@ SCAN_NETLIST ?= $(or $(BUILD),build/ruidoso)/4_place.odb
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan/run.sh $(SCAN_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Reset-domain crossings on the flattened RTL
+# ----------------------------------------------------------------------------
+RDC_JSON ?= build/rdc/design.json
+
+.PHONY: rdc rdc-netlist
+
+rdc-netlist:
+	@mkdir -p $(dir $(RDC_JSON))
+	RDC_JSON=$(RDC_JSON) $(YOSYS) -q -c tests/rdc/elaborate.tcl
+
+rdc:
+	tests/rdc/run.sh
