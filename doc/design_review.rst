@@ -14,7 +14,8 @@ reading of the plan added cases R2-1 to R2-5. A review of the frozen RTL added t
 lists the mutants that outlived every bench run in the sign-off mutant check and a history pointer bit
 that no run reached, one row each, and R3-6 to R3-8 are the faults that the rebuild of release 1.0
 showed in the flow and the ECO revision's thin setup margin. The plan of the functional ECO was reviewed on its own (R-ECO-1 to
-R-ECO-6). R4-1, the missing spare cells, was added after release 1.0.1. Each finding is listed below with the case that fails, its severity, the fix taken into the
+R-ECO-6). R4-1, the missing spare cells, was added after release 1.0.1, and R4-2, the reset-domain crossings, after
+release 1.1. Each finding is listed below with the case that fails, its severity, the fix taken into the
 specification, and the test or run that covers it. A test named here that has not landed yet is marked
 (planned).
 
@@ -96,14 +97,14 @@ R3-1e    low       History ``read_select`` loaded when no      None needed. The 
 R3-1f    low       A history pointer bit that no bench run     Bench run history takes every channel's     Bench run history, which catches
                    reached.                                    pointer through 126 and the wrap. Bit 0 is  ``pointer[26]`` stuck at 0 in the
                                                                0 at R = 2 because groups are aligned.      current draw.
-R3-2     medium    rst_axi_n asserted during a table commit    None in the RTL: the word is written whole  Bench run resets: rst_axi_n in each of 16
-                   could cut the macro write and leave the     in one clk_core cycle, and rst_axi_n        core cycles from the low half's handshake
-                   word half old and half new.                 cancels the port's access before that       and 20 from the commit's; every word reads
-                                                               cycle or not at all. Not simulated: an      back whole (old up to offset 7 of the
-                                                               assertion that reaches the port inside the  commit, new from offset 8, the write
-                                                               macro's setup and hold window of that       answered from offset 14), and the next
-                                                               edge, where the reset pins' paths are       line of the channel matches the model.
-                                                               bounded but not timed (open).
+R3-2     medium    rst_axi_n asserted during a table commit    The word is written whole in one clk_core   Bench run resets: rst_axi_n in each of 16
+                   could cut the macro write and leave the     cycle. The port's access state, the write   core cycles from the low half's handshake
+                   word half old and half new.                 data and CAL_HOLD are cleared at the same   and 20 from the commit's; every word reads
+                                                               clk_axi edge (R4-2), so the macro's write   back whole (old up to offset 7 of the
+                                                               edge sees the whole word or no write.       commit, new from offset 8, the write
+                                                                                                           answered from offset 14), and the next
+                                                                                                           line of the channel matches the model.
+                                                                                                           Reset-domain crossing check (R4-2).
 R3-3     low       read_pending in the memory wrappers has no  None: a capture left by a cut read is       Bench run resets: rst_core_n at offsets 0
                    reset, so a core reset during a macro read  never taken, because after the core reset   to 15 after the handshake of an AXI table
                    could leave a capture for a later reader.   every reader issues a read of its own       read (request, pending and capture cycles
@@ -177,4 +178,13 @@ R4-1     medium    The base has no spare cells, so a fix       Spare groups made
                                                                flip-flops on the nearest leaf of their     revisions SIGNOFF PASS, ECO frozen check
                                                                domain's tree, off the scan chains.         passed (runs record "Towards release
                                                                                                            1.1", section 9).
+R4-2     high      A reset that falls between clock edges      Every domain samples its reset pins at its  Reset-domain crossing check (make rdc, in
+                   clears registers that registers it does     own clock edges, and only the register      make ci): 307 readers take a clear they
+                   not clear read through logic: a line        port's handshake outputs fall at once       are not cleared by on the RTL before the
+                   committed under the previous line's         (interface specification, section 10.1).    mend, none after, and the check fails on
+                   channel (rst_axi_n at its first pixel), a                                               a copy with the old synchronizers. Bench
+                   table word half written, a commit without                                               run resets with the new edges.
+                   its buffer toggle (rst_pix_n at pixel
+                   511), a register read with mixed bits
+                   (rst_core_n).
 =======  ========  ==========================================  ==========================================  ==========================================

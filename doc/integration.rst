@@ -127,7 +127,9 @@ clock pins. The block passes signals between the two domains without synchronize
 the edges coincident at the pins. The only allowance for skew and jitter between the two pins is the
 clock uncertainty of the block's constraints, 0.5 ns for setup and 0.05 ns for hold, so the chip's tree
 to ``clk_core`` and ``clk_axi`` must be balanced to within that. ``clk_pix`` needs no relation to the other
-clocks, because its only path into the core is the pixel FIFO.
+clocks, because its only path into the core is the pixel FIFO. It must run continuously at its rated
+frequency, also after a line's last pixel, because a line commits only at the ``clk_pix`` edge after it
+(interface specification, section 3).
 
 3.2 Insertion delay
 -------------------
@@ -151,11 +153,13 @@ typical one, and every other figure moved by at most 0.06 ns.
 4 Resets
 ========
 
-Each reset is active low, may be asserted at any time without a clock, and is released inside the block
-through a two-stage synchronizer in every clock domain that it clears. The chip therefore needs no
-reset synchronizer of its own for the block. A reset must stay low for at least the length given in the
+Each reset is active low and may fall and rise at any time, without relation to the clocks. Inside the
+block it is sampled by a synchronizer in every clock domain that it clears, so each domain is cleared and
+released at its own clock edges (interface specification, section 10.1). The chip therefore needs no
+reset synchronizer of its own for the block. Only the register port's handshake outputs and ``irq`` fall
+with ``rst_axi_n`` without a clock. A reset must stay low for at least the length given in the
 block specification (section 11), listed below, and the clocks named in that length must run while it is
-low.
+low, also at power-up, because a domain is cleared only at its own clock edges.
 
 ==========  ======================================  ================================
 Reset       Minimum length                          Clears

@@ -101,8 +101,9 @@ every input                            shift   its clock     input, 0 to 20 ns
 every output                           shift   its clock     output, 0 to 20 ns
 =====================================  ======  ============  ======================
 
-The resets are asserted asynchronously and may fall at any time. Each is released inside the block through
-a two-stage synchronizer in every clock domain that it clears (section 10).
+The resets may fall and rise at any time, without relation to the clocks. Inside the block each is sampled
+by a synchronizer in every clock domain that it clears, so that the domain is cleared and released at its own
+clock edges (section 10).
 
 3 Pixel port
 ============
@@ -124,14 +125,21 @@ Sequence                                                         Outcome
                                                                  new line started
 ``pix_eol`` before pixel 511, or pixel 511 without ``pix_eol``   line dropped, framing error, pixels ignored
                                                                  up to the next ``pix_sol``
-pixels outside a line                                            ignored, one framing error per run
+pixels outside a line, after reset or an accepted line           ignored, one framing error per run
 line whose raw buffer is still in use (overrun)                  line dropped whole, counted as dropped
 CTRL.ENABLE 0 at the line's first pixel                          line ignored, no count
 ===============================================================  ==========================================
 
-The input stage samples CTRL.ENABLE at the first pixel of a line, so a line already in progress is
-completed when ENABLE is cleared. The cycle in which the input stage writes pixel 511 of an accepted line
-is the line's commit cycle. It follows the arrival of pixel 511 at the port by the pixel FIFO crossing.
+A pixel transferred at a ``clk_pix`` edge is written into the pixel FIFO at the next ``clk_pix`` edge, and
+the input stage takes it at the third ``clk_core`` edge after that write. The input stage samples
+CTRL.ENABLE at that edge for the first pixel of a line, so a line already in progress is completed when
+ENABLE is cleared. The cycle in which the input stage writes pixel 511 of an accepted line is the line's
+commit cycle. A line therefore commits only after ``clk_pix`` has risen once more after its last pixel, and
+``clk_pix`` must run continuously at its rated frequency, also after a line's last pixel. If it stops, the
+line and its records wait until it runs again. ``rec_valid`` of the line's record 0 rises at the 2,654th
+``clk_core`` edge after the ``clk_pix`` edge that follows the transfer of pixel 511, that is 2,655.4 to
+2,656.4 core cycles after the transfer at 50 MHz, a spread of one cycle that the asynchronous crossing
+gives.
 
 4 Record port
 =============
@@ -184,8 +192,8 @@ RVALID, RDATA, RRESP     rise at the first edge after the AR handshake, held unt
 =======================  =====================================================================================
 
 A register write takes effect at the edge at which BVALID rises. A register read returns the value held
-before the edge at which RVALID rises. The calibration and history locations are reached through the
-core and take longer (section 8).
+before the edge at which RVALID rises. ENTRY and HIST_PTR have this timing. Only the table words and the
+history words (CAL, HIST_U, HIST_P) go through the core and take longer (section 8).
 
 5.2 Responses
 -------------
@@ -201,6 +209,8 @@ SLVERR changes nothing, and a read answered with SLVERR returns 0.
   STATUS.CORE_READY is 0 at the edge at which the slave decodes the access. That edge is the first after
   the AR handshake for a read, and the first after the later of the AW and W handshakes for a write.
 * A calibration or history access ended by a core reset before its acknowledge (section 10.2).
+
+A refused access has the register timing of section 5.1.
 
 6 Register map
 ==============
@@ -298,7 +308,9 @@ Each channel has a table of 512 words of 64 bits, and word w of channel c is at 
 low half at +0 holds dark [15:0] and gain [31:16], and the high half at +4 holds window [15:0] and
 source position [31:16], in the formats of Ruidoso-LCI distance processor, section 2.
 
-A write to a low half (of any word and any channel) writes CAL_HOLD and does not reach the table. A write
+A write to a low half (of any word and any channel) writes CAL_HOLD and does not reach the table. It has
+the register timing of section 5.1, and it is refused with SLVERR while the core is in reset, as at every
+core location. A write
 to a high half commits {WDATA, CAL_HOLD} to that word in one macro access, so the datapath never sees half
 a word. CAL_HOLD keeps its value after a commit and can also be written directly. A read of either half
 reads that half from the table.
@@ -385,9 +397,30 @@ table words                    written last before its high half.
 10.1 Effect of each reset
 -------------------------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in every clock domain
-that it clears. The effect of each reset alone is listed below. No reset clears the calibration tables or
-the history words.
+Each reset pin is sampled by a synchronizer in every clock domain that it clears, and the domain's
+registers are cleared at the clock edge at which the synchronizer's output falls and released at the edge
+at which it rises. A register that reads another domain therefore sees a clear at one of its own clock
+edges, as an ordinary change between ``clk_axi`` and ``clk_core``, which are timed together, or through the
+pixel FIFO. The edges are listed below, counted from the fall and from the rise of the pin. A domain
+cleared by two pins has a synchronizer for each and is released at the later of the two.
+
+=====================================  ==========  =====================  ==================
+Registers                              Clock       Cleared at edge        Released at edge
+=====================================  ==========  =====================  ==================
+pixel port, FIFO write side            clk_pix     3                      3
+core units, FIFO read side             clk_core    2                      2
+STATUS.CORE_READY (rst_core_n)         clk_axi     2 (falls)              2 (rises)
+register port, and the core side of    clk_axi     1                      3
+its calibration and history accesses
+=====================================  ==========  =====================  ==================
+
+The register port's synchronizer has two stages with an asynchronous clear and one register behind them,
+and the handshake outputs also fall at once with ``rst_axi_n`` (section 10.2). The pixel side's three
+stages keep the FIFO's read side in reset before the write pointer returns to 0, which holds while the
+``clk_core`` period is shorter than the ``clk_pix`` period.
+
+The effect of each reset alone is listed below. No reset clears the calibration tables or the history
+words.
 
 ==========  ================================================  ================================================
 Reset       Clears                                            Other effects
@@ -408,19 +441,23 @@ rst_axi_n   the register port and every register of section   The core runs on. 
 --------------------------------------
 
 While ``rst_axi_n`` is low, or its synchronized copy is, AWREADY, WREADY, ARREADY, BVALID, RVALID and
-``irq`` are low and no transfer is taken. A transaction that was open is lost without a response. A table
-commit cut this way leaves the word either unchanged or holding the whole new value, never a mix of the
-two, so firmware reads the word back after the release to learn which. The ready outputs rise at the third
-rising edge of ``clk_axi`` after ``rst_axi_n`` is released (two edges of the synchronizer and one of the
-ready register), and a transfer offered in the first cycle after the release is taken then. A core access
-after the release starts only once the core's acknowledge is low.
+``irq`` are low and no transfer is taken. These outputs fall with the pin, without a clock. A transaction
+that was open is lost without a response. A table commit cut this way leaves the word either unchanged or
+holding the whole new value, never a mix of the two, so firmware reads the word back after the release to
+learn which. The ready outputs rise at the fourth rising edge of ``clk_axi`` after ``rst_axi_n`` is
+released (three edges of the synchronizer and one of the ready register), and a transfer offered in the
+first cycle after the release is taken then. A core access after the release starts only once the core's
+acknowledge is low.
 
 While the core is in reset, the register port answers as usual for the locations that are not marked core
 and refuses the core locations at once with SLVERR, without a request to the core. STATUS.CORE_READY falls
-with ``rst_core_n`` and rises at the second rising edge of ``clk_axi`` after its release, by which time the
-core's own synchronized reset has been released. An access decoded before that edge is refused, and one
-decoded at or after it is served. A core access that is waiting for its acknowledge when CORE_READY falls
-is ended with SLVERR and its request is lowered. A commit ended this way may or may not have been written.
+at the second rising edge of ``clk_axi`` after ``rst_core_n`` falls and rises at the second after its
+release, by which time the core's own synchronized reset has been released. The core is cleared up to one
+``clk_axi`` cycle before CORE_READY falls, and an access decoded in that cycle is answered by the cleared
+core: ENTRY and HIST_PTR read their values after the core reset, and a table or history access waits for
+its acknowledge. An access decoded at or before the edge at which CORE_READY rises is refused, and one
+decoded after it is served. A core access that is waiting for its acknowledge when CORE_READY falls is
+ended with SLVERR and its request is lowered. A commit ended this way may or may not have been written.
 An access whose acknowledge was already seen completes with OKAY.
 
 ``rst_pix_n`` has no effect on the register port.
@@ -434,7 +471,7 @@ that the reset reaches and the longest handshake that it must end.
 ==========  ====================================  ========================================================
 Reset       Minimum length                        Covers
 ==========  ====================================  ========================================================
-rst_pix_n   4 clk_pix cycles                      pixel port synchronizer and the FIFO read side in
+rst_pix_n   4 clk_pix cycles                      pixel port synchronizers and the FIFO read side in
                                                   ``clk_core``
 rst_core_n  4 clk_pix cycles and 8 clk_core       core synchronizers, the pixel port and FIFO write side
             cycles                                in ``clk_pix``, and CORE_READY in ``clk_axi``

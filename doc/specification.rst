@@ -84,16 +84,15 @@ stage writes pixel 511 of an accepted line is the line's commit cycle.
   framing error.
 * A ``pix_eol`` before pixel 511, or pixel 511 without ``pix_eol``, drops the line as a framing error.
   Pixels are then ignored up to the next ``pix_sol``.
-* A pixel outside a line is ignored and counted as a framing error once per run of such pixels.
+* A pixel outside a line is ignored. After reset and after an accepted line, the pixels before the next
+  ``pix_sol`` count as one framing error. After a framing drop they are ignored without a count.
 * A line that starts while the raw buffer it would use is still owned by the resampler is dropped
   whole and counted as a dropped line (overrun).
 * While CTRL.ENABLE is 0 at ``pix_sol``, that line is ignored without any count.
 
 A line refused at its start, because ENABLE is 0 or its buffer is still owned, is skipped up to the next
 ``pix_sol``, and nothing in it is counted. The pixel that breaks the framing is not written, and the
-buffer of a dropped line is reused by the next line. After reset, and after a framing drop, the input
-stage is outside a line, and pixels up to the next ``pix_sol`` count as one framing error at most.
-A ``pix_sol`` inside a line counts a framing error even when the new line is then refused. ENABLE and the
+buffer of a dropped line is reused by the next line. A ``pix_sol`` inside a line counts a framing error even when the new line is then refused. ENABLE and the
 ownership of the next buffer are sampled when the start-of-line pixel leaves the FIFO. Events that
 coincide are queued and reported one after another, so no count is lost.
 
@@ -200,7 +199,7 @@ A = Z[k] and B = Z[256-k] and forms
    r        = 2^(15+s)
 
 The shift rule bounds every value, so saturation to s16 is a guard only, and the RTL asserts that it
-never acts. Against a floating-point transform every bin lies within 2.5 * 2^exponent.
+never acts.
 
 The digit-sum bank rule holds through the third pass. The fourth pass writes row t to bank
 (q + g(L)) mod 4, where L is t with its base-4 digits reversed and g(L) = ds(L) + c mod 4 (c = 0 if
@@ -246,6 +245,10 @@ The refinement fits a parabola through the three log2 powers:
            sign(num) * floor(|num| * 1024 / den) otherwise, clamped to -512 .. 511
    pos   = max(k0 * 1024 + delta, 0)
    E     = (pos * scale) >> 4             Q16.16 fringes
+
+The parabola is exact for a Gaussian peak, so the window column of the calibration table must give the
+line a Gaussian envelope that the line's ends do not cut off. The envelope estimate meets its accuracy only
+for such a line.
 
 6.4 CORDIC, centring and direction
 ----------------------------------
@@ -345,7 +348,8 @@ nothing to P_prev[e] and clears lock[e], so the next present peak of that entry 
 The limit holds along the chain of reflectors. Reflector r > 0 is judged against P[r-1] as the ECO rule
 has fused it, so a disagreement that every reflector of a line shares, the usual form of an envelope
 error, leaves them all in place or moves them all by the same fringe. A whole-fiber jump of more than 1.5
-fringes therefore sets the flag on reflector 0 alone, and the reflectors behind it follow it one fringe per
+fringes therefore sets the flag on reflector 0, and also on a reflector behind it when the jump lies so near
+a half fringe that their phase steps wrap different ways. The reflectors behind it follow it one fringe per
 line. When reflector r-1 alone slips by more than 1.5 fringes, it is corrected by one fringe with the flag,
 reflector r sees the remaining fringe as its own disagreement and is moved one fringe the other way for
 that line without the flag, and both are corrected back on the next line.
@@ -362,7 +366,7 @@ interface, section 6.3).
 
 A reflector is handed to the tracker in cycle t0, the cycle in which ``tk_valid`` is high, and its
 record is on ``rec_data`` with ``rec_valid`` in cycle t0+3, so record r of a line leaves 2,643 + r
-cycles after the line's commit cycle. ``rec_data`` holds the last record while ``rec_valid`` is low. A line's R records leave on R consecutive cycles, reflector 0 first.
+cycles after the line's commit cycle. ``rec_data`` holds the last record while ``rec_valid`` is low, and reads 0 after the core reset until the next record. A line's R records leave on R consecutive cycles, reflector 0 first.
 
 =========  ======  ==============================================
 Bits       Width   Field
@@ -427,9 +431,13 @@ clk_axi     58.75 MHz   17.02 ns  AXI4-Lite slave and registers
 clk_pix     50 MHz      20.0 ns   pixel port registers, FIFO write side
 ==========  ==========  ========  ===============================================
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in every clock
-domain that it clears. The effect of each reset alone is given below. The minimum lengths cover the
-synchronizers of every domain the reset reaches and the longest handshake it must end.
+Each reset pin is sampled by a synchronizer in every clock domain that it clears (two stages, three on the
+pixel side, and for the register port two stages with an asynchronous clear and one register behind them),
+so every register is cleared and released at a clock edge of its own domain, and a register that reads
+another domain never sees a clear between its clock edges. Only the register port's handshake outputs fall
+with ``rst_axi_n`` at once. The edges are given in the interface specification, section 10.1. The effect of
+each reset alone is given below. The minimum lengths cover the synchronizers of every domain the reset
+reaches and the longest handshake it must end.
 
 ==========  ===================================================  ==============================
 Reset       Clears                                               Minimum length
@@ -442,8 +450,9 @@ rst_axi_n   the AXI slave and registers, and the core side of    8 clk_axi cycle
 ==========  ===================================================  ==============================
 
 A calibration table word is written in one macro access, in a single ``clk_core`` cycle, with both halves
-taken together from the AXI write data and CAL_HOLD. ``rst_axi_n`` cancels a commit that has not reached
-that cycle and leaves one that has, so a commit cut by the reset leaves the word with its old value or the
+taken together from the AXI write data and CAL_HOLD. ``rst_axi_n`` clears the port's access state, the
+write data and CAL_HOLD at the same ``clk_axi`` edge, so it cancels a commit that has not reached the macro
+by that edge and leaves one that has. A commit cut by the reset leaves the word with its old value or the
 whole new one, and the next line of that channel is processed with that word.
 
 12 Idle power and clock gating
@@ -467,14 +476,21 @@ gate is open and the reset synchronizers pass their pins straight through.
 14 RTL freeze
 =============
 
-The RTL is frozen at commit cff76ce: the files that ``design.json`` lists have not changed since. It was
+The RTL is frozen at commit 0903577: the files that ``design.json`` lists have not changed since. It was
 first frozen at 41089a2, after the first full pass from the placed netlist to GDS, and after freeze an RTL
-change needs a reason from a report, a review or a failing test, recorded in ``runs/``. Two changes have
-been made since, both for setup misses found in layout (runs record "RTL changes after the first freeze").
-In 2e59599 the calibration ports take a local copy of the AXI address and write flag as they see the
-request, and the AXI slave registers the selected read data while the acknowledge is high. In cff76ce the
-input stage chooses its calibration word with a select flip-flop for each port. No port changes its cycle
-timing. The cycle-for-cycle port comparison takes cff76ce as its reference (``tests/compare/frozen.txt``).
-Against 41089a2, the workload run differs only in ``s_axi_rdata`` while RVALID is low, because the data
-of a calibration or history read now appears with RVALID and no longer some cycles before it. Against
-2e59599 it does not differ.
+change needs a reason from a report, a review or a failing test, recorded in ``runs/``. Three changes have
+been made since. The first two were for setup misses found in layout (runs record "RTL changes after the
+first freeze"). In 2e59599 the calibration ports take a local copy of the AXI address and write flag as
+they see the request, and the AXI slave registers the selected read data while the acknowledge is high. In
+cff76ce the input stage chooses its calibration word with a select flip-flop for each port. Neither changes
+a port's cycle timing. Against 41089a2, the workload run differs only in ``s_axi_rdata`` while RVALID is
+low, because the data of a calibration or history read now appears with RVALID and no longer some cycles
+before it. Against 2e59599 it does not differ.
+
+In 0903577 every domain samples its reset pins at its own clock edges (section 11), because a reset that
+cleared registers between clock edges was read by registers that it does not clear (runs record
+"Reset-domain crossings"). The ready outputs now rise one ``clk_axi`` edge later after ``rst_axi_n``, and
+the clears and CORE_READY follow the edges of the interface specification, section 10.1. Against cff76ce
+the workload run first differs 233 ns into the run, where AWREADY, WREADY and ARREADY rise one edge later
+after the first release of ``rst_axi_n``. The cycle-for-cycle port comparison takes 0903577 as its
+reference (``tests/compare/frozen.txt``).

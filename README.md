@@ -166,7 +166,7 @@ Release 1.0.1's figures are in the runs record "Towards release 1.0.1", section 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
 | Sustained line rate | at most 1,200 core cycles per line | 1,199.6 | 1,199.6 | signoff bench, workload run |
-| Record latency | fixed | 2,657 core cycles from the line's last pixel, every line | 2,657 | signoff bench, workload run |
+| Record latency | fixed, with the pixel crossing's spread of one cycle | record 0 rises at the 2,654th clk_core edge after the clk_pix edge that follows pixel 511's transfer, 2,655.4 to 2,656.4 core cycles after the transfer at 50 MHz; the bench counts 2,657 edges from the transfer to the edge that samples it (fewest over the run's lines) | 2,657 | signoff bench, workload run |
 | Core clock, slow corner with OCV | 8.51 ns, setup met | WNS +0.260 ns, TNS 0 | WNS +0.211 ns, TNS 0 | signoff slack, both modes |
 | Hold, all corners, both modes | met | WNS +0.061 ns | WNS +0.061 ns | signoff slack |
 | Recovery and removal | met | met in both modes | met in both modes | signoff slack |
@@ -181,7 +181,7 @@ Release 1.0.1's figures are in the runs record "Towards release 1.0.1", section 
 | Mutants | 85% of 30, 70% of 20 control | 97% (29 of 30), 85% (17 of 20) | 97%, 85% | signoff mutants |
 | Routing | no violation | 0 router violations, 0 antenna nets, DRC and LVS pass | same | route, signoff drc and lvs |
 | Idle power | at most 15% of full load | 12.38% (7.012 of 56.648 mW) | 12.38% (7.012 of 56.648 mW) | scripts/idle_power.py on the final netlist |
-| Envelope estimator error | at most 0.2 fringe at 32 fringes per bin | 0.031 fringe | same model | model test |
+| Envelope estimator error | at most 0.2 fringe at 32 fringes per bin, for a line whose calibration window gives it a Gaussian envelope that its ends do not cut off | 0.031 fringe (one reflector, Gaussian of sigma 64 samples) | same model | model test |
 
 ## Open items
 
