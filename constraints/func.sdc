@@ -79,11 +79,16 @@ set_output_delay {*}$core_clock -min 0.0 $rec_outputs
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# Resets assert asynchronously and are released through a synchronizer in
+# Resets may fall at any time and are sampled by a synchronizer in
 # every domain that they clear, so the pins are bounded instead of timed to a clock.
 set reset_inputs [get_ports {rst_core_n rst_axi_n rst_pix_n}]
 set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# The synchronizers' first stages take the pins on their data inputs, which
+# the timer counts as unconstrained without a launching clock. The input
+# delay gives them one, and the bound above still decides every path.
+set_input_delay 0.0 -clock clk_core $reset_inputs
 
 # ----------------------------------------------------------------------------
 # clk_pix to and from the core

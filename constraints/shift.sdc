@@ -90,6 +90,11 @@ set reset_inputs [get_ports {rst_core_n rst_axi_n rst_pix_n}]
 set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
+# The synchronizers' first stages take the pins on their data inputs, which
+# the timer counts as unconstrained without a launching clock. The input
+# delay gives them one, and the bound above still decides every path.
+set_input_delay 0.0 -clock clk_core $reset_inputs
+
 # ----------------------------------------------------------------------------
 # Between the clocks
 # ----------------------------------------------------------------------------
