@@ -6,7 +6,7 @@ module axi_regs #(
 ) (
     input  logic                         clk,             // clk_axi
     input  logic                         rst_n,           // rst_axi_n synchronized, clears at a clock edge
-    input  logic                         port_rst_n,      // low with rst_axi_n at once, gates the handshake outputs
+    input  logic                         port_rst_n,      // low with rst_axi_n at once, clears the handshake outputs
     input  logic                         core_ready,      // core out of reset, synchronized into clk_axi
     // AXI4-Lite
     input  logic [15:0]                  s_axi_awaddr,
@@ -62,27 +62,25 @@ module axi_regs #(
     localparam logic [1:0]  SLVERR     = 2'b10;
 
     // ------------------------------------------------------------------------
-    // Handshake outputs
+    // Handshake registers
     // ------------------------------------------------------------------------
-    // The registers below are cleared by rst_n at a clock edge, so that every
-    // register of clk_axi and clk_core that reads them sees the clear at a
-    // clock edge. The handshake outputs also fall at once with rst_axi_n
-    // (interface specification, section 10.2); port_rst_n rises one edge
-    // before rst_n, so each output follows its register again from the edge
-    // at which the register leaves reset.
+    // The slave's logic reads its own copy of each handshake register, which
+    // rst_n clears at a clock edge. The port is driven by a second copy that
+    // port_rst_n clears as soon as rst_axi_n falls (interface specification,
+    // section 10.2). The port copy loads 0 until rst_n has risen, so both
+    // copies leave reset at the same edge and hold the same value after it.
     logic aw_ready;
     logic w_ready;
     logic b_valid;
     logic ar_ready;
     logic r_valid;
     logic irq_q;
-
-    assign s_axi_awready = aw_ready & port_rst_n;
-    assign s_axi_wready  = w_ready & port_rst_n;
-    assign s_axi_bvalid  = b_valid & port_rst_n;
-    assign s_axi_arready = ar_ready & port_rst_n;
-    assign s_axi_rvalid  = r_valid & port_rst_n;
-    assign irq           = irq_q & port_rst_n;
+    logic aw_ready_next;
+    logic w_ready_next;
+    logic b_valid_next;
+    logic ar_ready_next;
+    logic r_valid_next;
+    logic irq_next;
 
     // ------------------------------------------------------------------------
     // Address decode
@@ -217,8 +215,6 @@ module axi_regs #(
         if (!rst_n) begin
             aw_held       <= 1'b0;
             w_held        <= 1'b0;
-            aw_ready      <= 1'b0;
-            w_ready       <= 1'b0;
             write_word    <= '0;
             write_data    <= '0;
             write_strobe  <= '0;
@@ -233,8 +229,6 @@ module axi_regs #(
 
             aw_held       <= aw_held_next;
             w_held        <= w_held_next;
-            aw_ready      <= !aw_held_next;
-            w_ready       <= !w_held_next;
         end
     end
 
@@ -251,7 +245,6 @@ module axi_regs #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_state  <= WRITE_IDLE;
-            b_valid      <= 1'b0;
             s_axi_bresp  <= OKAY;
         end else begin
             case (write_state)
@@ -260,7 +253,6 @@ module axi_regs #(
                         write_state <= WRITE_CORE;
                     end else if (write_execute) begin
                         s_axi_bresp  <= write_error ? SLVERR : OKAY;
-                        b_valid      <= 1'b1;
                         write_state  <= WRITE_RESPONSE;
                     end
                 end
@@ -268,14 +260,12 @@ module axi_regs #(
                 WRITE_CORE: begin
                     if (write_core_done) begin
                         s_axi_bresp  <= core_error ? SLVERR : OKAY;
-                        b_valid      <= 1'b1;
                         write_state  <= WRITE_RESPONSE;
                     end
                 end
 
                 WRITE_RESPONSE: begin
                     if (s_axi_bready) begin
-                        b_valid      <= 1'b0;
                         write_state  <= WRITE_IDLE;
                     end
                 end
@@ -304,59 +294,53 @@ module axi_regs #(
     logic [31:0]  read_value;
     logic         read_core_done;
 
-    assign read_location = decode(read_word);
-    assign read_error    = (read_location == LOC_NONE) | (is_core(read_location) & !core_ready);
+    logic         read_core_location;
+
+    assign read_location      = decode(read_word);
+    assign read_error         = (read_location == LOC_NONE) | (is_core(read_location) & !core_ready);
+    assign read_core_location = (read_location == LOC_CAL_LOW) || (read_location == LOC_CAL_HIGH)
+                              || (read_location == LOC_HIST);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_state    <= READ_IDLE;
-            read_word     <= '0;
-            ar_ready      <= 1'b0;
-            r_valid       <= 1'b0;
-            s_axi_rresp   <= OKAY;
-            s_axi_rdata   <= '0;
+            read_state  <= READ_IDLE;
+            read_word   <= '0;
+            s_axi_rresp <= OKAY;
+            s_axi_rdata <= '0;
         end else begin
             case (read_state)
                 READ_IDLE: begin
-                    ar_ready      <= 1'b1;
                     if (ar_ready && s_axi_arvalid) begin
-                        read_word     <= s_axi_araddr[15:2];
-                        ar_ready      <= 1'b0;
-                        read_state    <= READ_EXECUTE;
+                        read_word  <= s_axi_araddr[15:2];
+                        read_state <= READ_EXECUTE;
                     end
                 end
 
                 READ_EXECUTE: begin
                     if (read_error) begin
-                        s_axi_rdata  <= '0;
-                        s_axi_rresp  <= SLVERR;
-                        r_valid      <= 1'b1;
-                        read_state   <= READ_RESPONSE;
-                    end else if ((read_location == LOC_CAL_LOW) || (read_location == LOC_CAL_HIGH)
-                                 || (read_location == LOC_HIST)) begin
+                        s_axi_rdata <= '0;
+                        s_axi_rresp <= SLVERR;
+                        read_state  <= READ_RESPONSE;
+                    end else if (read_core_location) begin
                         read_state <= READ_CORE;
                     end else begin
-                        s_axi_rdata  <= read_value;
-                        s_axi_rresp  <= OKAY;
-                        r_valid      <= 1'b1;
-                        read_state   <= READ_RESPONSE;
+                        s_axi_rdata <= read_value;
+                        s_axi_rresp <= OKAY;
+                        read_state  <= READ_RESPONSE;
                     end
                 end
 
                 READ_CORE: begin
                     if (read_core_done) begin
-                        s_axi_rdata  <= core_error ? '0 : core_rdata;
-                        s_axi_rresp  <= core_error ? SLVERR : OKAY;
-                        r_valid      <= 1'b1;
-                        read_state   <= READ_RESPONSE;
+                        s_axi_rdata <= core_error ? '0 : core_rdata;
+                        s_axi_rresp <= core_error ? SLVERR : OKAY;
+                        read_state  <= READ_RESPONSE;
                     end
                 end
 
                 READ_RESPONSE: begin
                     if (s_axi_rready) begin
-                        r_valid       <= 1'b0;
-                        ar_ready      <= 1'b1;
-                        read_state    <= READ_IDLE;
+                        read_state <= READ_IDLE;
                     end
                 end
 
@@ -437,13 +421,11 @@ module axi_regs #(
         if (!rst_n) begin
             status      <= '0;
             irq_enable  <= '0;
-            irq_q       <= 1'b0;
             drop_count  <= '0;
             frame_count <= '0;
         end else begin
             status     <= status_next;
             irq_enable <= irq_enable_next;
-            irq_q      <= |(status_next & irq_enable_next);
 
             if (evt_drop && drop_count != 16'hFFFF) begin
                 drop_count <= drop_count + 16'd1;
@@ -451,6 +433,57 @@ module axi_regs #(
             if (evt_frame && frame_count != 16'hFFFF) begin
                 frame_count <= frame_count + 16'd1;
             end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Handshake next state
+    // ------------------------------------------------------------------------
+    assign aw_ready_next = !aw_held_next;
+    assign w_ready_next  = !w_held_next;
+    assign b_valid_next  = ((write_state == WRITE_IDLE) & !write_commit & write_execute)
+                         | ((write_state == WRITE_CORE) & write_core_done)
+                         | (b_valid & !((write_state == WRITE_RESPONSE) & s_axi_bready));
+    assign ar_ready_next = (read_state == READ_IDLE) ? !(ar_ready & s_axi_arvalid)
+                         : ((read_state == READ_RESPONSE) & s_axi_rready) | ar_ready;
+    assign r_valid_next  = ((read_state == READ_EXECUTE) & (read_error | !read_core_location))
+                         | ((read_state == READ_CORE) & read_core_done)
+                         | (r_valid & !((read_state == READ_RESPONSE) & s_axi_rready));
+    assign irq_next      = |(status_next & irq_enable_next);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            aw_ready <= 1'b0;
+            w_ready  <= 1'b0;
+            b_valid  <= 1'b0;
+            ar_ready <= 1'b0;
+            r_valid  <= 1'b0;
+            irq_q    <= 1'b0;
+        end else begin
+            aw_ready <= aw_ready_next;
+            w_ready  <= w_ready_next;
+            b_valid  <= b_valid_next;
+            ar_ready <= ar_ready_next;
+            r_valid  <= r_valid_next;
+            irq_q    <= irq_next;
+        end
+    end
+
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            s_axi_awready <= 1'b0;
+            s_axi_wready  <= 1'b0;
+            s_axi_bvalid  <= 1'b0;
+            s_axi_arready <= 1'b0;
+            s_axi_rvalid  <= 1'b0;
+            irq           <= 1'b0;
+        end else begin
+            s_axi_awready <= rst_n & aw_ready_next;
+            s_axi_wready  <= rst_n & w_ready_next;
+            s_axi_bvalid  <= rst_n & b_valid_next;
+            s_axi_arready <= rst_n & ar_ready_next;
+            s_axi_rvalid  <= rst_n & r_valid_next;
+            irq           <= rst_n & irq_next;
         end
     end
 

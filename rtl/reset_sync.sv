@@ -41,11 +41,10 @@ module reset_sync #(
 endmodule
 
 // reset_sync_port: the register port's reset. port_rst_n falls with the pin,
-// without a clock, and only gates the port's handshake outputs. rst_out_n,
-// which clears the port's registers, is one register behind port_rst_n: it
-// falls at the first clock edge after the pin and rises one edge after
-// port_rst_n, so the outputs and the registers behind them leave reset
-// together.
+// without a clock, and clears only the registers of the port's handshake
+// outputs. rst_out_n, which clears the port's own registers, is one register
+// behind it: it falls at the first clock edge after the pin and rises one
+// edge after port_rst_n.
 module reset_sync_port (
     input  logic clk,
     input  logic rst_in_n,
