@@ -476,7 +476,7 @@ gate is open and the reset synchronizers pass their pins straight through.
 14 RTL freeze
 =============
 
-The RTL is frozen at commit 0903577: the files that ``design.json`` lists have not changed since. It was
+The RTL is frozen at commit 70c0230: the files that ``design.json`` lists have not changed since. It was
 first frozen at 41089a2, after the first full pass from the placed netlist to GDS, and after freeze an RTL
 change needs a reason from a report, a review or a failing test, recorded in ``runs/``. Three changes have
 been made since. The first two were for setup misses found in layout (runs record "RTL changes after the
@@ -489,8 +489,9 @@ before it. Against 2e59599 it does not differ.
 
 In 0903577 every domain samples its reset pins at its own clock edges (section 11), because a reset that
 cleared registers between clock edges was read by registers that it does not clear (runs record
-"Reset-domain crossings"). The ready outputs now rise one ``clk_axi`` edge later after ``rst_axi_n``, and
-the clears and CORE_READY follow the edges of the interface specification, section 10.1. Against cff76ce
-the workload run first differs 233 ns into the run, where AWREADY, WREADY and ARREADY rise one edge later
-after the first release of ``rst_axi_n``. The cycle-for-cycle port comparison takes 0903577 as its
-reference (``tests/compare/frozen.txt``).
+"Reset-domain crossings"). In 70c0230 the register port's handshake outputs become registers of their own,
+cleared at once by ``rst_axi_n``. The ready outputs now rise one ``clk_axi`` edge later after ``rst_axi_n``,
+and the clears and CORE_READY follow the edges of the interface specification, section 10.1. Against
+cff76ce the workload run first differs 233 ns into the run, where AWREADY, WREADY and ARREADY rise one edge
+later after the first release of ``rst_axi_n``. Against 0903577 it does not differ. The cycle-for-cycle
+port comparison takes 70c0230 as its reference (``tests/compare/frozen.txt``).
