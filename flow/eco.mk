@@ -38,6 +38,11 @@ export ECO_NET_BUFFER   = sg13g2_buf_4
 # base's own worst (runs record "Towards release 1.0.1", section 5).
 export ECO_CONE_SETUP_MARGIN = 0.20
 export ECO_CONE_HOLD_MARGIN  = 0.03
+# The second round sizes and swaps only. Its rebuffering needs a global
+# route of every net it touches, and the incremental global route left an
+# ECO net whose two pins lie close together with a route to one pin, on
+# which repair_timing stopped (RSZ-0074, eco_net_117 on fcf9e04's base).
+export ECO_SECOND_MOVES      = sizeup,swap
 export ECO_FANOUT_LIMIT      = 8
 export ECO_FANOUT_BUFFER     = sg13g2_buf_2
 
@@ -68,7 +73,7 @@ $(ECO_BUILD)/eco_edit.stamp: $(ECO_BUILD)/eco_patch.tcl $(ECO_BASE)/6_final.odb 
 	$(call stamp,$(ECO_BUILD)/eco_patch.tcl $(ECO_BASE)/6_final.odb flow/eco_edit.tcl flow/eco_common.tcl flow/route_guard.tcl $(BACKEND_COMMON),$(call values,$(ECO_SETTINGS) $(BACKEND_SETTINGS)))
 
 $(ECO_BUILD)/eco_repair.stamp: $(ECO_BUILD)/5_2_route.odb FORCE
-	$(call stamp,$(ECO_BUILD)/5_2_route.odb flow/extract.tcl flow/eco_repair.tcl flow/eco_common.tcl flow/route_guard.tcl $(BACKEND_COMMON),$(call values,$(ECO_SETTINGS) $(BACKEND_SETTINGS)))
+	$(call stamp,$(ECO_BUILD)/5_2_route.odb flow/extract.tcl flow/eco_repair.tcl flow/eco_common.tcl flow/route_guard.tcl $(BACKEND_COMMON),$(call values,$(ECO_SETTINGS) $(BACKEND_SETTINGS) ECO_SECOND_MOVES))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -104,7 +109,8 @@ $(ECO_BUILD)/5_3_repair.odb: $(ECO_BUILD)/eco_repair.stamp
 	@cat $(ECO_BUILD)/reports/eco_repair_first_summary.txt
 	@$(call eco_run,eco_extract_second,REPAIR_INPUT=5_3_repair_first $(OPENROAD) flow/extract.tcl)
 	@$(call eco_run,eco_repair,ECO_REPAIR_INPUT=5_3_repair_first ECO_REPAIR_OUTPUT=5_3_repair \
-	    ECO_REPAIR_TAG=eco_repair ECO_CONE_EXTRA=$(ECO_BUILD)/eco_repair_first_repaired.txt $(OPENROAD) flow/eco_repair.tcl)
+	    ECO_REPAIR_TAG=eco_repair ECO_CONE_EXTRA=$(ECO_BUILD)/eco_repair_first_repaired.txt ECO_MOVES=$(ECO_SECOND_MOVES) \
+	    $(OPENROAD) flow/eco_repair.tcl)
 	@cat $(ECO_BUILD)/reports/eco_repair_summary.txt
 
 # The finish, netlist, parasitics and GDS are the base's own rules, run on
