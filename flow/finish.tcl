@@ -5,7 +5,7 @@
 source flow/common.tcl
 source flow/backend.tcl
 
-load_backend_stage $build/5_3_repair.odb
+load_backend_stage $build/5_4_sinks.odb
 
 # ----------------------------------------------------------------------------
 # Filler
