@@ -119,6 +119,7 @@ clean:
 # Own checks beside the sign-off command
 # ----------------------------------------------------------------------------
 include flow/backend.mk
+include flow/sinks.mk
 include flow/handoff.mk
 include flow/eco.mk
 include tests/checks.mk

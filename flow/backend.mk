@@ -114,11 +114,8 @@ $(BUILD)/5_2_route.stamp: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/5_3_repair.stamp: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,$(BUILD)/5_2_route.odb flow/extract.tcl flow/clock_slew.tcl flow/route_repair.tcl flow/route_guard.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MOVES ECO_SLEW_MARGIN ECO_CAP_MARGIN SLEW_REPAIR_BUFFER ROUTE_GUIDE_MARGIN ROUTE_GUARD_NETS CLOCK_SLEW_LIMIT CLOCK_SLEW_MARGIN CLOCK_LEAF_OFFSET CLOCK_LEAF_BUFFER))
 
-$(BUILD)/5_4_sinks.stamp: $(BUILD)/5_3_repair.odb FORCE
-	$(call stamp,$(BUILD)/5_3_repair.odb flow/extract.tcl flow/clock_slew.tcl flow/clock_sinks.tcl flow/route_guard.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS) CLOCK_SLEW_LIMIT ROUTE_GUIDE_MARGIN ROUTE_GUARD_NETS))
-
-$(BUILD)/6_final.stamp: $(BUILD)/5_4_sinks.odb FORCE
-	$(call stamp,$(BUILD)/5_4_sinks.odb flow/finish.tcl flow/clock_slew.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS)))
+$(BUILD)/6_final.stamp: $(BUILD)/5_3_repair.odb FORCE
+	$(call stamp,$(BUILD)/5_3_repair.odb flow/finish.tcl flow/clock_slew.tcl $(BACKEND_COMMON),$(call values,$(BACKEND_SETTINGS)))
 
 $(BUILD)/6_final.gds.stamp: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$(BUILD)/6_final.def flow/stream.py $(CELL_GDS) $(MACRO_GDS),$(call values,KLAYOUT_TECH LAYER_MAP))
@@ -161,17 +158,6 @@ $(BUILD)/5_3_repair.odb: $(BUILD)/5_3_repair.stamp
 	@$(call repair_round,5_2_route,5_3_repair_first)
 	@$(call repair_round,5_3_repair_first,5_3_repair_second)
 	@$(call repair_round,5_3_repair_second,5_3_repair)
-
-# A register clock pin that the repaired database's typical-corner report
-# still finds over the slew limit gets a clock buffer of its own.
-$(BUILD)/5_4_sinks.odb: THREADS = $(BACKEND_THREADS)
-$(BUILD)/5_4_sinks.odb: $(BUILD)/5_4_sinks.stamp
-	@$(call run,5_4_sinks_extract,REPAIR_INPUT=5_3_repair $(OPENROAD) flow/extract.tcl)
-	@ODB=$(BUILD)/5_3_repair.odb SPEF=$(BUILD)/5_3_repair.spef $(OPENROAD) flow/clock_slew.tcl 2>&1 | grep -v "^\[INFO" \
-	    > $(REPORTS)/5_4_sinks_clock_slew.txt || { cat $(REPORTS)/5_4_sinks_clock_slew.txt; exit 1; }
-	@grep "^clock" $(REPORTS)/5_4_sinks_clock_slew.txt
-	@$(call run,5_4_sinks,CLOCK_SLEW_REPORT=$(REPORTS)/5_4_sinks_clock_slew.txt $(OPENROAD) flow/clock_sinks.tcl)
-	@cat $(REPORTS)/5_4_sinks_summary.txt
 
 $(BUILD)/6_final.odb: THREADS = $(BACKEND_THREADS)
 $(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
