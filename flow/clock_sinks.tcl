@@ -57,9 +57,14 @@ if {[llength $pins]} {
             fail "no clock pin $pin"
         }
         lassign [$iterm getAvgXY] found x y
+        # A spare flip-flop is held from repair (flow/spares.tcl); the hold is
+        # lifted for the insertion and given back.
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -buffer_name clksink \
             -load_pins [get_pins $pin] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        $inst setDoNotTouch $held
         incr buffered
     }
 
