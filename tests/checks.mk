@@ -31,7 +31,7 @@ scan-shift: $(SCAN_NETLIST)
 # ----------------------------------------------------------------------------
 RDC_JSON ?= build/rdc/design.json
 
-.PHONY: rdc rdc-netlist
+.PHONY: rdc rdc-netlist rdc-sim
 
 rdc-netlist:
 	@mkdir -p $(dir $(RDC_JSON))
@@ -39,3 +39,10 @@ rdc-netlist:
 
 rdc:
 	tests/rdc/run.sh
+
+# Delay simulation of a synthesized netlist with swept reset offsets; about
+# an hour at four jobs, so it stays outside make ci and make signoff.
+RDC_NETLIST ?= $(or $(BUILD),build/ruidoso)/1_synth.v
+
+rdc-sim: $(RDC_NETLIST)
+	tests/rdc/sim/run.sh $(RDC_NETLIST)
