@@ -183,8 +183,8 @@ R4-2     high      A reset that falls between clock edges      Every domain samp
                    not clear read through logic: a line        port's handshake outputs fall at once       are not cleared by on the RTL before the
                    committed under the previous line's         (interface specification, section 10.1).    mend, none after, and the check fails on
                    channel (rst_axi_n at its first pixel), a                                               a copy with the old synchronizers. Bench
-                   table word half written, a commit without                                               run resets with the new edges.
-                   its buffer toggle (rst_pix_n at pixel
-                   511), a register read with mixed bits
-                   (rst_core_n).
+                   table word half written, a commit without                                               run resets with the new edges. Delay
+                   its buffer toggle (rst_pix_n at pixel                                                   simulation of the synthesized netlist
+                   511), a register read with mixed bits                                                   (make rdc-sim): 1,132 points pass after
+                   (rst_core_n).                                                                           the mend, 14 of 32 fail before it.
 =======  ========  ==========================================  ==========================================  ==========================================

@@ -20,7 +20,7 @@ gives that round's extracted figures before repair, and the row below it the sam
 the fix, with the round's own estimate after repair. The first release 1.1 try stopped likewise: its
 row gives its first round's extracted figures before repair. The 160 um trial's sign-off run failed its
 rtl check once (and its record check against release 1.0.1's figures); the same rtl check passed when run
-again alone.
+again alone. The fcf9e04 sign-off run failed its clocks check alone (one clock pin over the slew limit).
 
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================
 Run                         Stage       WNS (ns)   TNS (ns)  Hold (ns)  Shift hold  Overflow  DRC    Area, mm2  Record
@@ -155,4 +155,11 @@ ECO in that make            finish      +0.211     0.000     +0.061     +0.061  
 same, sign-off run          sign-off    +0.211     0.000     +0.061     +0.061      0         0      1.163      release_1_1.rst
 release bars, base          sign-off    +0.260     0.000     +0.061     +0.061      0         0      1.163      release_1_1.rst
 release bars, ECO           sign-off    +0.211     0.000     +0.061     +0.061      0         0      1.163      release_1_1.rst
+first f1c6af8 try            global      stopped    n/a       n/a        n/a         n/a       n/a    n/a        reset_crossings.rst
+f8231b7, outputs ANDed      placement   -1.425     -8.430    -0.189     +0.162      n/a       n/a    1.060      reset_crossings.rst
+fcf9e04, own output regs    placement   +0.095     0.000     -0.191     +0.165      n/a       n/a    1.058      reset_crossings.rst
+same                        cts         +0.126     0.000     +0.040     +0.048      n/a       n/a    1.149      reset_crossings.rst
+same                        global      +0.112     0.000     -0.011     +0.052      0         n/a    1.157      reset_crossings.rst
+same                        finish      +0.117     0.000     +0.060     +0.061      0         0      1.159      reset_crossings.rst
+same, sign-off run          sign-off    +0.117     0.000     +0.061     n/a         0         0      1.159      reset_crossings.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================

@@ -24,11 +24,32 @@ eco/README.rst.
 
 ## Status
 
+Main is not signed off. Its RTL, frozen at 70c0230, mends the reset-domain crossings of release 1.1
+(review row R4-2; runs record "Reset-domain crossings"): every domain now samples its reset pins at its
+own clock edges, and only the register port's handshake outputs fall with `rst_axi_n` at once
+(interface specification, section 10). What stands on main:
+
+- The reset-domain crossing check (`make rdc`, in `make ci`) reports no miss on the RTL and fails on a
+  copy with the old synchronizers (307 misses on release 1.1's RTL). The delay simulation of the
+  synthesized netlist (`make rdc-sim`, tests/rdc/sim) passed all 1,132 sweep points on the mended RTL's
+  netlist and failed 14 of 32 points of two windows on release 1.1's (a line recorded under the previous
+  line's channel, a table word read back as 0). Every unit bench, bench run, the four-state check, the
+  formal harnesses and the sign-off command's function checks pass, and the port comparison against the
+  frozen RTL passes.
+- One `make signoff` in a fresh clone of fcf9e04 built the base to GDS (setup +0.117 ns, hold +0.060 ns
+  in the flow's finish). Its sign-off run ended `SIGNOFF FAIL ruidoso: 27 passed; failed: clocks`, on one
+  clock pin: `spare_13_sdfrbpq_1_0/CLK` at 150.36 ps at the typical corner against 150 ps. The ECO
+  stage stopped in its second repair round (RSZ-0074). Both have fixes on main that have not yet run to
+  a sign-off: f107ffd (the ECO stage's second round sizes and swaps only) and the clock-sink stage of
+  f1431e4, 4755dcd and 713b724 (a register clock pin still over the slew limit after the repair rounds
+  gets a clock buffer of its own). The ECO revision has not been rebuilt on the new base, the
+  cycle-for-cycle comparison of its netlist has not been run, no release bars were run, and the hand-off
+  views are not renewed.
+
+The figures below are release 1.1's, of f9972d3, not main's.
+
 Release 1.1 is the design and scripts of f9972d3: release 1.0.1 with spare cells for metal-only changes
-after the masks are made. The commits after it on main change records and documents, and one makes the
-spare check name the antenna-diode cell by the flow's `DIODE_CELL` setting instead of spelling it out;
-on release 1.1's two final databases the check gives the same verdicts, and it still fails on the six
-broken copies. The figures below therefore hold for main's head, whose flow is f9972d3's. One `make signoff` in a fresh clone of f9972d3 on an empty build folder,
+after the masks are made. One `make signoff` in a fresh clone of f9972d3 on an empty build folder,
 eight flow threads and seven sign-off jobs, ended `25 passed, 0 failed` after 13,126 s (runs record "Towards release 1.1",
 section 9):
 
@@ -161,7 +182,9 @@ setup +0.1134 ns (base) and +0.0539 ns (ECO revision).
 
 Both columns come from the release 1.1 build: `make signoff` in a fresh clone of f9972d3 and its sign-off
 runs (runs record "Towards release 1.1", section 9), idle power from the same build's own checks.
-Release 1.0.1's figures are in the runs record "Towards release 1.0.1", section 7.
+Release 1.0.1's figures are in the runs record "Towards release 1.0.1", section 7. Main's base, built from
+fcf9e04, read setup +0.1165 ns and hold +0.0605 ns at sign-off and missed the clock slew limit at one pin
+(runs record "Reset-domain crossings", section 3); its other figures are not listed here.
 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
@@ -254,8 +277,17 @@ Release 1.0.1's figures are in the runs record "Towards release 1.0.1", section 
 - clk_core's arrivals spread over 2.2 ns at the slow corner, because the memory wrappers' read_pending
   registers sit on the early memory tree; the sign-off's port skew check passes. A tree cell's input
   (not a clock pin) has read up to 0.53 ns of slew at the typical corner (0.34 ns in the release build).
-- An rst_axi_n assertion that reaches a calibration port inside the macro's setup and hold window of the
-  write edge is not simulated (review row R3-2); the reset pins' paths are bounded, not timed.
+- Reset-domain crossings: the structural check and the delay simulation judge the functional mode.
+  With `scan_mode` high the synchronizers pass their pins straight through and the domains are cleared
+  at once, as before the mend. The delay simulation has one delay per cell, estimated wire loads, ideal
+  clocks and no metastability model, so the offsets at which release 1.1's netlist fails are the
+  model's, not the routed block's; it has not been run on a routed netlist. The FIFO's read side is in
+  reset before the write pointer returns to 0 only while the `clk_core` period is below the `clk_pix`
+  period (interface specification, section 10.1).
+- The clears that now come at clock edges reach the flip-flops' clear pins, which are timed for
+  recovery and removal. OpenSTA leaves paths through a clear pin to the readers untimed unless its
+  preset and clear arcs are switched on, which the flow does not do; whether the sign-off command does
+  was not looked into.
 - The resampler look-ahead constant (review row R3-1a) was a survivor of the sign-off mutant check until
   the bench run lookahead was added at 3973c87. The sign-off command's function checks on the sources of
   af7b4ec (`signoff run signoff/ruidoso.toml --only design,bench,coverage,mutants -j 7`) passed, and the
@@ -303,9 +335,10 @@ under `$PDK_ROOT`.
 
     make ci
 
-It runs the model tests, the unit tests, the four-state reset check, `signoff run signoff/ruidoso.toml
---only lock,design,bench,coverage,mutants`, and the flow through detailed placement with the floorplan
-check and `signoff run --early` on the placed database.
+It runs the model tests, the unit tests, the four-state reset check, the reset-domain crossing check on
+the RTL and its failure on a copy with synchronizers that clear at once (`make rdc`, tests/rdc), `signoff
+run signoff/ruidoso.toml --only lock,design,bench,coverage,mutants`, and the flow through detailed
+placement with the floorplan check and `signoff run --early` on the placed database.
 
 `make signoff` is the full pass: the flow from synthesis to GDS and the layout picture, `signoff run
 signoff/ruidoso.toml` (every check, modes func and shift, all corners) and the project's own checks on
