@@ -162,4 +162,7 @@ same                        cts         +0.126     0.000     +0.040     +0.048  
 same                        global      +0.112     0.000     -0.011     +0.052      0         n/a    1.157      reset_crossings.rst
 same                        finish      +0.117     0.000     +0.060     +0.061      0         0      1.159      reset_crossings.rst
 same, sign-off run          sign-off    +0.117     0.000     +0.061     n/a         0         0      1.159      reset_crossings.rst
+same, clock-sink stage       finish      +0.117     0.000     +0.060     +0.061      0         0      1.159      reset_crossings.rst
+same, sign-off run          sign-off    +0.117     0.000     +0.061     n/a         0         0      1.159      reset_crossings.rst
+ECO on that base, 713b724   finish      -0.933     -35.10    +0.060     n/a         0         0      n/a        reset_crossings.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================

@@ -143,7 +143,17 @@ On the build's repaired database the stage then ran in 284 s: one sink over the 
 two nets routed again, no router violation and no antenna net. The finish read setup +0.117 ns and hold
 +0.060 ns as before, and its typical-corner report no sink over the limit (worst 0.127 ns, at the FFT
 engine's clock gate). This stage, the finish and the GDS ran in the clone of the build, checked out at
-713b724 over fcf9e04's databases; the stamps of every earlier stage were unchanged.
+713b724 over fcf9e04's databases; the stamps of every earlier stage were unchanged. ``signoff run
+signoff/ruidoso.toml -j 12`` on the new final database then ended:
+
+::
+
+   PASS  clocks       22 of 22 items passed, 289 s
+   PASS  drc          3 of 3 items passed, 2264 s
+   SIGNOFF PASS ruidoso: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+with setup +0.1169 ns and hold +0.0605 ns. It ran without ``--record``, so runs/signoff.csv still holds
+release 1.1's figures, and the base's own checks were not run again on this database.
 
 5 Delay simulation
 ------------------
@@ -163,10 +173,31 @@ the netlist of 90b5e7d, release 1.1's RTL, two windows failed 14 of 32 points:
 
 The model, its limits and the full sweeps of both netlists are in tests/rdc/sim/README.rst.
 
-6 Not done
+6 The ECO stage on the new base
+-------------------------------
+
+With the base's clock-sink stage in place, ``make eco`` in the same clone (713b724) ran to GDS: the second
+repair round passed where it had stopped, and the clock-sink stage found no sink over the limit in the
+revision. The revision misses setup badly, which it did not on release 1.1's base (+0.2109 ns):
+
+::
+
+   cells added        187 (limit 250)     cells moved     1 (limit 500)
+   cells removed      140                 cells resized   5
+                                     base     revision
+   setup WNS slow                   0.117 ns    -0.933 ns
+   setup TNS slow                   0.000 ns   -35.103 ns
+
+The first repair round began at -2.284 ns (TNS -92.45 ns) and estimated -0.847 ns after its repair, and
+the second began at -0.785 ns. The worst path runs from ``u_tracker.loop_offset[0]`` through a chain of
+about 30 nand gates of the base's loop-offset adder into the ECO's logic and ends at
+``u_tracker.record_fields[60]``, the same start and end as in release 1.1's ECO revision. Why the edit
+starts so far behind on this base was not looked into.
+
+7 Not done
 ----------
 
-The ECO revision has not been built to its end on the new base, nor signed off, and its port
-comparison has not been run. No release bars were run, the hand-off views were not renewed, and
+The ECO revision is not closed, so it has not been signed off and its port comparison has not been
+run. No release bars were run, the hand-off views were not renewed, and
 runs/signoff.csv is still release 1.1's. The figures in the integration notes and the README's targets
 table are release 1.1's.

@@ -36,15 +36,19 @@ own clock edges, and only the register port's handshake outputs fall with `rst_a
   line's channel, a table word read back as 0). Every unit bench, bench run, the four-state check, the
   formal harnesses and the sign-off command's function checks pass, and the port comparison against the
   frozen RTL passes.
-- One `make signoff` in a fresh clone of fcf9e04 built the base to GDS (setup +0.117 ns, hold +0.060 ns
-  in the flow's finish). Its sign-off run ended `SIGNOFF FAIL ruidoso: 27 passed; failed: clocks`, on one
-  clock pin: `spare_13_sdfrbpq_1_0/CLK` at 150.36 ps at the typical corner against 150 ps. The ECO
-  stage stopped in its second repair round (RSZ-0074). Both have fixes on main that have not yet run to
-  a sign-off: f107ffd (the ECO stage's second round sizes and swaps only) and the clock-sink stage of
-  f1431e4, 4755dcd and 713b724 (a register clock pin still over the slew limit after the repair rounds
-  gets a clock buffer of its own). The ECO revision has not been rebuilt on the new base, the
-  cycle-for-cycle comparison of its netlist has not been run, no release bars were run, and the hand-off
-  views are not renewed.
+- One `make signoff` in a fresh clone of fcf9e04 built the base to GDS. Its sign-off run failed the
+  clocks check alone, on one clock pin: `spare_13_sdfrbpq_1_0/CLK` at 150.36 ps at the typical corner
+  against 150 ps. The clock-sink stage (f1431e4, 4755dcd, 713b724) gives such a pin a clock buffer of its
+  own after the repair rounds. Run in the same clone at 713b724 on the build's repaired database, it
+  added one buffer, and `signoff run signoff/ruidoso.toml -j 12` on the new final database ended
+  `SIGNOFF PASS ruidoso: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`, with setup
+  +0.1169 ns and hold +0.0605 ns. The base's own checks were run only in part, on the database before the
+  stage (runs record "Reset-domain crossings", section 3).
+- The ECO revision is not closed. On this base its stage (with f107ffd, whose second repair round sizes
+  and swaps only, after RSZ-0074 stopped the first try) reached GDS with 187 cells added and 1 moved, but
+  setup -0.933 ns (TNS -35.1 ns) on the tracker loop, against +0.2109 ns on release 1.1's base; why was
+  not looked into. It is not signed off, the cycle-for-cycle comparison of its netlist has not been run,
+  no release bars were run, runs/signoff.csv is release 1.1's, and the hand-off views are not renewed.
 
 The figures below are release 1.1's, of f9972d3, not main's.
 
@@ -183,8 +187,8 @@ setup +0.1134 ns (base) and +0.0539 ns (ECO revision).
 Both columns come from the release 1.1 build: `make signoff` in a fresh clone of f9972d3 and its sign-off
 runs (runs record "Towards release 1.1", section 9), idle power from the same build's own checks.
 Release 1.0.1's figures are in the runs record "Towards release 1.0.1", section 7. Main's base, built from
-fcf9e04, read setup +0.1165 ns and hold +0.0605 ns at sign-off and missed the clock slew limit at one pin
-(runs record "Reset-domain crossings", section 3); its other figures are not listed here.
+fcf9e04 with the clock-sink stage of 713b724, read setup +0.1169 ns and hold +0.0605 ns at sign-off (runs
+record "Reset-domain crossings", section 4); its other figures are not listed here.
 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
