@@ -29,14 +29,21 @@ export ECO_FILL_WINDOW  = 20.0
 export ECO_LONG_NET     = 100
 export ECO_NET_BUFFER   = sg13g2_buf_4
 
+# Flip-flops of the kit, whose outputs pull no new cell (eco_edit.tcl,
+# placement of the new cells)
+export ECO_REGISTER_CELLS = sg13g2_*df*
+
 # Repair inside the changed cone only, with the kit's fanout limit. A
 # round times the cone's new and resized cells on placement estimates until
 # the next extraction, and routing has moved the worst ECO path by up to
 # 0.113 ns from that view, so the setup margin is twice the base's own after
 # routing (ECO_SETUP_MARGIN). On the release build's base the first round
 # at 0.20 ns gave +0.084 ns at the finish, and the second +0.113 ns, the
-# base's own worst (runs record "Towards release 1.0.1", section 5).
-export ECO_CONE_SETUP_MARGIN = 0.20
+# base's own worst (runs record "Towards release 1.0.1", section 5). On the
+# base of the reset mend, routing took 0.17 and 0.39 ns from the first
+# round's estimate in two trials, so the margin is 0.30 ns (runs record
+# "Reset-domain crossings", section 7).
+export ECO_CONE_SETUP_MARGIN = 0.30
 export ECO_CONE_HOLD_MARGIN  = 0.03
 # The second round sizes and swaps only. Its rebuffering needs a global
 # route of every net it touches, and the incremental global route left an
@@ -64,7 +71,7 @@ ifneq ($(BUILD),$(ECO_BUILD))
 # Content stamps
 # ----------------------------------------------------------------------------
 ECO_SETTINGS = ECO_BASE ECO_ORDER_DELAY_PS ECO_PORT_BUFFER ECO_FILL_WINDOW ECO_CONE_SETUP_MARGIN ECO_CONE_HOLD_MARGIN \
-               ECO_FANOUT_LIMIT ECO_FANOUT_BUFFER ECO_LONG_NET ECO_NET_BUFFER ROUTE_GUIDE_MARGIN ROUTE_GUARD_NETS
+               ECO_FANOUT_LIMIT ECO_FANOUT_BUFFER ECO_LONG_NET ECO_NET_BUFFER ECO_REGISTER_CELLS ROUTE_GUIDE_MARGIN ROUTE_GUARD_NETS
 
 $(ECO_BUILD)/eco_patch.stamp: $(ECO_BUILD)/1_synth.v FORCE
 	$(call stamp,$(ECO_BASE)/6_final.v $(ECO_BUILD)/1_synth.v flow/eco_patch.py $(ECO_ORDER_MODULE),$(call values,$(ECO_SETTINGS)))

@@ -392,8 +392,20 @@ foreach register $eco_registers {
 # fresh-clone release an input pulled toward every other reader of its net
 # too, which left a new gate among its siblings, away from the base loads
 # of its output (runs record: ECO placement by drivers and loads).
+#
+# A register's output settles at the start of the cycle, with several ns to
+# spare, so an input that a register drives pulls nothing where the cell has
+# other anchors. On the base of the reset mend the record's select gates
+# stood among the loop's valid and present flip-flops, 100 um from both the
+# late position bit and the record register, and three long-net buffers in
+# series (0.62 ns) lay on the revision's worst path.
+proc is_register {inst} {
+    return [string match $::env(ECO_REGISTER_CELLS) [[$inst getMaster] getName]]
+}
+
 proc anchors {inst} {
     set points {}
+    set early {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} {
@@ -407,7 +419,11 @@ proc anchors {inst} {
         foreach other $members {
             set cell [$other getInst]
             if {$cell ne $inst && ($output ? [$other isInputSignal] : [$other isOutputSignal])} {
-                lappend points $cell
+                if {!$output && [is_register $cell]} {
+                    lappend early $cell
+                } else {
+                    lappend points $cell
+                }
             }
         }
         foreach port [$net getBTerms] {
@@ -420,7 +436,7 @@ proc anchors {inst} {
             }
         }
     }
-    return $points
+    return [expr {[llength $points] ? $points : $early}]
 }
 
 dict for {inst unused} $created {

@@ -372,6 +372,8 @@ def simulate(netlist, stimulus, overrides=None):
 # renamed is the input of the buffer that carries its n copy (n = S[31:16]).
 INPUTS = [
     ("S",                 32, lambda k: ("sum", k)),
+    ("predecessor_upper",  6, lambda k: ("register", f"u_tracker.predecessor[{26 + k}]")),
+    ("offset_upper",       6, lambda k: ("register", f"u_tracker.loop_offset[{26 + k}]")),
     ("unwrap_integer",    16, lambda k: ("register", f"u_tracker.loop_unwrap[{16 + k}]")),
     ("present",            1, lambda k: ("register", "u_tracker.loop_present")),
     ("valid",              1, lambda k: ("register", "u_tracker.loop_valid")),
