@@ -143,8 +143,8 @@ Limits                 at most 250 cells added and 500 moved, clock tree and mac
 The gates of the patch do not come from the resynthesis of the patched tracker. ABC restructures the
 whole loop there, so 51 register inputs differ from the base in 361 gates, where the plan counts about 60.
 The order logic of section 3 is held instead in ``tracker_order.sv``, a module whose inputs are the loop
-sum S, the integer part of U, the loop stage's present, valid and direct bits and the outputs of the
-registers that it feeds, and whose outputs are the integer part of P in both polarities and the next
+sum S, bits 31 to 26 of its two operands, the integer part of U, the loop stage's present, valid and
+direct bits and the outputs of the registers that it feeds, and whose outputs are the integer part of P in both polarities and the next
 value of each changed register. ``flow/eco_patch.py`` maps it alone with ABC, keeping only the outputs
 in use, and binds it to the base's final netlist (``build/ruidoso/6_final.v``) as follows:
 
@@ -160,9 +160,17 @@ The script then simulates the patched base netlist and the ECO's own synthesis o
 lies on a limit of the rule or one LSB beside it. Changing any one limit of ``tracker_order.sv`` by one
 LSB stops the script. The edit removes the base gates that the patch leaves without a reader.
 
-The compares are written with the limits' upper bits split off, and the compares and carry chains are
-kept nets. ABC otherwise treats every input as arriving at once, and it moved the compares to the head
-of the carry chains, 12 gates deep after S.
+The module does not wait for the whole of S. S is the base's sum of ``predecessor`` and ``loop_offset``,
+a ripple whose upper bits settle last: on the base of the reset mend, S[26] at 10.6 ns and S[30] and
+S[31] at 11.4 ns of the 8.51 ns cycle that starts at the clock's 5.2 ns arrival. The module adds the two
+registers' bits 31 to 26 itself, once for each carry into bit 26, and since that carry is S[26] ^
+predecessor[26] ^ loop_offset[26], S[26] selects between the two results in the compares' last gate.
+The late part of each compare, on S[26:20], and the toggle select and XOR after it are library cells in
+the module, placed in the order in which S settles: ABC treats every input as arriving at once, and with
+kept nets alone it still put S[30] behind three gates and S[28] behind four 4-input gates. Each
+compare's last gate is built three times, so that no copy drives more than six toggle selects. ABC maps
+the rest: the compares' parts on S[19:0], the upper sums, the carry and borrow chains of U and the
+register selects.
 
 The patch on the base of the fresh-clone build is listed below.
 
@@ -302,7 +310,8 @@ with 30 (runs record "First trials of the ECO stage", section "In the release ma
 there read 97% (29 of 30) and 85% (17 of 20 control), since the bench has the look-ahead run.
 
 Since 3059c46 the ECO stage places each new gate at the mean of its inputs' drivers and its outputs'
-readers, gives a new gate whose readers stand over 100 um away an ``sg13g2_buf_4`` beside it, and
+readers (since 954e995 a register's output pulls no gate that has other anchors, since it settles at the
+start of the cycle), gives a new gate whose readers stand over 100 um away an ``sg13g2_buf_4`` beside it, and
 repairs in two rounds, the second on the first's extraction, at a cone setup margin of 0.20 ns. On the
 release build's base, run by hand with six flow threads, it buffered 20 nets, added 177 cells (with
 antenna diodes), moved none, and the revision's sign-off run ended ``SIGNOFF PASS ruidoso_eco: 30

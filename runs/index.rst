@@ -155,14 +155,18 @@ ECO in that make            finish      +0.211     0.000     +0.061     +0.061  
 same, sign-off run          sign-off    +0.211     0.000     +0.061     +0.061      0         0      1.163      release_1_1.rst
 release bars, base          sign-off    +0.260     0.000     +0.061     +0.061      0         0      1.163      release_1_1.rst
 release bars, ECO           sign-off    +0.211     0.000     +0.061     +0.061      0         0      1.163      release_1_1.rst
-first f1c6af8 try            global      stopped    n/a       n/a        n/a         n/a       n/a    n/a        reset_crossings.rst
+first f1c6af8 try           global      stopped    n/a       n/a        n/a         n/a       n/a    n/a        reset_crossings.rst
 f8231b7, outputs ANDed      placement   -1.425     -8.430    -0.189     +0.162      n/a       n/a    1.060      reset_crossings.rst
 fcf9e04, own output regs    placement   +0.095     0.000     -0.191     +0.165      n/a       n/a    1.058      reset_crossings.rst
 same                        cts         +0.126     0.000     +0.040     +0.048      n/a       n/a    1.149      reset_crossings.rst
 same                        global      +0.112     0.000     -0.011     +0.052      0         n/a    1.157      reset_crossings.rst
 same                        finish      +0.117     0.000     +0.060     +0.061      0         0      1.159      reset_crossings.rst
 same, sign-off run          sign-off    +0.117     0.000     +0.061     n/a         0         0      1.159      reset_crossings.rst
-same, clock-sink stage       finish      +0.117     0.000     +0.060     +0.061      0         0      1.159      reset_crossings.rst
+same, clock-sink stage      finish      +0.117     0.000     +0.060     +0.061      0         0      1.159      reset_crossings.rst
 same, sign-off run          sign-off    +0.117     0.000     +0.061     n/a         0         0      1.159      reset_crossings.rst
 ECO on that base, 713b724   finish      -0.933     -35.10    +0.060     n/a         0         0      n/a        reset_crossings.rst
+ECO trial 1, cell compares  finish      -1.165     -47.83    +0.060     n/a         0         0      n/a        reset_crossings.rst
+ECO trial 2, late cells     finish      -0.141     -2.152    +0.060     n/a         0         0      n/a        reset_crossings.rst
+ECO trial 3, margin 0.30    finish      -0.009     -0.009    +0.060     n/a         0         0      n/a        reset_crossings.rst
+ECO trial 4, 954e995        finish      +0.117     0.000     +0.060     n/a         0         0      n/a        reset_crossings.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================

@@ -194,7 +194,61 @@ about 30 nand gates of the base's loop-offset adder into the ECO's logic and end
 ``u_tracker.record_fields[60]``, the same start and end as in release 1.1's ECO revision. Why the edit
 starts so far behind on this base was not looked into.
 
-7 Not done
+7 The ECO revision closed again
+-------------------------------
+
+The cause of section 6 lies in the base. The ECO's order logic follows the tracker's loop sum S, the
+base's 32-bit sum of ``predecessor`` and ``loop_offset``, which synthesis made a ripple of nand gates. On
+this base the sum's bit on the worst path settles at 11.5 ns, against 9.7 ns on release 1.1's (sign-off
+worst path, runs/build_1_1): 0.6 ns of that is the later clock arrival at ``loop_offset`` (5.15 ns against
+4.54 ns, with the capture clock about as much later), and 1.2 ns is the sum itself, 6.3 ns from the clock
+against 5.1 ns. The base's own compare after the sum is four gates, so the base
+meets timing (+0.88 ns on that path) while the ECO's logic, written for a sum that settles at once, does
+not. The arrivals, read from the base's final database at the slow corner, rise by 0.15 to 0.25 ns a bit:
+
+::
+
+   S[16] 9.11   S[17] 9.16   S[18] 9.4    S[19] 9.50   S[20] 9.7    S[21] 9.78   S[22] 10.0   S[23] 10.2
+   S[24] 10.3   S[25] 10.5   S[26] 10.62  S[27] 10.86  S[28] 11.0   S[29] 11.22  S[30] 11.45  S[31] 11.42
+
+ABC maps the order module as if every input arrived at once. In the stage of 713b724, S[30] passed four
+4-input gates before the compares' fan-out of 14, and three buffers for long nets lay in series before the
+record register. Four trials followed, each ``make eco`` in the build clone of section 3 on the same base,
+with eight flow threads:
+
+=========================  =======  ==========  ==========  ==========  ==========
+Trial                      Cells    Edit,       First       First       Finish,
+                           added    routed      round,      round,      setup
+                                    (ns)        estimate    routed      (ns)
+=========================  =======  ==========  ==========  ==========  ==========
+713b724                    187      -2.284      -0.847      -0.785      -0.933
+1                          188      -2.073      -0.715      -1.104      -1.165
+2                          182      -0.718      -0.006      -0.178      -0.141
+3                          177      -0.955      +0.019      +0.017      -0.009
+4 (954e995)                193      -0.141      +0.117      +0.117      +0.117
+=========================  =======  ==========  ==========  ==========  ==========
+
+- 713b724: the compares and the carry chains of U as kept nets only.
+- Trial 1: the last two gates of each compare as library cells; register outputs pull no new gate.
+- Trial 2: library cells for every gate that S[31:20] passes, three copies of each compare's last gate,
+  and the toggle select and XOR of each bit as cells.
+- Trial 3: as trial 2, with S[28:23] taken in pairs of nor3 and nand3 gates; cone margin 0.30 ns.
+- Trial 4: a carry select on S[26] (below).
+
+Trials 1 to 3 only moved gates to where S settles, and trial 3 still waited for S[30] and S[31]. Trial 4
+does not wait for them: the module adds the registers' bits 31 to 26 itself, for either carry into bit 26,
+and since that carry is S[26] ^ predecessor[26] ^ loop_offset[26], S[26] selects between the two results
+in the compares' last gate. S[31:27] no longer reach the new logic, and the latest input is S[26] at
+10.6 ns. The first round's estimate, +0.117 ns, is the base's own worst path, and so is the finish's; the
+revision's worst path through its new logic reads +0.314 ns at the finish, into ``u_tracker.hw_position[20]``,
+with 193 cells added, none moved and none resized, and 140 base cells removed. The cone margin of 0.30 ns
+comes from the two trials in which routing took 0.17 and 0.39 ns from the first round's estimate.
+
+Also since 954e995, a register's output no longer pulls a new gate toward it in the edit's placement,
+where the gate has other anchors: in the stage of 713b724 the record's select gates stood among the loop's
+valid and present flip-flops, 100 um from the late position bit and from the record register.
+
+8 Not done
 ----------
 
 The ECO revision is not closed, so it has not been signed off and its port comparison has not been
