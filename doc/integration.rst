@@ -17,13 +17,14 @@ Two revisions are delivered: the base revision and the functional ECO revision. 
 ``ruidoso``, the same outline and the same pins, so the chip instantiates the block once and chooses a
 revision by the folder of views that it reads (section 8).
 
-The figures in these notes come from ``make handoff`` and ``make handoff-check`` within the fresh-clone
-``make signoff`` of f9972d3, the build of release 1.1 (run record "Towards release 1.1", section 9). The
-views of the base revision and of the ECO revision were built from the databases of that make, and both
-databases passed sign-off. A figure given once holds for both revisions, and where they differ the ECO
-revision's figure is given as well. Where a figure that matters to the chip differs from release 1.0.1
-(the fresh-clone ``make signoff`` of e88c035, build A), the text says so. The few figures that come from
-other runs name their run where they are given.
+The figures of sections 3.2, 5.2 and 9 come from ``make handoff`` and ``make handoff-check`` on the
+databases of main's build, the fresh-clone ``make signoff`` begun at c6471dc and brought to 954e995
+before its ECO lane (run record "Reset-domain crossings", section 8). The other figures, of the pins,
+supply straps, density, scan chains and spare cells, come from the build of release 1.1, the fresh-clone
+``make signoff`` of f9972d3 (run record "Towards release 1.1", section 9), and were not read again on
+main's build. A figure given once holds for both revisions, and where they differ the ECO revision's
+figure is given as well. Where a figure that matters to the chip differs from release 1.1, the text
+says so. The few figures that come from other runs name their run where they are given.
 
 2 Outline and pins
 ==================
@@ -141,14 +142,15 @@ figures of the base revision's models are listed below in ns.
 ==========  ==================  ==================  ==================
 Clock       slow, min / max     typical, min / max  fast, min / max
 ==========  ==================  ==================  ==================
-clk_core    2.502 / 4.645       1.568 / 2.971       1.051 / 2.070
-clk_axi     4.071 / 4.731       2.541 / 2.968       1.715 / 2.005
-clk_pix     0.766 / 0.815       0.484 / 0.514       0.334 / 0.352
+clk_core    2.954 / 4.627       1.877 / 2.934       1.240 / 2.031
+clk_axi     4.582 / 5.004       2.864 / 3.160       1.935 / 2.154
+clk_pix     0.635 / 0.807       0.399 / 0.504       0.271 / 0.338
 ==========  ==================  ==================  ==================
 
 The ECO revision's models give exactly the same figures, for the falling edge as well. Against release
-1.0.1 the latest insertion delay of ``clk_axi`` grew by 0.18 ns at the slow corner and by 0.10 ns at the
-typical one, and every other figure moved by at most 0.06 ns.
+1.1 the earliest insertion delay of ``clk_core`` grew by 0.45 ns at the slow corner, that of ``clk_axi``
+by 0.51 ns and its latest by 0.27 ns, and that of ``clk_pix`` fell by 0.13 ns; the block was laid out
+anew for the reset mend, so a chip balanced to release 1.1's views must balance again.
 
 4 Resets
 ========
@@ -209,28 +211,28 @@ pin. Each input delay has the reference pin's mean arrival added, and each outpu
 away. The mean is the midpoint of the early and late arrival at the reference pin, measured on the
 routed block with its extracted parasitics, at each corner in a session of its own, as sign-off reads
 them. The arrivals of the base revision in the functional mode are listed below in ns. Those of the shift
-mode are the same. The ECO revision's arrivals are the same too, except that of ``clk_core`` at the slow
-corner, which reads 4.350 ns, and its ``clk_core`` arrivals at the typical and fast corners are taken at
-reference pins of their own. Against release 1.0.1 the slow-corner arrivals are 0.10 ns later for
-``clk_core`` and 0.08 ns later for ``clk_axi``. The hand-off constraints of the two releases therefore
-differ, and each must be used with the views of its own release.
+mode are the same. The ECO revision's arrivals are the same too, and its ``clk_core`` arrivals at the
+typical and fast corners are taken at reference pins of their own. Against release 1.1 the slow-corner
+arrivals are 0.42 ns later for ``clk_core`` and 0.44 ns later for ``clk_axi``, and 0.10 ns earlier for
+``clk_pix``. The hand-off constraints of main's build and of release 1.1 therefore differ, and each must
+be used with the views of its own build.
 
 ==========  =======  =======  =======
 Clock       slow     typical  fast
 ==========  =======  =======  =======
-clk_core    4.349    2.701    1.771
-clk_axi     4.557    2.835    1.893
-clk_pix     0.974    0.607    0.403
+clk_core    4.772    2.946    1.916
+clk_axi     4.996    3.113    2.087
+clk_pix     0.873    0.540    0.351
 ==========  =======  =======  =======
 
-At the slow corner, for example, a pixel input may change up to 8.0 + 0.974 = 8.974 ns after the rising
+At the slow corner, for example, a pixel input may change up to 8.0 + 0.873 = 8.873 ns after the rising
 edge of ``clk_pix`` at the block's pin. The arrivals move with the corner, so the constraints are written
 once for each mode and corner.
 
 OpenSTA times a reference pin at its late arrival for maximum delays and its early arrival for minimum
 delays, while the numbers above are midpoints. At the inputs the hand-off constraints are therefore less
 pessimistic than the block's own by half the spread between early and late arrival at the reference pin,
-0.22 ns for ``clk_core`` at the slow corner and 0.09 ns at the fast one. At the outputs they are more
+0.24 ns for ``clk_core`` at the slow corner and 0.10 ns at the fast one. At the outputs they are more
 pessimistic by the same amount, so the worst hold of the views (section 9.2) is below the figure of the
 block's own sign-off. On the routed block of the frozen RTL (flow files of d64d35b), shift-mode hold at
 the fast corner read -0.253 ns at ``scan_in[3]`` with the block's own constraints and -0.146 ns with the

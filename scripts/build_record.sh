@@ -22,8 +22,8 @@ cd "$(dirname "$0")/.."
 root=$1
 out=$2
 status=0
-base_stages="2_floorplan 3_pdn 4_1_global 4_place 4_cts 5_1_grt 5_2_route 5_3_repair_first 5_3_repair_second 5_3_repair 6_final"
-eco_stages="5_2_route 5_3_repair_first 5_3_repair 6_final"
+base_stages="2_floorplan 3_pdn 4_1_global 4_place 4_cts 5_1_grt 5_2_route 5_3_repair_first 5_3_repair_second 5_3_repair 5_4_sinks 6_final"
+eco_stages="5_2_route 5_3_repair_first 5_3_repair 5_4_sinks 6_final"
 files="1_synth.v 6_final.v 6_final.def 6_final.gds"
 
 record() {

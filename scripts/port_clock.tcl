@@ -129,8 +129,14 @@ if {![llength $clocks]} {
 # ----------------------------------------------------------------------------
 # Registers on port paths
 # ----------------------------------------------------------------------------
-# Scan ports carry no functional path (false paths in the functional mode),
-# and the resets reach only reset pins, which the D filter drops.
+# Scan ports carry no functional path (false paths in the functional mode).
+# The reset pins carry no port budget: each may fall at any time without a
+# clock, and each path from one is bounded at 8.0 ns from the pin
+# (integration notes, section 4). Since the reset mend their first readers
+# are the synchronizers' first stages, which sample the pin on D, and the
+# flow gives the pins an input delay only so that those D pins are timed.
+# On the base of the reset mend this check counted u_fifo_rd_rst.stage1,
+# 0.858 ns from clk_core's mean at the slow corner, as a port register.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -141,7 +147,7 @@ set data_inputs {}
 set data_outputs {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {[string match scan_* $name] || $name in $clock_ports} {
+    if {[string match scan_* $name] || [string match rst_*_n $name] || $name in $clock_ports} {
         continue
     }
     if {[get_property $port direction] eq "input"} {
