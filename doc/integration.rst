@@ -236,8 +236,8 @@ pessimistic than the block's own by half the spread between early and late arriv
 pessimistic by the same amount, so the worst hold of the views (section 9.2) is below the figure of the
 block's own sign-off. On the routed block of the frozen RTL (flow files of d64d35b), shift-mode hold at
 the fast corner read -0.253 ns at ``scan_in[3]`` with the block's own constraints and -0.146 ns with the
-hand-off constraints. On the views of release 1.1 the hand-off constraints read +0.401 ns there in both
-revisions.
+hand-off constraints. On the views of main's build the hand-off constraints read +0.370 ns there in both
+revisions (+0.401 ns on release 1.1's).
 
 6 Scan
 ======
@@ -372,18 +372,20 @@ Pins with no arc are allowed only where they are known: ``rec_data[5]`` (the ref
 ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` (not read), and in the base revision ``rec_data[1]``. A pin
 on that list that has an arc fails the check, and so does a timed pin without one, so the ECO revision's
 views fail if record bit 1 is not timed. In the ECO revision's views ``rec_data[1]`` is timed, and through
-the netlist it reads setup +3.375 ns at the slow corner and hold +0.108 ns at the fast corner. The check
+the netlist it reads setup +3.245 ns at the slow corner and hold +0.162 ns at the fast corner. The check
 was seen to fail on the views of the routed block of the frozen RTL (flow files of d64d35b) built as if
 they were the ECO revision, on ``rec_data[1]``, and on a copy of those views whose slow model lacked the
 pin ``pix_sol``.
 
 When both revisions are present, the check first requires the ECO revision's pins (``pins.txt``) and
-outline to equal those of the base revision. The two revisions of release 1.1 passed it. It was seen to
+outline to equal those of the base revision. The two revisions of main's build passed it, as did those
+of release 1.1. It was seen to
 fail on a copy of the views of the routed block of the frozen RTL (flow files of d64d35b) in which
 ``rec_data[0]`` had moved by one pin pitch.
 
-The SPEF leaves drivers of the netlist without parasitics only where they have no load, 1,527 in the
-base revision and 1,511 in the ECO revision. In both revisions they are the 1,456 open outputs of the
+The SPEF leaves drivers of the netlist without parasitics only where they have no load, 1,525 in the
+base revision and 1,509 in the ECO revision of main's build. The list below was read on release 1.1's
+views (1,527 and 1,511) and not again on main's. In both revisions they were the 1,456 open outputs of the
 spare cells (section 10), the four unread address bits, the 32 read-data pins of port A of the two-port
 macros, which the block does not use, 16 buffers that keep the tracker's net ``n`` by name, two clock
 cells of ``clk_core`` without sinks (the delay buffer ``delaybuf_4_clk_core`` and the balancing delay
@@ -403,14 +405,14 @@ model's inputs read better because it holds no on-chip variation (section 8.3).
 Corner    Ports                   Setup,      Setup,      Hold,       Hold,
                                   model       netlist     model       netlist
 ========  ======================  ==========  ==========  ==========  ==========
-slow      pixel inputs            10.208      10.190      0.430       0.317
-slow      AXI inputs              5.345       5.071       0.841       0.510
-slow      AXI outputs, ``irq``    7.436       7.383       0.151       0.207
-slow      record outputs          3.057       2.993       0.296       0.372
-fast      pixel inputs            10.937      10.918      0.129       0.092
-fast      AXI inputs              7.509       7.387       0.282       0.158
-fast      AXI outputs, ``irq``    8.301       8.294       0.029       0.039
-fast      record outputs          3.929       3.954       0.094       0.078
+slow      pixel inputs            10.214      10.205      0.372       0.258
+slow      AXI inputs              5.445       5.155       0.898       0.543
+slow      AXI outputs, ``irq``    7.630       7.567       0.080       0.145
+slow      record outputs          2.945       2.896       0.464       0.526
+fast      pixel inputs            10.935      10.920      0.114       0.078
+fast      AXI inputs              7.532       7.400       0.303       0.167
+fast      AXI outputs, ``irq``    8.360       8.349       0.005       0.017
+fast      record outputs          3.826       3.897       0.207       0.149
 ========  ======================  ==========  ==========  ==========  ==========
 
 The ECO revision's figures are the same as these, except at the record outputs, which are listed below.
@@ -419,13 +421,14 @@ The ECO revision's figures are the same as these, except at the record outputs, 
 Corner    Ports                   Setup,      Setup,      Hold,       Hold,
                                   model       netlist     model       netlist
 ========  ======================  ==========  ==========  ==========  ==========
-slow      record outputs          3.058       2.994       0.298       0.374
-fast      record outputs          3.930       3.955       0.095       0.079
+slow      record outputs          2.944       2.894       0.469       0.531
+fast      record outputs          3.826       3.896       0.210       0.152
 ========  ======================  ==========  ==========  ==========  ==========
 
-Against release 1.0.1 the record outputs of the base revision gained 0.82 ns of setup through the
-netlist at the slow corner, and their hold fell by 0.30 ns there and by 0.10 ns at the fast corner. Why
-they moved was not looked into.
+Against release 1.1 the AXI outputs' hold at the fast corner fell from 0.029 to 0.005 ns through the
+model and from 0.039 to 0.017 ns through the netlist, and the record outputs' hold rose by 0.15 ns at
+the slow corner and by 0.07 ns at the fast one. The block was laid out anew for the reset mend; why
+these ports moved was not looked into.
 
 The whole netlist with the hand-off constraints reads as listed below, in ns, together with the number
 of ports that the check found timed.
@@ -433,18 +436,18 @@ of ports that the check found timed.
 =======  =====================  ==========  ==========
 Mode     Figure                 Base        ECO
 =======  =====================  ==========  ==========
-func     setup, slow            0.260       0.211
-func     hold, fast             0.039       0.039
+func     setup, slow            0.117       0.117
+func     hold, fast             0.017       0.017
 func     timed ports            205         206
-shift    setup, slow            1.269       1.269
-shift    hold, fast             0.039       0.039
+shift    setup, slow            2.100       2.100
+shift    hold, fast             0.017       0.017
 shift    timed ports            221         222
 =======  =====================  ==========  ==========
 
 The functional setup of each revision equals that of its sign-off run. The worst shift-mode setup path
 starts at ``rst_core_n`` in both revisions, and the worst hold in both modes ends at the output
-``s_axi_awready``, where it is 0.014 ns lower than in release 1.0.1. The ECO revision times one port
-more, ``rec_data[1]``.
+``s_axi_arready``, 0.022 ns lower than release 1.1's worst (at ``s_axi_awready``). The ECO revision
+times one port more, ``rec_data[1]``.
 
 9.3 Not checked
 ---------------
@@ -452,7 +455,8 @@ more, ``rec_data[1]``.
 The views of both revisions were built and checked. The abstract has been read by OpenROAD but has not
 been placed and routed to in a chip, and the GDS has been opened but not run through DRC or LVS by these
 checks, which the block's sign-off covers. The failing cases of section 9.1 were run on the views of the
-routed block of the frozen RTL (flow files of d64d35b) and were not repeated on those of release 1.1. No
+routed block of the frozen RTL (flow files of d64d35b) and were not repeated on those of release 1.1 or
+main's build. No
 shift-mode model is written.
 
 10 Spare cells
