@@ -169,4 +169,10 @@ ECO trial 1, cell compares  finish      -1.165     -47.83    +0.060     n/a     
 ECO trial 2, late cells     finish      -0.141     -2.152    +0.060     n/a         0         0      n/a        reset_crossings.rst
 ECO trial 3, margin 0.30    finish      -0.009     -0.009    +0.060     n/a         0         0      n/a        reset_crossings.rst
 ECO trial 4, 954e995        finish      +0.117     0.000     +0.060     n/a         0         0      n/a        reset_crossings.rst
+main build, c6471dc         finish      +0.117     0.000     +0.060     +0.061      0         0      1.159      reset_crossings.rst
+same, sign-off run          sign-off    +0.117     0.000     +0.061     n/a         0         0      1.159      reset_crossings.rst
+ECO in that make            finish      +0.117     0.000     +0.060     n/a         0         0      1.159      reset_crossings.rst
+same, sign-off run          sign-off    +0.117     0.000     +0.060     n/a         0         0      1.159      reset_crossings.rst
+release bars, base          sign-off    +0.117     0.000     +0.061     n/a         0         0      1.159      reset_crossings.rst
+release bars, ECO           sign-off    +0.117     0.000     +0.060     n/a         0         0      1.159      reset_crossings.rst
 ==========================  ==========  =========  ========  =========  ==========  ========  =====  =========  ====================

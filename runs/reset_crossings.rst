@@ -192,7 +192,7 @@ The first repair round began at -2.284 ns (TNS -92.45 ns) and estimated -0.847 n
 the second began at -0.785 ns. The worst path runs from ``u_tracker.loop_offset[0]`` through a chain of
 about 30 nand gates of the base's loop-offset adder into the ECO's logic and ends at
 ``u_tracker.record_fields[60]``, the same start and end as in release 1.1's ECO revision. Why the edit
-starts so far behind on this base was not looked into.
+starts so far behind on this base is the subject of section 7.
 
 7 The ECO revision closed again
 -------------------------------
@@ -248,10 +248,64 @@ Also since 954e995, a register's output no longer pulls a new gate toward it in 
 where the gate has other anchors: in the stage of 713b724 the record's select gates stood among the loop's
 valid and present flip-flops, 100 um from the late position bit and from the record register.
 
-8 Not done
-----------
+8 Main's build
+--------------
 
-The ECO revision is not closed, so it has not been signed off and its port comparison has not been
-run. No release bars were run, the hand-off views were not renewed, and
-runs/signoff.csv is still release 1.1's. The figures in the integration notes and the README's targets
-table are release 1.1's.
+One ``make signoff`` ran in a fresh clone of c6471dc on an empty build folder, with eight flow threads and
+seven sign-off jobs. After the base's stages (6,814 s) and before the ECO lane began, the clone's checkout
+was moved to 954e995, whose ECO stage is trial 4 of section 7; c6471dc and 954e995 differ only in the
+ECO stage's files (``eco/tracker_order.sv``, ``flow/eco.mk``, ``flow/eco_edit.tcl``,
+``flow/eco_patch.py``), which no base stage reads. The base's final DEF and netlist are bit-identical to
+those of the build of fcf9e04 with the clock-sink stage (sections 3 and 4), and the ECO revision's final
+DEF to trial 4's.
+
+Base lane:
+
+::
+
+   signoff run signoff/ruidoso.toml -j 7 --record    2,221 s
+   SIGNOFF PASS ruidoso: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   setup +0.1169 ns (slow), hold +0.0605 ns (fast), clock slew 117.3 ps (typical), power 26.13 mW
+   mutants 93% (28 of 30), control 85% (17 of 20); coverage 99.4% lines, 98.2% branches
+
+   clock-leaf, spares, spares-bad, scan-shift, compare-rtl, compare-gates, base-fringes,
+   idle-power (11.46%, 6.450 of 56.284 mW), topmetal2, four-state, floorplan, repair-idle   pass
+   port-clock                                                                              FAIL
+
+The port-clock check failed on ``u_fifo_rd_rst.stage1``, 0.858 ns from the mean of ``clk_core`` at the
+slow corner (limit 0.500 ns). It traced the reset pins as ports with a budget: since the mend the
+synchronizers' first stages sample the pins on D, and the flow gives the pins an input delay only so that
+those D pins are timed (section 3). The pins carry no port budget; each may fall at any time and is
+bounded at 8.0 ns from the pin. Since 60e2b6c the check leaves them out, and run again on the same
+database it passed, with 200 registers on port paths (565 before) and worst port skews of 0.134 ns on
+``clk_core`` and 0.085 ns on ``clk_axi`` at the slow corner.
+
+The mutant check's new survivor, number 4, holds ``state[0]`` at 1 in the compare for SETUP in
+``rtl/axi_core_access.sv``: an idle access unit reports done while ``core_ready`` is low, which differs
+from the RTL only for a core access that starts at the edge at which ``core_ready`` falls. Release 1.1's
+run read 29 of 30; whether its mutants included this one was not looked into. It is listed in the
+README; no better test was written.
+
+ECO lane, with the ECO stage of 954e995 (1,718 s for the stage):
+
+::
+
+   signoff run signoff/ruidoso_eco.toml -j 7 --record
+   SIGNOFF PASS ruidoso_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   setup +0.1169 ns (slow, the base's own path), hold +0.0601 ns (fast), clock slew 117.3 ps
+   frozen: 193 cells added, 0 moved, 140 removed, 0 resized; one clock-tree change allowed
+   mutants 93% (28 of 30), control 90% (18 of 20)
+
+   eco-scan-shift, eco-spares, eco-compare, eco-gates, eco-fringes,
+   eco-idle-power (11.46%, 6.450 of 56.284 mW)                                           pass
+
+The hand-off step passed; its views had been built and checked in the same clone by ``make handoff`` and
+``make handoff-check`` before the make reached it, so it found them up to date and checked them again.
+The make ended ``24 passed, 1 failed`` (port-clock) after 11,391 s. runs/build_main holds the build's
+record, and runs/signoff.csv the figures of both ``--record`` runs.
+
+The release bars ran by hand on the same build afterwards: ``signoff run signoff/ruidoso.toml -j 4
+--release`` ended ``SIGNOFF PASS ruidoso: 29 passed; not applicable: lock, frozen, rebuilt, levels,
+faults`` (1,727 s), and ``signoff run signoff/ruidoso_eco.toml -j 6 --release`` ended ``SIGNOFF PASS
+ruidoso_eco: 30 passed; not applicable: lock, rebuilt, levels, faults`` (1,428 s), each record check
+passing 21 of 21 items.

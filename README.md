@@ -24,33 +24,58 @@ eco/README.rst.
 
 ## Status
 
-Main is not signed off. Its RTL, frozen at 70c0230, mends the reset-domain crossings of release 1.1
-(review row R4-2; runs record "Reset-domain crossings"): every domain now samples its reset pins at its
-own clock edges, and only the register port's handshake outputs fall with `rst_axi_n` at once
-(interface specification, section 10). What stands on main:
+Both revisions of main are signed off by the sign-off command (SIGNOFF PASS), and the release bars passed on the same build. Its RTL, frozen at 70c0230, mends the reset-domain crossings of release 1.1 (review row
+R4-2; runs record "Reset-domain crossings"): every domain now samples its reset pins at its own clock
+edges, and only the register port's handshake outputs fall with `rst_axi_n` at once (interface
+specification, section 10). The figures in this section and in "Targets against results" come from
+main's build below unless a line names another run.
 
+- Main's build: one `make signoff` in a fresh clone of c6471dc on an empty build folder, eight flow
+  threads and seven sign-off jobs. Its checkout was moved to 954e995 after the base's stages and before
+  the ECO lane began, so the ECO stage ran with the order logic of 954e995; c6471dc and 954e995 differ
+  only in the ECO stage's files, and main's head differs from 954e995 in documents, records, the
+  port-clock check and the build record script. The make ended `24 passed, 1 failed` after 11,391 s; the
+  one failure is the port-clock check below.
+- Base: `signoff run signoff/ruidoso.toml -j 7 --record` ended `SIGNOFF PASS ruidoso: 28 passed;
+  not applicable: lock, frozen, rebuilt, levels, faults, record`, setup +0.1169 ns at the slow corner,
+  hold +0.0605 ns at the fast corner, clock slew 117.3 ps at the typical corner. The final DEF and
+  netlist are bit-identical to those of the earlier build of fcf9e04 with the clock-sink stage of
+  713b724 (runs record "Reset-domain crossings", section 4). Every own check of the base lane passed
+  except port-clock, which failed on `u_fifo_rd_rst.stage1`, a reset synchronizer's first stage, 0.858
+  ns from `clk_core`'s mean (limit 0.500 ns): the check counted the reset pins as budgeted ports, which
+  they are not. Since 60e2b6c it leaves them out; run again on the same database it passed (worst port
+  skew 0.134 ns on `clk_core`).
+- ECO revision: the order logic was rebuilt for this base, whose loop sum settles 1.2 ns later than
+  release 1.1's (954e995; runs record "Reset-domain crossings", section 7). The stage added 193 cells,
+  moved none and removed 140; the revision's worst path through the new logic reads +0.314 ns at the
+  finish, and its worst path overall is the base's own (+0.117 ns). `signoff run
+  signoff/ruidoso_eco.toml -j 7 --record` ended `SIGNOFF PASS ruidoso_eco: 29 passed; not applicable:
+  lock, rebuilt, levels, faults, record`, setup +0.1169 ns, hold +0.0601 ns, with 193 cells added, none
+  moved and none resized as the frozen check counts them. The ECO lane's own checks all passed: scan
+  shift with the new flip-flop on its chain, the spare check, the patched RTL's port comparison against
+  the frozen RTL, equal over the workload run and differing in `rec_data` in the fringes run as it must
+  (`make eco-compare`), the cycle-for-cycle port comparison of the final netlist against the patched RTL
+  over the workload and fringes runs, and idle power (11.46%). The base's final netlist equals the frozen
+  RTL cycle for cycle over the workload and fringes runs (compare-gates, base-fringes).
 - The reset-domain crossing check (`make rdc`, in `make ci`) reports no miss on the RTL and fails on a
   copy with the old synchronizers (307 misses on release 1.1's RTL). The delay simulation of the
-  synthesized netlist (`make rdc-sim`, tests/rdc/sim) passed all 1,132 sweep points on the mended RTL's
-  netlist and failed 14 of 32 points of two windows on release 1.1's (a line recorded under the previous
-  line's channel, a table word read back as 0). Every unit bench, bench run, the four-state check, the
-  formal harnesses and the sign-off command's function checks pass, and the port comparison against the
-  frozen RTL passes.
-- One `make signoff` in a fresh clone of fcf9e04 built the base to GDS. Its sign-off run failed the
-  clocks check alone, on one clock pin: `spare_13_sdfrbpq_1_0/CLK` at 150.36 ps at the typical corner
-  against 150 ps. The clock-sink stage (f1431e4, 4755dcd, 713b724) gives such a pin a clock buffer of its
-  own after the repair rounds. Run in the same clone at 713b724 on the build's repaired database, it
-  added one buffer, and `signoff run signoff/ruidoso.toml -j 12` on the new final database ended
-  `SIGNOFF PASS ruidoso: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`, with setup
-  +0.1169 ns and hold +0.0605 ns. The base's own checks were run only in part, on the database before the
-  stage (runs record "Reset-domain crossings", section 3).
-- The ECO revision is not closed. On this base its stage (with f107ffd, whose second repair round sizes
-  and swaps only, after RSZ-0074 stopped the first try) reached GDS with 187 cells added and 1 moved, but
-  setup -0.933 ns (TNS -35.1 ns) on the tracker loop, against +0.2109 ns on release 1.1's base; why was
-  not looked into. It is not signed off, the cycle-for-cycle comparison of its netlist has not been run,
-  no release bars were run, runs/signoff.csv is release 1.1's, and the hand-off views are not renewed.
+  synthesized netlist (`make rdc-sim`, tests/rdc/sim, not in `make ci`) passed all 1,132 sweep points on
+  the mended RTL's netlist and failed 14 of 32 points of two windows on release 1.1's (a line recorded
+  under the previous line's channel, a table word read back as 0).
+- The hand-off views were built and checked on main's build (`make handoff` and `make handoff-check`,
+  run in the build clone before the make's own hand-off step); the integration notes give their
+  insertion delays, budget references and port timing. Against release 1.1 the clock insertion delays
+  and budget references moved by up to 0.5 ns, so a chip built on release 1.1's views must balance and
+  constrain again.
+- Release bars on main's build, by hand after the make: `signoff run signoff/ruidoso.toml -j 4
+  --release` ended `SIGNOFF PASS ruidoso: 29 passed; not applicable: lock, frozen, rebuilt, levels,
+  faults`, and `signoff run signoff/ruidoso_eco.toml -j 6 --release` ended `SIGNOFF PASS ruidoso_eco: 30
+  passed; not applicable: lock, rebuilt, levels, faults`, each with its record check passing 21 of 21.
+- runs/signoff.csv holds main's build's `--record` figures; runs/build_main its record (routing
+  digests of every stage, file hashes, summaries, stage times, worst paths). The layout picture is
+  main's base.
 
-The figures below are release 1.1's, of f9972d3, not main's.
+### Release 1.1
 
 Release 1.1 is the design and scripts of f9972d3: release 1.0.1 with spare cells for metal-only changes
 after the masks are made. One `make signoff` in a fresh clone of f9972d3 on an empty build folder,
@@ -184,30 +209,28 @@ setup +0.1134 ns (base) and +0.0539 ns (ECO revision).
 
 ## Targets against results
 
-Both columns come from the release 1.1 build: `make signoff` in a fresh clone of f9972d3 and its sign-off
-runs (runs record "Towards release 1.1", section 9), idle power from the same build's own checks.
-Release 1.0.1's figures are in the runs record "Towards release 1.0.1", section 7. Main's base, built from
-fcf9e04 with the clock-sink stage of 713b724, read setup +0.1169 ns and hold +0.0605 ns at sign-off (runs
-record "Reset-domain crossings", section 4); its other figures are not listed here.
+Both columns come from main's build (Status): its sign-off runs with `--record`, idle power from the
+same build's own checks. Release 1.1's figures are under "Release 1.1" above, and release 1.0.1's in the
+runs record "Towards release 1.0.1", section 7.
 
 | Target | Specification | Base | ECO revision | Run |
 |---|---|---|---|---|
 | Sustained line rate | at most 1,200 core cycles per line | 1,199.6 | 1,199.6 | signoff bench, workload run |
 | Record latency | fixed, with the pixel crossing's spread of one cycle | record 0 rises at the 2,654th clk_core edge after the clk_pix edge that follows pixel 511's transfer, 2,655.4 to 2,656.4 core cycles after the transfer at 50 MHz; the bench counts 2,657 edges from the transfer to the edge that samples it (fewest over the run's lines) | 2,657 | signoff bench, workload run |
-| Core clock, slow corner with OCV | 8.51 ns, setup met | WNS +0.260 ns, TNS 0 | WNS +0.211 ns, TNS 0 | signoff slack, both modes |
-| Hold, all corners, both modes | met | WNS +0.061 ns | WNS +0.061 ns | signoff slack |
+| Core clock, slow corner with OCV | 8.51 ns, setup met | WNS +0.117 ns, TNS 0 | WNS +0.117 ns, TNS 0 (the new logic's worst +0.314 ns at the finish) | signoff slack, both modes |
+| Hold, all corners, both modes | met | WNS +0.0605 ns | WNS +0.0601 ns | signoff slack |
 | Recovery and removal | met | met in both modes | met in both modes | signoff slack |
-| Clock slew | at most 150 ps at the typical corner | 130.9 ps | 130.9 ps | signoff clocks |
+| Clock slew | at most 150 ps at the typical corner | 117.3 ps | 117.3 ps | signoff clocks |
 | Electrical | within the kit's and macros' limits | met | met | signoff electrical |
 | Die area | at most 4,830,000 um2 | 4,827,922 um2 | 4,827,922 um2 | signoff goals |
-| Utilization | 52% | 52.8% (cells without fill and macros over the core) | 52.8% | signoff placement |
-| Routed standard-cell area | | 1.163 mm2 without fill, of it 0.025 mm2 spare groups | 1.163 mm2 | signoff placement |
-| Logic cells | about 32,000 estimated, ceiling 64,000 | 56,468 | 56,456 | signoff size |
-| ECO cells added and moved | at most 250 and 500 | | 174 and 0 | signoff goals, frozen |
-| Coverage | 90% lines and branches | 99.4% lines, 98.1% branches | 99.4% lines, 98.1% branches | signoff coverage |
-| Mutants | 85% of 30, 70% of 20 control | 97% (29 of 30), 85% (17 of 20) | 97%, 85% | signoff mutants |
+| Utilization | 52% | 52.7% (cells without fill and macros over the core) | 52.7% | signoff placement |
+| Routed standard-cell area | | 1.159 mm2 without fill, of it 0.025 mm2 spare groups | 1.159 mm2 | signoff placement |
+| Logic cells | about 32,000 estimated, ceiling 64,000 | 56,089 | 56,615 | signoff size |
+| ECO cells added and moved | at most 250 and 500 | | 193 and 0 | signoff goals, frozen |
+| Coverage | 90% lines and branches | 99.4% lines, 98.2% branches | 99.4% lines, 98.2% branches | signoff coverage |
+| Mutants | 85% of 30, 70% of 20 control | 93% (28 of 30), 85% (17 of 20); survivor 4 is a listed miss (Open items) | 93% (28 of 30), 90% (18 of 20) | signoff mutants |
 | Routing | no violation | 0 router violations, 0 antenna nets, DRC and LVS pass | same | route, signoff drc and lvs |
-| Idle power | at most 15% of full load | 12.38% (7.012 of 56.648 mW) | 12.38% (7.012 of 56.648 mW) | scripts/idle_power.py on the final netlist |
+| Idle power | at most 15% of full load | 11.46% (6.450 of 56.284 mW) | 11.46% (6.450 of 56.284 mW) | scripts/idle_power.py on the final netlist |
 | Envelope estimator error | at most 0.2 fringe at 32 fringes per bin, for a line whose calibration window gives it a Gaussian envelope that its ends do not cut off | 0.031 fringe (one reflector, Gaussian of sigma 64 samples) | same model | model test |
 
 ## Open items
@@ -217,7 +240,8 @@ record "Reset-domain crossings", section 4); its other figures are not listed he
   pins of antenna diodes on reset nets, which follow the router: two by-hand builds read 5,806 against
   5,798 and 5,808 against 5,800 and failed only that check (runs record "Closure of the sign-off misses
   by class", section 13). Builds A and B of release 1.0.1 read 5,798 and 5,800 (base and ECO
-  revision) alike, the release 1.1 build 5,790 and 5,792. A rebuild on another host whose detailed route differs could still fail the release
+  revision) alike, the release 1.1 build 5,790 and 5,792, main's build 7,566 and 7,568; why
+  the count rose by 1,776 with the reset mend was not looked into. A rebuild on another host whose detailed route differs could still fail the release
   bars in the same way, though its `make signoff`, which records its own figures, passes; builds on a
   second host have not been run.
 - The guard for nets without wires (flow/route_guard.tcl) ran in all five repair rounds of both
@@ -238,17 +262,17 @@ record "Reset-domain crossings", section 4); its other figures are not listed he
   52be66c's build first appeared after the first round and grew in each later round (2.83, 2.92, then
   3.03 ns at the finish). The slew and capacitance sections act on the extraction at the start of each
   round only.
-- ECO setup margin, against an aim of +0.10 ns: release 1.1 reads +0.2109 ns at sign-off, release
-  1.0.1 read +0.0386 ns in both its builds (a miss of 61 ps that did not hold that release), release
-  1.0 +0.0539 ns. The ECO stage is the same in 1.0.1 and 1.1; what changed is the base it patches, so
-  the margin is a property of the base's placement and not one that the ECO stage guarantees. On
-  1.0.1's base the worst path ran from `u_tracker.loop_offset[0]` through 36 gates of the base's
-  loop-offset adder (5.2 ns) and then the ECO's logic (`eco_16` to `eco_83`, a fan-out buffer and a
-  long-net buffer, 2.5 ns) to `u_tracker.hw_position[27]`; the ECO's second repair round had estimated
-  +0.204 ns on placement estimates, so routing and extraction took 0.165 ns from it (runs/build_a,
-  worst_paths.txt). A change of the ECO stage that sizes that path's cells on the routed extraction was
-  tried in a scratch clone on 1.0.1's base and not merged; its figures were not checked. The repair
-  still strings buffers in series on some bases and removes them by name afterwards.
+- ECO setup margin, against an aim of +0.10 ns: on main's build the revision's worst path through its
+  new logic reads +0.314 ns at the finish, and its worst path overall is the base's own (+0.117 ns).
+  Release 1.1 read +0.2109 ns, release 1.0.1 +0.0386 ns (a miss of 61 ps that did not hold that
+  release) and release 1.0 +0.0539 ns with an unchanged ECO stage, so until 954e995 the margin followed
+  the base's placement and its loop-offset adder. The order logic of 954e995 no longer waits for the
+  sum's upper bits (S[26] selects between two sums of the operands' upper bits), but it still follows
+  S[26:16], and its cells in the order in which S settles were chosen from this base's arrivals; on
+  another base a different bit can lead. The ECO stage is not a general tool: it serves this patch on
+  this base. The patch's own count of base cells left without a reader is 187, and the edit removes
+  140, those behind the nets whose readers it moves; the other 47 stay in place unread, which was not
+  looked into further.
 - Repeatability: from one database, detailed and global routing each repeated three times, with and
   without address-space randomisation. The earlier builds' differences (570, 584, 532, 535, 527 and
   564 antenna diodes after detailed routing, sign-off setup from +0.1134 to +0.2341 ns, one slew miss
@@ -292,17 +316,17 @@ record "Reset-domain crossings", section 4); its other figures are not listed he
   recovery and removal. OpenSTA leaves paths through a clear pin to the readers untimed unless its
   preset and clear arcs are switched on, which the flow does not do; whether the sign-off command does
   was not looked into.
-- The resampler look-ahead constant (review row R3-1a) was a survivor of the sign-off mutant check until
-  the bench run lookahead was added at 3973c87. The sign-off command's function checks on the sources of
-  af7b4ec (`signoff run signoff/ruidoso.toml --only design,bench,coverage,mutants -j 7`) passed, and the
-  mutant check then caught it: 97% (29 of 30) and 85% (17 of 20 control). The sign-off run of the by-hand
-  guard build (Status), with the sources of ccab8c3, read the same mutant figures and passed the run on
-  the synthesized and final netlists (gatesim). The run's expected records rest on the frozen RTL's
-  choice where the interface allows either: a table word committed during a line is seen by that line
-  because the reads run at most 16 words ahead. On the ECO revision's bench, which carries the same
-  run, the function checks of ccab8c3's sources (`signoff run signoff/ruidoso_eco.toml --only
-  design,bench,coverage,mutants -j 6`) passed with the same mutant figures. Four other survivors are
-  proved equivalent at the ports (tests/formal).
+- Mutants: on main's build the sign-off mutant check reads 93% (28 of 30) and 85% (17 of 20 control),
+  against 97% (29 of 30) on release 1.1, both above the specification's goals. The new survivor,
+  number 4, holds `state[0]` at 1 in the compare for SETUP in rtl/axi_core_access.sv, so an idle access
+  unit reports done while `core_ready` is low: a core access that starts at the very edge at which
+  `core_ready` falls then ends with SLVERR one `clk_axi` edge earlier than in the RTL, and can complete
+  on the side that owned the previous access. No bench run starts a core access at that edge, and no
+  better test for it has been written; it stays a listed miss of the bench. Whether release 1.1's
+  mutants included this one was not looked into. Survivor 22 (a memory
+  wrapper's `read_pending` held at 1) is one of the four survivors proved equivalent at the ports
+  (tests/formal). The resampler look-ahead constant (review row R3-1a) is caught by the bench run
+  lookahead since 3973c87.
 - The reset pins keep the 8 ns bound in shift mode rather than the 20 ns port budget, because their paths
   into an unrelated clock can only be bounded from the pin (runs record "Closure of the sign-off misses
   by class", section 2).
@@ -311,10 +335,9 @@ record "Reset-domain crossings", section 4); its other figures are not listed he
   (`s_axi_araddr[1:0]`, `s_axi_awaddr[1:0]`). These ports have no load and no timing path. The figure is
   the port's slack property as OpenSTA reports it there, the negated input delay; the check does not
   judge these slacks, and the cause was not looked into further.
-- Release 1.1's hand-off views read hold +0.039 ns at `s_axi_awready` (fast corner, hand-off
-  constraints; 0.053 ns in release 1.0.1), and the record outputs' hold fell from 0.181 to 0.078 ns at
-  the fast corner while their setup gained 0.82 ns at the slow one (integration notes, section 9.2);
-  why was not looked into. The hand-off netlist check's logs of release 1.1 carry 1,456 warnings that
+- Main's hand-off views read hold +0.017 ns through the netlist and +0.005 ns through the model at
+  the AXI outputs (`s_axi_arready`, fast corner, hand-off constraints), against +0.039 and +0.029 ns on
+  release 1.1's, and the record outputs' hold rose (integration notes, section 9.2); why was not looked into. The hand-off netlist check's logs of release 1.1 carry 1,456 warnings that
   an object 'NULL' is not found, as many as the spare cells' open outputs; the check passes, and the
   warnings were not looked into further.
 - The hand-off Liberty models hold no on-chip variation, and the chip-readable SDC counts port budgets
