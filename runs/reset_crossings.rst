@@ -304,7 +304,8 @@ The hand-off step passed; its views had been built and checked in the same clone
 The make ended ``24 passed, 1 failed`` (port-clock) after 11,391 s. runs/build_main holds the build's
 record, and runs/signoff.csv the figures of both ``--record`` runs.
 
-The release bars ran by hand on the same build afterwards: ``signoff run signoff/ruidoso.toml -j 4
+The release bars ran by hand in the same clone, each once its revision's ``--record`` run had ended and
+alongside the make's last steps: ``signoff run signoff/ruidoso.toml -j 4
 --release`` ended ``SIGNOFF PASS ruidoso: 29 passed; not applicable: lock, frozen, rebuilt, levels,
 faults`` (1,727 s), and ``signoff run signoff/ruidoso_eco.toml -j 6 --release`` ended ``SIGNOFF PASS
 ruidoso_eco: 30 passed; not applicable: lock, rebuilt, levels, faults`` (1,428 s), each record check

@@ -67,7 +67,8 @@ main's build below unless a line names another run.
   insertion delays, budget references and port timing. Against release 1.1 the clock insertion delays
   and budget references moved by up to 0.5 ns, so a chip built on release 1.1's views must balance and
   constrain again.
-- Release bars on main's build, by hand after the make: `signoff run signoff/ruidoso.toml -j 4
+- Release bars on main's build, run by hand in the same clone once each revision's `--record` run had
+  ended (alongside the make's last steps): `signoff run signoff/ruidoso.toml -j 4
   --release` ended `SIGNOFF PASS ruidoso: 29 passed; not applicable: lock, frozen, rebuilt, levels,
   faults`, and `signoff run signoff/ruidoso_eco.toml -j 6 --release` ended `SIGNOFF PASS ruidoso_eco: 30
   passed; not applicable: lock, rebuilt, levels, faults`, each with its record check passing 21 of 21.
