@@ -124,13 +124,14 @@ clk_pix     50 MHz      20.0 ns   asynchronous to both
 
 ``clk_axi`` must be made from ``clk_core`` by a divide-by-two in the chip's clock generator, with a duty
 cycle of 50% and its rising edges on every other rising edge of ``clk_core`` as seen at the block's two
-clock pins. The block passes signals between the two domains without synchronizers and was timed with
-the edges coincident at the pins. The only allowance for skew and jitter between the two pins is the
-clock uncertainty of the block's constraints, 0.5 ns for setup and 0.05 ns for hold, so the chip's tree
-to ``clk_core`` and ``clk_axi`` must be balanced to within that. ``clk_pix`` needs no relation to the other
-clocks, because its only path into the core is the pixel FIFO. It must run continuously at its rated
-frequency, also after a line's last pixel, because a line commits only at the ``clk_pix`` edge after it
-(interface specification, section 3).
+clock pins. The block passes signals between the two domains without synchronizers and was timed with the
+edges coincident at the pins. The only allowance for skew and jitter between the two pins is the clock
+uncertainty of the block's constraints, 0.5 ns for setup and 0.05 ns for hold, so the chip's tree to
+``clk_core`` and ``clk_axi`` must be balanced to within that. ``clk_pix`` needs no phase relation to the
+other clocks, because its only path into the core is the pixel FIFO, but its period must be longer than that
+of ``clk_core`` (interface specification, section 10.1). It must run continuously at its rated frequency,
+also after a line's last pixel, because a line commits only at the ``clk_pix`` edge after it (interface
+specification, section 3).
 
 3.2 Insertion delay
 -------------------

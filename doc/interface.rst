@@ -414,9 +414,9 @@ register port, and the core side of    clk_axi     1                      3
 its calibration and history accesses
 =====================================  ==========  =====================  ==================
 
-The register port's synchronizer has two stages with an asynchronous clear and one register behind them,
-and the handshake outputs also fall at once with ``rst_axi_n`` (section 10.2). The pixel side's three
-stages keep the FIFO's read side in reset before the write pointer returns to 0, which holds while the
+The register port's synchronizer has two stages with an asynchronous clear and one register behind them, and
+the handshake outputs and ``irq`` also fall at once with ``rst_axi_n`` (section 10.2). The pixel side's
+three stages keep the FIFO's read side in reset before the write pointer returns to 0, which holds while the
 ``clk_core`` period is shorter than the ``clk_pix`` period.
 
 The effect of each reset alone is listed below. No reset clears the calibration tables or the history

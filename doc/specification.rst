@@ -434,10 +434,10 @@ clk_pix     50 MHz      20.0 ns   pixel port registers, FIFO write side
 Each reset pin is sampled by a synchronizer in every clock domain that it clears (two stages, three on the
 pixel side, and for the register port two stages with an asynchronous clear and one register behind them),
 so every register is cleared and released at a clock edge of its own domain, and a register that reads
-another domain never sees a clear between its clock edges. Only the register port's handshake outputs fall
-with ``rst_axi_n`` at once. The edges are given in the interface specification, section 10.1. The effect of
-each reset alone is given below. The minimum lengths cover the synchronizers of every domain the reset
-reaches and the longest handshake it must end.
+another domain never sees a clear between its clock edges. Only the register port's handshake outputs and
+``irq`` fall with ``rst_axi_n`` at once. The edges are given in the interface specification, section 10.1.
+The effect of each reset alone is given below. The minimum lengths cover the synchronizers of every domain
+the reset reaches and the longest handshake it must end.
 
 ==========  ===================================================  ==============================
 Reset       Clears                                               Minimum length

@@ -26,7 +26,7 @@ eco/README.rst.
 
 Both revisions of main are signed off by the sign-off command (SIGNOFF PASS), and the release bars passed on the same build. Its RTL, frozen at 70c0230, mends the reset-domain crossings of release 1.1 (review row
 R4-2; runs record "Reset-domain crossings"): every domain now samples its reset pins at its own clock
-edges, and only the register port's handshake outputs fall with `rst_axi_n` at once (interface
+edges, and only the register port's handshake outputs and `irq` fall with `rst_axi_n` at once (interface
 specification, section 10). The figures in this section and in "Targets against results" come from
 main's build below unless a line names another run.
 
