@@ -29,6 +29,7 @@ HANDOFF_SESSION = $(NOASLR) openroad -exit -no_init -threads 1
 # never rebuilt from here.
 define handoff_revision
 $(1)_IN  := $(call revision_build,$(1))
+$(1)_TMP := $(HANDOFF)/$(1)/scratch
 $(1)_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/ruidoso_$(corner).spef)
 $(1)_LIB  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/ruidoso_$(corner).lib)
 $(1)_SDC  = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/ruidoso_$(mode)_$(corner).sdc))
@@ -36,7 +37,7 @@ $(1)_VIEWS = $(HANDOFF)/$(1)/ruidoso.gds $(HANDOFF)/$(1)/ruidoso.v $(HANDOFF)/$(
              $$($(1)_SPEF) $$($(1)_LIB) $$($(1)_SDC) $(HANDOFF)/$(1)/arrivals.txt
 
 $(HANDOFF)/$(1)/inputs.stamp: FORCE
-	@mkdir -p $(HANDOFF)/$(1)/work/logs
+	@mkdir -p $$($(1)_TMP)/logs
 	@for file in $(HANDOFF_INPUTS); do \
 	    test -f $$($(1)_IN)/$$$$file || { echo "HANDOFF FAIL: $(1) has no $$($(1)_IN)/$$$$file"; exit 1; }; \
 	done
@@ -56,26 +57,26 @@ $(HANDOFF)/$(1)/ruidoso_%.spef: $(HANDOFF)/$(1)/inputs.stamp
 	cp $$($(1)_IN)/6_final_$$*.spef $$@
 
 $(HANDOFF)/$(1)/ruidoso.lef: $(HANDOFF)/$(1)/inputs.stamp flow/handoff_abstract.tcl flow/handoff_load.tcl
-	REVISION_BUILD=$$($(1)_IN) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF)/$(1)/work \
-	    $(HANDOFF_SESSION) flow/handoff_abstract.tcl > $(HANDOFF)/$(1)/work/logs/abstract.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/$(1)/work/logs/abstract.log; exit 1; }
+	REVISION_BUILD=$$($(1)_IN) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_WORK=$$($(1)_TMP) \
+	    $(HANDOFF_SESSION) flow/handoff_abstract.tcl > $$($(1)_TMP)/logs/abstract.log 2>&1 \
+	    || { tail -20 $$($(1)_TMP)/logs/abstract.log; exit 1; }
 
 $(HANDOFF)/$(1)/ruidoso_%.lib: $(HANDOFF)/$(1)/inputs.stamp flow/handoff_model.tcl flow/handoff_load.tcl $(SDC_FUNC)
-	REVISION_BUILD=$$($(1)_IN) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF)/$(1)/work CORNER=$$* \
-	    $(HANDOFF_SESSION) flow/handoff_model.tcl > $(HANDOFF)/$(1)/work/logs/model_$$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/$(1)/work/logs/model_$$*.log; exit 1; }
+	REVISION_BUILD=$$($(1)_IN) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_WORK=$$($(1)_TMP) CORNER=$$* \
+	    $(HANDOFF_SESSION) flow/handoff_model.tcl > $$($(1)_TMP)/logs/model_$$*.log 2>&1 \
+	    || { tail -20 $$($(1)_TMP)/logs/model_$$*.log; exit 1; }
 
 $(HANDOFF)/$(1)/arrivals.txt: $$($(1)_SDC)
-	cat $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/work/arrivals_$(mode)_$(corner).txt)) \
+	cat $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_TMP)/arrivals_$(mode)_$(corner).txt)) \
 	    | awk 'NR == 1 || $$$$1 != "clock"' > $$@
 endef
 
 define handoff_mode
 $(HANDOFF)/$(1)/ruidoso_$(2)_%.sdc: $(HANDOFF)/$(1)/inputs.stamp flow/handoff_sdc.tcl flow/handoff_load.tcl \
         $(SDC_FUNC) $(SDC_SHIFT)
-	REVISION_BUILD=$$($(1)_IN) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF)/$(1)/work CORNER=$$* MODE=$(2) \
-	    $(HANDOFF_SESSION) flow/handoff_sdc.tcl > $(HANDOFF)/$(1)/work/logs/sdc_$(2)_$$*.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/$(1)/work/logs/sdc_$(2)_$$*.log; exit 1; }
+	REVISION_BUILD=$$($(1)_IN) HANDOFF_OUT=$(HANDOFF)/$(1) HANDOFF_WORK=$$($(1)_TMP) CORNER=$$* MODE=$(2) \
+	    $(HANDOFF_SESSION) flow/handoff_sdc.tcl > $$($(1)_TMP)/logs/sdc_$(2)_$$*.log 2>&1 \
+	    || { tail -20 $$($(1)_TMP)/logs/sdc_$(2)_$$*.log; exit 1; }
 endef
 
 $(foreach revision,$(REVISIONS),$(eval $(call handoff_revision,$(revision))))
@@ -89,7 +90,7 @@ $(foreach revision,$(REVISIONS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call ha
 
 handoff:
 	$(MAKE) -j$(HANDOFF_THREADS) handoff-views
-	@for revision in $(REVISIONS); do echo "$$revision:"; ls -1 $(HANDOFF)/$$revision | grep -v "^work$$\|^check$$\|stamp$$" | sed 's/^/    /'; done
+	@for revision in $(REVISIONS); do echo "$$revision:"; ls -1 $(HANDOFF)/$$revision | grep -v "^scratch$$\|^check$$\|stamp$$" | sed 's/^/    /'; done
 
 handoff-views: $(foreach revision,$(REVISIONS),$($(revision)_VIEWS))
 
